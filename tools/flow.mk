@@ -41,3 +41,6 @@ cts_command = CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)" TRUNK_LAYER_HOOK=$(TRUNK_LA
 # at a margin of 0 it resized 494 cells and added 233 buffers for one end 1.3 ps short, against one
 # resized cell with -hold_missed_only, which the ECO therefore passes.
 ECO_HOLD_OPTIONS = -hold_missed_only
+
+# Release 1.1, the metal-only ECO on release 1.0's final database
+spare_eco_command = $(LAYPNR) $(LAYPNR_OPTIONS) -log $(R11_LAYOUT_DIR)/eco.log eco/spare_eco.tcl
