@@ -10,6 +10,11 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
+# Release 1.0 to GDS, then release 1.1 from its final database
+.DEFAULT_GOAL := all
+.PHONY: all
+all: gds release11
+
 include flow/config.mk
 include tools/flow.mk
 include tools/synth.mk
@@ -309,3 +314,6 @@ signoff:
 readme-picture: $(FINAL_DIR)/$(DESIGN).odb
 	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=runs/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Release 1.1, the ECO on release 1.0's final database
+include eco/release11.mk
