@@ -13,8 +13,9 @@ XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
 
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
-SCAN_DIR = build/scan
-XCHECK_DIR = build/xcheck
+SCAN_DIR ?= build/scan
+SCAN_PLUSARGS ?=
+XCHECK_DIR ?= build/xcheck
 
 .PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist
 
@@ -49,7 +50,7 @@ endef
 scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call sim_inputs,scan-shift,$(SIM_NETLIST) $(SCAN_CHAIN_LIST) $(SIM_MACROS))
-	@echo "scan-shift: $(SIM_NETLIST) with $(SCAN_CHAIN_LIST)"
+	@echo "scan-shift: $(SIM_NETLIST) with $(SCAN_CHAIN_LIST)$(if $(SCAN_PLUSARGS), and $(SCAN_PLUSARGS))"
 	@cp $(SIM_NETLIST) $(SCAN_DIR)/netlist.v && cp $(SCAN_CHAIN_LIST) $(SCAN_DIR)/scan_chains.txt
 	@python3 scripts/scan_chains_to_sv.py --chains $(SCAN_DIR)/scan_chains.txt \
 	  --netlist $(SCAN_DIR)/netlist.v --out $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chains.log 2>&1 \
@@ -57,7 +58,7 @@ scan-shift:
 	@python3 scripts/asap7_cell_models.py --kit $(KIT_MODELS) --out $(SCAN_DIR)/cells.v \
 	  $(SCAN_DIR)/netlist.v || { echo "scan-shift: FAIL"; exit 1; }
 	$(call poppy_run,scan-shift,$(SCAN_DIR),scan_shift_tb,+incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv \
-	  $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(SIM_MACROS),^scan shift: all)
+	  $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(SIM_MACROS) $(SCAN_PLUSARGS),^scan shift: all)
 
 # Four-state reset check
 # Both runs go ahead whatever the other gives, and xcheck fails if either does.
