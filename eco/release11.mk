@@ -5,7 +5,7 @@
 R11_DIR = $(BUILD)/release11
 R11_SRC = $(R11_DIR)/src
 R11_DESIGN = $(R11_DIR)/design.json
-R11_PATCHES = eco/rtl.patch
+R11_PATCHES = eco/rtl.patch eco/tb.patch eco/design.patch
 R11_SOURCE_INPUTS = $(R11_PATCHES) scripts/eco_source.py design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 
 .PHONY: release11-source release11-synth
@@ -25,6 +25,17 @@ R11_SYNTH_DIR = $(R11_DIR)/synth
 
 release11-synth: $(R11_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R11_SYNTH_DIR) RTL_FILES="$(R11_RTL_FILES)"
+
+# Mutants of the two scan_mode gates, each through every run of the patched testbench. The target
+# passes only when every mutant fails some run and the unchanged copy passes them all.
+include tools/eco_sim.mk
+
+GATING_MUTANTS_DIR ?= $(R11_DIR)/mutants
+
+.PHONY: gating-mutants
+gating-mutants: $(R11_DESIGN)
+	python3 tests/eco/gating_mutants.py --source $(R11_SRC)/rtl --design $(R11_DESIGN) --work $(GATING_MUTANTS_DIR) \
+	  --jobs 4 --run '$(MAKE) --no-print-directory bench-run BENCH_RTL_DIR={rtl} BENCH_DIR={dir} BENCH_PLUSARGS="{plusargs}"'
 
 # Metal-only ECO
 # The spare gates and wires go onto release 1.0's final database, which make builds first.
@@ -121,7 +132,7 @@ release11-views: release11
 # clock checks on the ECO's layout
 .PHONY: release11-equivalence release11-clock-checks
 release11-equivalence: release11-layout release11-synth
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(R11_LAYOUT_DIR)/$(DESIGN).v SYNTH_DIR=$(R11_SYNTH_DIR) \
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(R11_LAYOUT_DIR)/$(DESIGN).v SYNTH_DIR=$(R11_SYNTH_DIR) \
 	  RTL_FILES="$(R11_RTL_FILES)" EQ_DIR=$(R11_DIR)/eq
 
 release11-clock-checks: release11-layout
