@@ -61,7 +61,7 @@ Ports
      - 1
      - clk_smp
      - south, M5
-     - output delay 480 ps, shift mode 4.0 ns
+     - output delay 480 ps, low in shift mode (from release 1.1)
    * - ``rpt_data``
      - out
      - 64
@@ -121,7 +121,7 @@ Ports
      - 1
      - clk_reg
      - east, M4
-     - output delay 4.0 ns, both modes
+     - output delay 4.0 ns, low in shift mode (from release 1.1)
    * - ``reg_rdata``
      - out
      - 32
@@ -245,7 +245,7 @@ Reports
 
 A report moves at an edge that samples ``rpt_valid`` and ``rpt_ready`` both high. Once
 ``rpt_valid`` is high, it and ``rpt_data`` hold until the transfer, and only a clk_smp reset
-takes them down earlier. ``rpt_valid`` may stay high for transfers on consecutive edges.
+or ``scan_mode`` (section Scan mode and the handshakes) takes them down earlier. ``rpt_valid`` may stay high for transfers on consecutive edges.
 ``rpt_ready`` may change at any edge, whether or not ``rpt_valid`` is high. Each report is
 transferred exactly once, however long ``rpt_ready`` stays low.
 
@@ -303,6 +303,9 @@ The port is a four-phase handshake on clk_reg:
 #. The requester drops ``reg_req``, and the block drops ``reg_ack`` at the edge after the one that
    samples ``reg_req`` low.
 #. The next access may raise ``reg_req`` once ``reg_ack`` has been seen low.
+
+From release 1.1, ``scan_mode`` also takes ``reg_ack`` down (section Scan mode and the
+handshakes).
 
 Addresses are byte addresses and bits 1:0 are ignored. The port handles one access at a time, so
 accesses take effect in the order of their acknowledges.
@@ -553,6 +556,56 @@ Both together
 While ``scan_mode`` is high, both synchronized resets are held inactive.
 
 
+Scan mode and the handshakes
+============================
+
+From release 1.1, ``rpt_valid`` and ``reg_ack`` are low while ``scan_mode`` is high, whatever the
+registers behind them hold. The gating is combinational at the ports, so the neighbours that keep
+running during this block's scan test see no report and no acknowledge from the chain data. In
+functional mode (``scan_mode`` low) both ports behave exactly as in release 1.0. ``rpt_data`` and
+``reg_rdata`` are not gated and mean nothing while their valid or acknowledge is low. Release 1.0
+drives both ports from the chain data.
+
+Every register of the block is on a scan chain, so what a report or an access was doing when the
+test starts is lost. The chip's test controller enters and leaves scan mode with the block's
+clk_smp and clk_reg held, and this block needs the following from it and from the neighbours.
+
+Entry
+   From before the block's clocks are held until ``scan_mode`` is high, the pulse descriptor
+   processor holds ``rpt_ready`` low, since a waiting report still shows ``rpt_valid`` high and
+   the block gets no edge to take it down. ``scan_mode`` then takes both ports low at a time
+   unrelated to any clock, and the neighbours must not act on that change. Waiting reports are
+   abandoned. An access in flight gets no acknowledge that the requester may rely on, and the
+   requester repeats it after the exit.
+
+During the test
+   Both ports are low at every edge of every clock, through every shift and capture. The
+   neighbours' ``rpt_ready``, ``reg_req`` and the other inputs may do anything.
+
+Exit
+   #. The last scan load puts 0 into the registers behind both handshakes
+      (``u_rpt.filled_q[0]`` and ``u_ctl.ack_q``) and into both stages of both reset
+      synchronizers (``u_ctl.u_rst_smp`` and ``u_ctl.u_rst_reg``), and no capture follows it.
+      The other flops may hold anything. The simplest such load puts 0 into every flop. Every
+      chain stage inverts, so for that each ``scan_in`` carries (N-1-j) mod 2 at shift j of the
+      N shifts of the load (0 at the last shift), with N of at least 782, the length of the
+      longest chain. The chain list of the hand-off views gives every flop's place.
+   #. ``scan_en`` is low, ``scan_clk`` is held low, and ``rst_smp_n`` and ``rst_reg_n`` are low.
+   #. ``scan_mode`` falls. Both synchronized resets are active at once, and both ports stay low.
+   #. The block's clocks run again. ``rst_smp_n`` and ``rst_reg_n`` stay low for at least their
+      minimum lengths (section Resets), counted from the restart of the clocks, and are then
+      released in either order. Both resets are needed. With only one, the other side is reset
+      for just the two edges that the loaded zeros give, and its configuration registers keep
+      the loaded values.
+   #. Software writes the code library rows again (LIB_STAGE, LIB_WRITE), then the code lengths
+      and, where it is not the reset one, the configuration (CONFIG_COMMIT). The shifts also
+      clock the library SRAMs with chain data on their write controls, so the rows hold
+      unknown data after the test, although a reset keeps them.
+
+Traffic then starts as after any reset of both sides, and no report or acknowledge appears
+before it.
+
+
 What a testbench checks
 =======================
 
@@ -567,6 +620,9 @@ A self-checking testbench drives the ports at these rules and checks:
   Where two configurations are allowed, the word must equal the model's report under one of
   them.
 * ``rpt_valid`` and ``rpt_data`` hold until the transfer, and no report repeats.
+* From release 1.1, ``rpt_valid`` and ``reg_ack`` are low at every edge while ``scan_mode`` is
+  high, and after the exit procedure the block reports and acknowledges as after a reset, with
+  no transfer before the new traffic.
 * ``reg_ack`` follows the handshake, with the fixed timing for clk_reg-domain accesses and within
   1 us for the others while both sides are out of reset.
 * Each reset behaves as above, alone and together, at its minimum length and in mid-traffic, with
