@@ -255,3 +255,130 @@ the clock report of R6, and each fix was run in R7.
        the north edge above it. The floorplan check follows the gate.
      - clock report (R7: latest sink 294.1 ps, skew 51.7 ps at SS), floorplan check
        (``pulse_present`` above the capture gate)
+
+
+Release 1.1 cases
+-----------------
+
+Release 1.1 holds ``rpt_valid`` and ``reg_ack`` low while ``scan_mode`` is high, and is made as a
+metal-only ECO on the final database of release 1.0. Before the change was made, its plan
+(function, gates, spare groups, timing and tests) was reviewed from the requirements, the
+Conchos-PCD interface specification and the plan alone, by a reader who had no part in it. The
+review worked the cases by reading the plan, the RTL, the constraints and the netlist, DEF, spare
+list and chain list of release 1.0, with delays computed by hand from the kit's tables. Nothing
+was simulated or laid out for it. The fixes are in the interface specification (section Scan
+mode and the handshakes), the integration notes (section Release 1.1) and the testbench patch.
+A name such as ``scan`` in the last column is a run of the release 1.1 testbench, which the
+sign-off command's gate simulation also runs on the ECO netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The plan let ``scan_mode`` change only with the block's clocks held, and had the clocks
+       stop first. A report waiting with ``rpt_ready`` high then stays at the port until
+       ``scan_mode`` rises, and a pulse descriptor processor that keeps running takes it at
+       every one of its edges, about 94 times in 100 ns. The fall of both ports at
+       ``scan_mode``'s rise is also unrelated to any clock.
+     - moderate
+     - No metal-only fix exists, since nothing in the block changes once its clocks stop. The
+       interface specification has an entry rule: ``rpt_ready`` is low from before the clocks
+       are held until ``scan_mode`` is high, the neighbours ignore the fall of both ports, and
+       waiting reports and accesses in flight are abandoned.
+     - ``scan`` (reports waiting with ``rpt_ready`` low at entry, each abandoned report checked
+       never to appear later)
+   * - E-2
+     - Every chain stage inverts, so a flush of constant zeros loads 1 into
+       ``u_rpt.filled_q[0]`` (chain 9, place 143) and ``u_ctl.ack_q`` (chain 15, place 433),
+       and both ports rise as ``scan_mode`` falls. A flush of ones leaves both reset
+       synchronizers inactive, so the first edges after the exit act on chain data. A capture
+       after the last load can set ``ack_q`` again through a held request.
+     - moderate
+     - The last load must put 0 into the two handshake registers and both stages of both reset
+       synchronizers, with no capture after it. The simplest such load alternates on each
+       ``scan_in`` and ends on 0, at least 782 shifts long, which clears every flop.
+     - ``make release11-scan-shift`` (zeros in the six flops, random data elsewhere),
+       ``make release11-scan-control`` (a 1 left in ``filled_q[0]`` shows at the port),
+       ``scan`` on the ECO netlist (the alternating load)
+   * - E-3
+     - The plan let the RTL testbench stand in for the last load with capture edges that empty
+       the report queue. The sign-off command's gate simulation runs the same run on the ECO
+       netlist, where those edges act on chain data. A load that leaves the register port idle
+       with ``ack_q`` at 1 (about one load in four) is never cleared, and the run fails on the
+       netlist only.
+     - moderate
+     - The testbench applies the real last load on ``scan_in`` with both resets low: 1000
+       shifts ending on 0. In the RTL the same edges empty the queue, end the access and clear
+       the synchronizers, and in a netlist they load zeros.
+     - ``scan`` on the patched RTL, on the synthesized patched RTL and on the ECO netlist
+   * - E-4
+     - The library write controls ``u_cor.lib_ce_q`` and ``u_cor.lib_we_q`` are scan flops and
+       the library SRAMs are clocked during the shift, so scan writes chain data into library
+       rows. A reset keeps the rows, so software would correlate against them after the test.
+     - moderate
+     - Step 5 of the exit procedure: software writes the library rows, the code lengths and the
+       configuration again. The interface specification says that the rows are unknown after
+       scan mode.
+     - ``scan`` (library and lengths rewritten after the exit, non-zero lengths, reports
+       checked against the model)
+   * - E-5
+     - The interface specification still held ``rpt_valid`` until the transfer with only a
+       clk_smp reset as the exception, gave shift-mode budgets for both ports, and had no
+       section on scan mode, while the RTL patch pointed to one. A testbench written from it
+       flags the plan's own entry case as a fault.
+     - moderate
+     - The interface specification has the section Scan mode and the handshakes, the report and
+       register port rules name ``scan_mode`` as the second exception, and the port table says
+       both ports are low in shift mode.
+     - ``scan``, ``gating`` (their expectations follow the section)
+   * - E-6
+     - The plan expected 30 to 50 ps more on the ``rpt_valid`` path at SS. The spare inverter
+       loads the repair buffer with 35 um more wire, and with both gates the path grows by
+       about 62 ps (65 ps derated).
+     - minor
+     - The estimate was corrected. Setup on the port keeps more than 180 ps.
+     - R10, port slack before and after
+   * - E-7
+     - If the equivalence check held ``scan_mode`` at 0, a netlist without the gates would pass.
+       The plan's mutants of the gates had no mechanism, since the sign-off command draws its
+       mutants over the whole RTL. The gate-level scan shift checks the ports only in scan mode,
+       so a gate on ``scan_en`` in place of ``scan_mode`` would pass it.
+     - minor
+     - Equivalence holds only ``scan_en`` at 0. Ten faults of the sign-off configuration plant
+       the mutants and release 1.0's top module, and ``make gating-mutants`` runs 13 mutants
+       through every run. A gate on ``scan_en`` fails ``gating`` and ``scan`` and the
+       equivalence check.
+     - faults of the sign-off configuration, ``make gating-mutants``, equivalence
+   * - E-8
+     - In scan mode both ports read 0, so stuck-at faults on the two repair buffers, the spare
+       inverters, the NOR2 outputs and the two output buffers are no longer seen by scan
+       capture.
+     - minor
+     - None in the ECO. About six cells and two output buffers are left to functional test,
+       which the integration notes record.
+     - none
+   * - E-9
+     - Some facts in the plan did not match release 1.0: ``scan_mode`` feeds the root muxes, the
+       reset synchronizers and the 16 ``scan_out`` gates, not the clock gates. The pin is 15.6
+       and 49.9 um from the two NOR2s. Taking the group nearest the output buffer alone would
+       give ``reg_ack`` the group that ``rpt_valid`` needs.
+     - minor
+     - The plan was corrected, and the script picks the pair of groups with the least total
+       route from each path's driver through the group to its output buffer.
+     - R10, ``build/release11/final/eco.txt``
+   * - E-10
+     - The plan did not say that the minimum reset lengths count only once the clocks run
+       again, nor why both resets are needed. With one reset alone, the other side is reset for
+       just the two edges that the loaded zeros give, and its configuration registers keep the
+       loaded values (CHIP_PERIOD 0).
+     - minor
+     - Step 4 of the exit procedure counts the lengths from the restart of the clocks and
+       requires both resets.
+     - ``scan`` (both resets at their minimum lengths after the restart, released in both
+       orders)
