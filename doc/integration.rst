@@ -789,6 +789,133 @@ margin (+6.9 ps). It put one delay cell in front of that end and routed two nets
 the worst FF hold to +9.1 ps on its extraction and +9.2 ps at sign-off.
 
 
+Release 1.1
+===========
+
+Release 1.1 holds ``rpt_valid`` and ``reg_ack`` low while ``scan_mode`` is high, so that the
+pulse descriptor processor and the control fabric see no report and no acknowledge from chain
+data while this block is under scan test and they keep running. Functional mode is unchanged,
+and ``rpt_data`` and ``reg_rdata`` are not gated. The rule, the entry rule and the exit procedure
+are in the Conchos-PCD interface specification (section Scan mode and the handshakes). Release 1.0
+(commit 70b290c, run R9) stays as it is and is still built by make, and release 1.1 is made from
+its final database as a metal-only ECO. It has no new cell, no moved cell and no change to the
+base layers, the clock tree, the pins or the outline.
+
+The RTL change is ``eco/rtl.patch``: in the top module, ``rpt_valid`` and ``reg_ack`` are the
+outputs of the report FIFO and the register port ANDed with ``~scan_mode``. ``eco/tb.patch`` and
+``eco/design.patch`` add the testbench's ``scan`` run and adapt its ``gating`` run to the new
+rule. ``make release11-source`` copies ``rtl/``, ``tb/`` and ``design.json`` to
+``build/release11/src`` and applies the three patches there, and ``make release11-synth``
+synthesizes the patched RTL as the reference of the equivalence checks.
+
+Procedure
+---------
+
+``make release11`` runs ``eco/spare_eco.tcl`` on release 1.0's final database
+(``build/final/conchos_pcd.odb``) and writes ``build/release11/final``. The script:
+
+#. reads the placement stage's spare list and keeps the groups whose first inverter and NOR2
+   still hang on their tie net alone,
+#. finds each port's output buffer and the driver of the buffer's input,
+#. takes the pair of groups with the least total route from each driver through its group to its
+   output buffer, one group for each port,
+#. connects ``out = NOR2(INV(path), scan_mode)`` in front of each output buffer, so that the
+   buffer still drives the pin,
+#. removes the wires of every net whose pins changed and routes them again by an incremental
+   global and detailed route,
+#. stops if any cell was added, removed, resized or moved, or on a routing or antenna violation,
+#. writes the database, DEF, netlist (without taps and fill) and SPEF, and lists the spare gates
+   used and left, the nets routed again and the port slack before and after
+   (``eco.txt``, ``eco_changes.txt``).
+
+The GDS is merged from the DEF as for release 1.0, and ``layers.txt`` compares the DEF with
+release 1.0's section by section and lists the layers and cuts whose wires changed.
+``make release11-views`` writes the hand-off views of release 1.1 into
+``build/release11/views`` with release 1.0's view rules.
+
+.. list-table:: Spare gates used (run R10)
+   :header-rows: 1
+   :widths: 14 24 22 40
+
+   * - Port
+     - Cells
+     - Group place (um)
+     - Path
+   * - ``rpt_valid``
+     - ``spare_rpt_1_inv_1``, ``spare_rpt_1_nor2``
+     - 341.4, 26.3
+     - ``rebuffer1626`` to the group and back to ``output3833`` (338.3, 2.2), about 54 um longer
+   * - ``reg_ack``
+     - ``spare_rpt_2_inv_1``, ``spare_rpt_2_nor2``
+     - 345.7, 64.9
+     - ``rebuffer1542`` (319.7, 86.1) through the group to ``output3736`` (351.6, 40.5), on the way
+
+The NOR2s' second inputs hang on the ``scan_mode`` port net, 15.6 and 49.9 um from the pin. The
+two groups keep their tie cells, second inverters, NAND2s, AO22s and buffers, and the other 14
+groups are untouched, so 92 spare gates are left. Nine nets were routed again: the two path nets,
+the four new nets, ``scan_mode`` and the two groups' tie nets. The router also moved the wires
+of one clk_reg leaf net next to them (``clknet_leaf_124__009889_``), which put 0.3 ps on its
+latest sink at SS. The changed wires lie on M1 to M7 and their cuts, and the cells, fill,
+rows, pins and supply nets are release 1.0's.
+
+Timing
+------
+
+Port slack on the ECO's own extraction, from ``build/release11/final/eco.txt`` of run R10 (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Port
+     - SS setup before
+     - SS setup after
+     - FF setup before
+     - FF setup after
+     - FF hold before
+     - FF hold after
+   * - ``rpt_valid``
+     - 245.6
+     - 190.3
+     - 402.2
+     - 372.4
+     - 114.1
+     - 137.0
+   * - ``reg_ack``
+     - 3650.6
+     - 3623.7
+     - 3817.9
+     - 3802.0
+     - 109.9
+     - 120.9
+
+The gates add about 55 ps to ``rpt_valid`` at SS and improve hold on both ports. In shift mode
+``scan_mode`` is held at 1, so both ports are constant and untimed, and in functional mode it is
+held at 0, so the arcs from ``scan_mode`` are untimed too. The block's worst hold is unchanged
+(+9.1 ps at FF on this extraction). The constraints are release 1.0's.
+
+Test
+----
+
+In scan mode both ports read 0, so scan capture no longer observes stuck-at faults on the two
+repair buffers in front of the spare gates, on the spare inverters, on the NOR2 outputs or on the
+two output buffers. These few cells are left to functional test.
+
+The ``scan`` run of the testbench leaves three reports waiting and a register access in flight,
+stops the clocks, raises ``scan_mode``, runs three random loads with captures, and checks both
+ports at both edges of every clock. Its last load is 1000 shifts ending on 0, after which both
+resets run at their minimum lengths from the restart of the clocks, the library and lengths are
+written again, and new traffic must give the model's reports with no repeat of an abandoned one.
+The sign-off command runs it on the patched RTL and, in its gate simulation, on the synthesized
+patched RTL and the ECO netlist, where the loads are real. ``make release11-scan-shift`` runs the
+scan shift simulation on the ECO netlist with both ports watched at every edge in scan mode,
+followed by the exit procedure with zeros in the six flops that it needs and random data
+elsewhere. ``make release11-scan-control`` leaves a 1 in ``u_rpt.filled_q[0]`` and passes only
+when ``rpt_valid`` then rises at the exit. ``make gating-mutants`` runs 13 mutants of the two
+gates through every testbench run on the simulator, and the sign-off configuration plants ten of
+them, release 1.0's top module among them, as faults that its bench must catch.
+
+
 Open items
 ==========
 
