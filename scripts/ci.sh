@@ -27,19 +27,25 @@ step() {
 # signoff verdicts below OPEN exit non-zero, and --only or --early stop at PARTIAL
 signoff_step() {
   local name=$1
-  shift
-  step "$name" signoff run signoff/conchos_pcd.toml "$@"
+  local config=$2
+  shift 2
+  step "$name" signoff run "signoff/$config.toml" "$@"
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed 's/^/   /'
 }
 
 step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check"
 step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
-signoff_step function --only lock,design,bench,coverage,mutants --out build/ci/function
+signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
 step floorplan-check make check-floorplan
 step equivalence make equivalence
-signoff_step early --early build/place/conchos_pcd.def --out build/ci/early
+signoff_step early conchos_pcd --early build/place/conchos_pcd.def --out build/ci/early
+
+# Release 1.1: the patched sources, their bench and the mutants of the new gating
+step release11-source make --no-print-directory release11-source
+signoff_step release11-function conchos_pcd_eco --only lock,design,bench --out build/ci/release11-function
+step gating-mutants make --no-print-directory gating-mutants
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# make signoff: rebuilds every stage to GDS and the hand-off views from this checkout, then runs
-# the sign-off command and the project's own checks, and ends with one line a check
+# make signoff: rebuilds release 1.0 to GDS and its views, then release 1.1 (the ECO on release
+# 1.0's final database) and its views, runs the sign-off command on both configurations and the
+# project's own checks on both layouts, and ends with one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 results=build/signoff/project_checks.txt
 : > "$results"
 failed=0
+verdicts=""
 
 record() {
   echo "$1 $2" >> "$results"
@@ -14,7 +16,18 @@ record() {
   [ "$2" = pass ] || failed=$((failed + 1))
 }
 
-if ! make gds views final-picture > build/signoff/build.log 2>&1; then
+# Runs a make target with its own log and records the outcome
+check() {
+  local name=$1
+  shift
+  if make --no-print-directory "$@" > "build/signoff/$name.log" 2>&1; then
+    record "$name" pass
+  else
+    record "$name" FAIL
+  fi
+}
+
+if ! make gds views final-picture release11 release11-synth release11-views > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"
@@ -22,19 +35,38 @@ if ! make gds views final-picture > build/signoff/build.log 2>&1; then
 fi
 record build pass
 
-signoff run signoff/conchos_pcd.toml -j 8 ${SIGNOFF_ARGS:-} > build/signoff/signoff.log 2>&1
-status=$?
-verdict=$(grep -h "^SIGNOFF" build/signoff/signoff.log | tail -1)
-echo "$verdict"
-[ $status -eq 0 ] && record signoff pass || record signoff FAIL
+# Sign-off command
+# OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
+for config in conchos_pcd conchos_pcd_eco; do
+  log=build/signoff/$config.log
+  signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
+  status=$?
+  verdict=$(grep -h "^SIGNOFF" "$log" | tail -1)
+  echo "$config: ${verdict:-no verdict}"
+  if [ $status -eq 0 ] && [ "$(tail -1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then
+    record "signoff-$config" pass
+  else
+    record "signoff-$config" FAIL
+  fi
+  verdicts="$verdicts$config ${verdict:-no verdict}"$'\n'
+done
 
-# Own checks: clock insertion and skew by region, gated share, SLVT share, floorplan, scan shift,
-# unknowns
-make clock-checks CHECK_STAGE=final > build/signoff/clock_checks.log 2>&1 && record clock-checks pass || record clock-checks FAIL
-make check-floorplan > build/signoff/check_floorplan.log 2>&1 && record check-floorplan pass || record check-floorplan FAIL
-make scan-shift > build/signoff/scan_shift.log 2>&1 && record scan-shift pass || record scan-shift FAIL
-make xcheck > build/signoff/xcheck.log 2>&1 && record xcheck pass || record xcheck FAIL
+# Own checks of release 1.0: clock insertion and skew by region, gated share, SLVT share,
+# floorplan, scan shift, unknowns
+check clock-checks clock-checks CHECK_STAGE=final
+check check-floorplan check-floorplan
+check scan-shift scan-shift
+check xcheck xcheck
 
-echo "$verdict" >> "$results"
-echo "$failed of $(grep -c . "$results") entries failed; details in build/signoff/"
+# The same on release 1.1, with both handshakes watched in the scan shift, and the equivalence of
+# its netlist to the patched RTL
+check release11-clock-checks release11-clock-checks
+check release11-check-floorplan release11-check-floorplan
+check release11-scan-shift release11-scan-shift
+check release11-scan-control release11-scan-control
+check release11-xcheck release11-xcheck
+check release11-equivalence release11-equivalence
+
+printf "%s" "$verdicts" >> "$results"
+echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"
 [ $failed -eq 0 ]
