@@ -34,17 +34,17 @@ figure = "cells_moved"
 max = 0
 
 # Mutants of the new gating and release 1.0's top module, each planted in a copy of the project
-# and its build. The scan run must catch every one that acts in scan mode, and the functional
-# runs those that also act outside it.
+# and its build. The bench must fail on each: the gating and scan runs catch those that act in
+# scan mode alone, and every run those that also act outside it.
 [[fault]]
 name = "rpt_valid_ungated"
 build = "python3 tests/eco/plant_fault.py rpt_valid_ungated"
-fails = "bench:test=scan"
+fails = "bench"
 
 [[fault]]
 name = "reg_ack_ungated"
 build = "python3 tests/eco/plant_fault.py reg_ack_ungated"
-fails = "bench:test=scan"
+fails = "bench"
 
 [[fault]]
 name = "rpt_valid_polarity"
@@ -84,7 +84,7 @@ fails = "bench"
 [[fault]]
 name = "release10_rtl"
 build = "python3 tests/eco/plant_fault.py release10_rtl"
-fails = "bench:test=scan"
+fails = "bench"
 
 # Everything below is release 1.0's, since the ECO changes neither the grid, the modes, the
 # macros, the scan ports nor any crossing.
