@@ -54,6 +54,8 @@ release11: $(R11_LAYOUT_DIR)/$(DESIGN).gds $(R11_LAYOUT_DIR)/layers.txt
 
 release11-layout: $(R11_LAYOUT_DIR)/$(DESIGN).odb
 
+# The inner make of release11-views takes these files as they are, under release 1.0's names
+ifndef R11_VIEWS_INNER
 $(R11_LAYOUT_DIR)/inputs.sha: $(R11_BASE_DB) $(R11_LAYOUT_INPUTS) FORCE
 	$(call content_stamp,$(R11_LAYOUT_INPUTS),$(R11_LAYOUT_SETTINGS))
 
@@ -70,6 +72,7 @@ $(R11_LAYOUT_DIR)/$(DESIGN).gds: $(R11_LAYOUT_DIR)/$(DESIGN).odb flow/merge_gds.
 	python3 flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
 	  --def $(R11_LAYOUT_DIR)/$(DESIGN).def --top $(DESIGN) --out $@
+endif
 
 # Layers, cuts and sections that the ECO changed, against release 1.0's final DEF
 $(R11_LAYOUT_DIR)/layers.txt: $(R11_LAYOUT_DIR)/$(DESIGN).odb scripts/def_route_diff.py
@@ -124,8 +127,13 @@ R11_LAYOUT_FILES = $(addprefix $(R11_LAYOUT_DIR)/$(DESIGN),.odb .def .v .spef .g
 
 .PHONY: release11-views
 release11-views: release11
-	$(MAKE) --no-print-directory views FINAL_DIR=$(R11_LAYOUT_DIR) VIEWS_DIR=$(R11_VIEWS_DIR) \
+	$(MAKE) --no-print-directory views R11_VIEWS_INNER=1 FINAL_DIR=$(R11_LAYOUT_DIR) VIEWS_DIR=$(R11_VIEWS_DIR) \
 	  $(addprefix -o ,$(R11_LAYOUT_FILES))
+
+# make views writes the views of both releases
+ifndef R11_VIEWS_INNER
+views: release11-views
+endif
 
 # Checks of release 1.1: equivalence of the ECO netlist to the patched RTL, the scan shift with
 # both handshakes watched, the four-state check on the patched RTL and the ECO netlist, and the
