@@ -87,3 +87,11 @@ Timing is at SS (0.63 V, 100 C) with 5% derates and 32 ps setup uncertainty on `
      - none
      - 0 (router and deck, beyond the stock classes)
      - 7,780 of cells, 8,427 of macros (53.11% at the floorplan)
+   * - `R10 <r10-eco.rst>`_
+     - release 1.1 metal-only ECO on R9's database, both releases signed off
+     - +41.7 (sign-off, func SS); ``rpt_valid`` +191.2
+     - 0
+     - +9.2 (sign-off, FF)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - 7,780 of cells, 8,427 of macros; no cell added, removed, resized or moved

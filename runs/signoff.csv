@@ -16,3 +16,20 @@ conchos_pcd,setup_slack_ns,0.041719
 conchos_pcd,synth_cells,47051
 conchos_pcd,timed_endpoints,47503
 conchos_pcd,wire_length_um,395763
+conchos_pcd_eco,bench_id_latency_cycles,671
+conchos_pcd_eco,bench_report_interval_cycles,937
+conchos_pcd_eco,bench_traffic_end_ns,139951
+conchos_pcd_eco,bench_traffic_start_ns,132613
+conchos_pcd_eco,cell_area_um2,7780.14
+conchos_pcd_eco,core_area_um2,27885.1
+conchos_pcd_eco,die_area_um2,31371.5
+conchos_pcd_eco,excepted_endpoints,2036
+conchos_pcd_eco,exceptions,9
+conchos_pcd_eco,hold_slack_ns,0.009176
+conchos_pcd_eco,max_delays_ns,1.06667
+conchos_pcd_eco,period_ns,1.06667
+conchos_pcd_eco,power_mw,22.4386
+conchos_pcd_eco,setup_slack_ns,0.041719
+conchos_pcd_eco,synth_cells,47220
+conchos_pcd_eco,timed_endpoints,47501
+conchos_pcd_eco,wire_length_um,395864
