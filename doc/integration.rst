@@ -858,6 +858,24 @@ of one clk_reg leaf net next to them (``clknet_leaf_124__009889_``), which put 0
 latest sink at SS. The changed wires lie on M1 to M7 and their cuts, and the cells, fill,
 rows, pins and supply nets are release 1.0's.
 
+Entering and leaving scan mode
+------------------------------
+
+The chip's test procedure must keep to the entry rule and the exit procedure of the interface
+specification, since the gate protects the neighbours only while ``scan_mode`` is high. In
+short, the pulse descriptor processor holds ``rpt_ready`` low from before the block's clocks are
+held until ``scan_mode`` is high. To leave, the last load puts 0 into ``u_rpt.filled_q[0]``,
+``u_ctl.ack_q`` and both stages of ``u_ctl.u_rst_smp`` and ``u_ctl.u_rst_reg``, with no capture
+after it. Every chain stage inverts, so the simplest such load alternates on every ``scan_in``
+and ends on 0, at least 782 shifts long, and clears every flop. With ``scan_en`` low,
+``scan_clk`` held low and both resets low, ``scan_mode`` falls. Both resets then stay low for at
+least 48 clk_smp and 6 clk_reg cycles counted from the restart of the clocks, and software writes
+the code library, the code lengths and the configuration again, because the shifts write chain
+data into the library SRAMs. In the chain list of release 1.0 the six flops are chain 9 place 143
+(``filled_q[0]``), chain 15 place 433 (``ack_q``), chain 11 places 3 and 4 (``u_rst_smp``) and
+chain 15 places 207 and 208 (``u_rst_reg``), counted from 0 at ``scan_in`` as in the chain
+list of the hand-off views, which gives every place.
+
 Timing
 ------
 
