@@ -828,6 +828,9 @@ Procedure
    used and left, the nets routed again and the port slack before and after
    (``eco.txt``, ``eco_changes.txt``).
 
+Two spare gates for each port are enough, since the NOR2 of the inverted path and ``scan_mode`` is
+the AND that the rule needs, and the output buffer that already drives the pin stays in place.
+
 The GDS is merged from the DEF as for release 1.0, and ``layers.txt`` compares the DEF with
 release 1.0's section by section and lists the layers and cuts whose wires changed.
 ``make release11-views`` writes the hand-off views of release 1.1 into
