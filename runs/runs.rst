@@ -95,3 +95,11 @@ Timing is at SS (0.63 V, 100 C) with 5% derates and 32 ps setup uncertainty on `
      - none
      - 0 (router and deck, beyond the stock classes)
      - 7,780 of cells, 8,427 of macros; no cell added, removed, resized or moved
+   * - `R11 <r11-release.rst>`_
+     - release 1.1: same layouts as R10, ``--release`` on both configurations: SIGNOFF PASS
+     - +41.7 (sign-off, func SS); ``rpt_valid`` +191.2
+     - 0
+     - +9.2 (sign-off, FF)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - 7,780 of cells, 8,427 of macros; no cell added, removed, resized or moved
