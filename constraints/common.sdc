@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 
 # Reset inputs
 # rst_smp_n and rst_reg_n are asynchronous and each feeds only the first stage of its two-flop
-# synchronizer. We bound that wire to one clk_smp period so it stays short, and leave hold to the
-# synchronizer, which takes the port at any phase.
-set_max_delay -ignore_clock_latency 1066.67 -from [get_ports {rst_smp_n rst_reg_n}]
+# synchronizer. We bound that wire to one clk_smp period of the speed grade so it stays short, and
+# leave hold to the synchronizer, which takes the port at any phase.
+set_max_delay -ignore_clock_latency $::env(SAMPLE_PERIOD) -from [get_ports {rst_smp_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_smp_n rst_reg_n}]

@@ -1,7 +1,8 @@
 # Conchos-PCD, functional mode
 
 # Clocks
-set sample_period 1066.67
+# The speed grade sets the sample period in ps: 1066.67 for 937.5 MHz, 1000 for 1.0 GHz.
+set sample_period $::env(SAMPLE_PERIOD)
 create_clock -name clk_smp -period $sample_period [get_ports clk_smp]
 
 set register_period 8000

@@ -44,7 +44,7 @@ R11_BASE_DB = $(FINAL_DIR)/$(DESIGN).odb
 SPARE_LIST = $(PLACE_DIR)/spares.txt
 R11_LAYOUT_INPUTS = $(FINAL_DIR)/inputs.sha $(SPARE_LIST) eco/spare_eco.tcl flow/setup.tcl $(SDC) $(SHIFT_SDC) \
   constraints/common.sdc
-R11_LAYOUT_SETTINGS = ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS \
+R11_LAYOUT_SETTINGS = SAMPLE_PERIOD ROUTE_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS \
   DETAIL_ROUTE_TIME_LIMIT FILL_CELLS
 export R11_LAYOUT_DIR R11_BASE_DB SPARE_LIST
 

@@ -52,13 +52,16 @@ sources.VSS = [
   ["M7", 338.960, 70.000], ["M7", 349.760, 70.000],
 ]
 
+# The constraints take the speed grade's sample period (ps) from SAMPLE_PERIOD
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SAMPLE_PERIOD = "1066.67" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SAMPLE_PERIOD = "1066.67" }
 
 # Own overwriting models, since the kit's OR a write into the old word
 [[macro]]
