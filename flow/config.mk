@@ -8,6 +8,10 @@ THREADS = 8
 # Sample clock period of the speed grade (ps), read by the constraints of both modes
 SAMPLE_PERIOD = 1066.67
 
+# Synthesis
+# Threshold flavours that synthesis maps to, the first of them for the flops
+SYNTH_VT = LVT RVT
+
 # Floorplan
 CORE_UTILIZATION = 53
 DIE_ASPECT = 4

@@ -6,16 +6,16 @@ POPPY_OPTIONS = -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --s
 SIM_WALL_SECONDS = 900
 
 # Gate-level runs take the routed netlist once it exists, else the placed one
-SIM_NETLIST ?= $(if $(wildcard build/final/$(DESIGN).v),build/final/$(DESIGN).v,$(PLACE_DIR)/$(DESIGN).v)
+SIM_NETLIST ?= $(if $(wildcard $(BUILD)/final/$(DESIGN).v),$(BUILD)/final/$(DESIGN).v,$(PLACE_DIR)/$(DESIGN).v)
 SCAN_CHAIN_LIST ?= $(PLACE_DIR)/scan_chains.txt
 XCHECK_RTL_DIR ?= $(RTL_DIR)
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
 
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(BUILD)/scan
 SCAN_PLUSARGS ?=
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 
 .PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist
 

@@ -6,9 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 LANES ?= 32
-SYNTH_DIR := build/synth$(if $(filter-out 32,$(LANES)),/lanes$(LANES))
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json tools/synth.tcl constraints/func.sdc constraints/common.sdc $(RTL_FILES)
+SYNTH_DIR ?= $(BUILD)/synth$(if $(filter-out 32,$(LANES)),/lanes$(LANES))
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_INPUTS = $(DESIGN_JSON) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(RTL_FILES)
 
 .PHONY: synth synth-inputs eqcheck equivalence
 
@@ -20,12 +21,13 @@ synth: $(SYNTH_DIR)/conchos_pcd.v
 # checkout or a touch alone never starts a synthesis.
 $(SYNTH_DIR)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "LANES=$(LANES)" && $(GATESYN) --version; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && echo "LANES=$(LANES) SAMPLE_PERIOD=$(SAMPLE_PERIOD) SYNTH_VT=$(SYNTH_VT)" \
+	  && $(GATESYN) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/conchos_pcd.v: $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
-	$(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_VT="$(SYNTH_VT)" $(GATESYN) tools/synth.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	awk '$$3 ~ /_ASAP7_75t_|^fakeram/ { all += $$1; if ($$3 ~ /^(BUF|TIE)/) extra += $$1 } \
 	  END { print "cells", all; print "cells without buffers and ties", all - extra }' \
@@ -37,8 +39,8 @@ $(SYNTH_DIR)/conchos_pcd.v: $(SYNTH_DIR)/inputs.sha256
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
 # folder behind build/eq with its inputs copied one level below. The RTL ties scan_out low until the
 # chains are stitched, so that port comes off the reference and off a copy of the netlist.
-EQ_NETLIST ?= build/place/conchos_pcd.v
-EQ_DIR := build/eq
+EQ_NETLIST ?= $(PLACE_DIR)/conchos_pcd.v
+EQ_DIR ?= $(BUILD)/eq
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 

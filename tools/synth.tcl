@@ -10,8 +10,9 @@ set_thread_count 8
 
 # Libraries
 # The first library sets the units (ps, fF), so the SRAM views, which count in ns and pF, come last.
+# SYNTH_VT names the threshold flavours that synthesis may map to, the first of them for the flops.
 set platform $env(FLOW_HOME)/platforms/asap7
-foreach vt {LVT RVT} {
+foreach vt $env(SYNTH_VT) {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
