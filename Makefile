@@ -10,12 +10,18 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
-# Release 1.0 to GDS, then release 1.1 from its final database
+# Release 1.0 to GDS, release 1.1 from its final database, then release 2.0, the 1.0 GHz grade
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds release11
+all: gds release11 grade1g
 
+# GRADE=1g builds the 1.0 GHz grade under build/grade1g with its own settings. Empty, it builds
+# the 937.5 MHz releases.
+GRADE ?=
 include flow/config.mk
+ifeq ($(GRADE),1g)
+include grade1g/config.mk
+endif
 include tools/flow.mk
 include tools/synth.mk
 
@@ -213,7 +219,7 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/picture.sha
 
 # Hand-off views: GDS, LEF, netlist and scan chains, Liberty and SPEF for each corner, SDC for each
 # mode, and the table of the Liberty model beside the block's own port timing
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _scan_chains.txt \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _scan_chains.txt _clock_report.txt \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 VIEW_TABLE = $(VIEWS_DIR)/liberty_vs_block.txt
 TABLE_CORNERS = SS FF
@@ -283,6 +289,16 @@ $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(PLACE_DIR)/scan_chains.txt $(VIEWS_DIR
 	  $(addprefix --lef ,$(KIT_LEFS)) --out $@ || { rm -f $@; exit 1; }
 	$(call check_view,$@)
 
+# Insertion delay and skew by region at SS and FF in both modes, from the final layout. The DEF is
+# taken as it is, so that the inner make never rebuilds a layout for it.
+$(VIEWS_DIR)/$(DESIGN)_clock_report.txt: $(FINAL_DIR)/$(DESIGN).def scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(MAKE) --no-print-directory clock-checks CHECK_DIR=$(FINAL_DIR) -o $< > $(VIEWS_DIR)/clock_report.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/clock_report.log; exit 1; }
+	cp $(FINAL_DIR)/clock_report.txt $@
+	$(call check_view,$@)
+
 # Port timing of the block under the constraints that each corner's model was written from, and
 # the table of both
 $(VIEWS_DIR)/port_timing_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN)_%.lib flow/setup.tcl \
@@ -315,5 +331,9 @@ readme-picture: $(FINAL_DIR)/$(DESIGN).odb
 	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=runs/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# Release 1.1, the ECO on release 1.0's final database
+# Release 1.1, the ECO on release 1.0's final database, and release 2.0, the 1.0 GHz grade. The
+# grade's own make runs the stages above with GRADE=1g.
+ifeq ($(GRADE),)
 include eco/release11.mk
+endif
+include grade1g/grade.mk

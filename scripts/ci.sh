@@ -47,6 +47,15 @@ step release11-source make --no-print-directory release11-source
 signoff_step release11-function conchos_pcd_eco --only lock,design,bench --out build/ci/release11-function
 step gating-mutants make --no-print-directory gating-mutants
 
+# Release 2.0, the 1.0 GHz grade: its design file and bench, its flow through placement with the
+# same checks, and the proof of its placed netlist against release 1.1's RTL
+step grade1g-design make --no-print-directory grade1g-design
+signoff_step grade1g-function conchos_pcd_1g --only lock,design,bench --out build/ci/grade1g-function
+step grade1g-place make --no-print-directory grade1g-place
+step grade1g-floorplan-check make --no-print-directory grade1g-check-floorplan
+step grade1g-equivalence make --no-print-directory grade1g-equivalence
+signoff_step grade1g-early conchos_pcd_1g --early build/grade1g/place/conchos_pcd.def --out build/ci/grade1g-early
+
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

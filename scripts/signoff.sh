@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: rebuilds release 1.0 to GDS and its views, then release 1.1 (the ECO on release
-# 1.0's final database) and its views, runs the sign-off command on both configurations and the
-# project's own checks on both layouts, and ends with one line a check
+# make signoff: rebuilds release 1.0 to GDS and its views, release 1.1 (the ECO on release 1.0's
+# final database) and release 2.0 (the 1.0 GHz grade) with theirs, runs the sign-off command on
+# the three configurations and the project's own checks on the three layouts, and ends with one
+# line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -27,7 +28,8 @@ check() {
   fi
 }
 
-if ! make gds views final-picture release11 release11-synth release11-views > build/signoff/build.log 2>&1; then
+if ! make gds views final-picture release11 release11-synth release11-views grade1g grade1g-views \
+  > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"
@@ -37,7 +39,7 @@ record build pass
 
 # Sign-off command
 # OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco; do
+for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g; do
   log=build/signoff/$config.log
   signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
   status=$?
@@ -66,6 +68,14 @@ check release11-scan-shift release11-scan-shift
 check release11-scan-control release11-scan-control
 check release11-xcheck release11-xcheck
 check release11-equivalence release11-equivalence
+
+# The same on release 2.0's own layout, with both handshakes watched, and the equivalence of its
+# final netlist to release 1.1's RTL
+check grade1g-clock-checks grade1g-clock-checks CHECK_STAGE=final
+check grade1g-check-floorplan grade1g-check-floorplan
+check grade1g-scan-shift grade1g-scan-shift
+check grade1g-xcheck grade1g-xcheck
+check grade1g-equivalence grade1g-equivalence EQ_NETLIST=build/grade1g/final/conchos_pcd.v
 
 printf "%s" "$verdicts" >> "$results"
 echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"
