@@ -382,3 +382,70 @@ sign-off command's gate simulation also runs on the ECO netlist.
        requires both resets.
      - ``scan`` (both resets at their minimum lengths after the restart, released in both
        orders)
+
+Release 2.0 cases
+-----------------
+
+Release 2.0 is the 1.0 GHz grade of release 1.1, laid out again in release 1.0's slot. Its plan
+(section The 1.0 GHz grade of the plan) was reviewed from the requirements, the plan, the
+Conchos-PCD interface specification and the grade's locked limits alone, by a reader who had no
+part in it, with delays computed by hand from the kit's Liberty tables. Nothing was run for the
+review. The grade's first layout (R12) was built while the review went on, and the reviewer did
+not read it. Every case below held for the plan as it then stood, and the fix is in the plan now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The plan gave synthesis at 1000 ps faster mapping and larger drives but no area budget,
+       while the outline is locked. At 54% the core holds 7,490.8 um2 of cells, only 262.8 um2
+       (3.6%) over R7's 7,228.0 um2, so a larger synthesis would fail the floorplan check with no
+       way to move the outline.
+     - moderate
+     - The plan states the budget of 262.8 um2 for what synthesis may add, counted after the scan
+       swap, and keeps a faster mapping to the paths that need it should synthesis exceed it.
+     - floorplan check (R12: 53.47%), CI ``grade1g-floorplan-check``
+   * - G-2
+     - The grade's estimates rest on R8 figures (latency 671 cycles, IR drop 0.65% and 0.66%,
+       insertion 294.1 ps) that other sections of the plan still called unmeasured, and 671
+       measured against 670 counted was not explained.
+     - moderate
+     - Sections Cycle budget, Clocks and modes and Power grid give the figures of R8, and the
+       testbench's count, one cycle over the reading of the RTL, is the one held to the limits.
+     - workload (``id_latency_cycles``)
+   * - G-3
+     - The capture gate's enable budget left out the gate's own delay, the early derate of the
+       root and trunk and the enable setup. With them, 1000 - 427 - 155 - 7 - 32 - 52 leaves
+       about 326 ps for the pin buffer, the OR gate and the wire, not 411 ps.
+     - minor
+     - Both formulas are corrected (393 ps at 937.5 MHz). The path still holds with about
+       240 ps to spare on R7's 87 ps.
+     - sign-off gating slack of the grade
+   * - G-4
+     - The plan did not say whether the utilization check counts scan flops. The swap adds
+       663 um2 (2.25 points), and a netlist counted before it would read 50.86%.
+     - minor
+     - The plan states that the floorplan stage swaps the flops before it writes its DEF, so the
+       check counts scan flops.
+     - floorplan check
+   * - G-5
+     - Hold at the SRAM pins rested on a figure of R6, whose core and capture gate differ from
+       this slot, and +6.9 ps is already under the ECO's 7 ps hold margin. Every SRAM input needs
+       63 ps of minimum delay, of which a scan flop gives 25 to 31 ps at FF.
+     - minor
+     - The plan makes hold at the SRAM pins a class of its own and cites the grade's own layout.
+     - sign-off hold at FF (R12: +8.9 ps at ``u_cap.u_buf_s1_p0_h1`` ``wd_in[11]``)
+   * - G-6
+     - The SLVT rule could not be checked: the SLVT share script measures only the share, so an
+       SLVT cell put in by synthesis or the placement repair would break the rule unseen.
+     - minor
+     - ``scripts/vt_share.py`` also reads the placement and fails when any cell there is SLVT.
+       ``make clock-checks`` passes it the placed DEF. Given the grade's final DEF in place of
+       the placement, it fails (2,770 SLVT cells, R12).
+     - clock checks of every layout

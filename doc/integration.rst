@@ -937,6 +937,27 @@ gates through every testbench run on the simulator, and the sign-off configurati
 them, release 1.0's top module among them, as faults that its bench must catch.
 
 
+The 1.0 GHz grade
+=================
+
+Release 2.0 runs clk_smp at 1.0 GHz with release 1.1's function, ports and port budgets in
+absolute time. It takes the same slot as release 1.0, with the outline, pins, pin order, M7 supply
+pins and M8 feed points given above, so a channel can hold either grade without a change to the
+chip's floorplan. Its netlist, placement, clock tree and wires are its own, and the chip must use
+the grade's own views.
+
+``make grade1g`` builds the grade from release 1.1's patched sources in ``build/grade1g``, and
+``make grade1g-views`` writes its hand-off views to ``build/grade1g/views`` with release 1.0's view
+rules. The scan chains are stitched on the grade's own placement, so the chip's patterns and the
+six flops that the exit procedure of release 1.1 needs must be taken from the grade's chain list.
+The test procedure itself is unchanged.
+
+Power scales with the clock. The IR-drop check loads each ``fakeram_256x64`` with 1.6 mW and each
+``fakeram_256x128`` with 3.2 mW (1.5 and 3 mW at 937.5 MHz), the standard cells' dynamic power
+rises by about 6.7%, and leakage rises with the grade's SLVT share. The grade's power, IR drop,
+slack, clock figures and placed cell count are given in the run record of its sign-off.
+
+
 Open items
 ==========
 

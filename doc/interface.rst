@@ -168,6 +168,13 @@ them shift on ``scan_clk`` while ``scan_mode`` and ``scan_en`` are high. In func
 scan ports are timed against the trunk that their chain shifts on, with 40% of its period
 (426.7 ps on clk_smp, 3.2 ns on clk_reg).
 
+Releases 1.0 and 1.1 run clk_smp at 937.5 MHz, and release 2.0 runs it at 1.0 GHz (1.000 ns) with
+release 1.1's behaviour. The ports, their sides and their budgets in absolute time (427 ps, 480 ps
+and 4.0 ns) are the same in every release, and so is every cycle count in this document. The
+figures above that are tied to the period follow it, so at 1.0 GHz the reset wire is bound to
+1000 ps and the scan ports get 400 ps in functional mode. A minimum reset of 48 clk_smp cycles is
+48 ns at 1.0 GHz, and a reset of 52 ns or more still meets both minimum lengths.
+
 
 Sample stream
 =============

@@ -15,7 +15,9 @@ SRAM macros and 32 correlator lanes. The specification estimated about 50,000 pl
 the placement of R3 holds 50,585. The block fits a 4:1 strip between the channelizer to the
 north and the pulse descriptor processor to the south. The ports, the registers and every rule
 that a testbench checks at them are given in the Conchos-PCD interface specification, and what
-chip integration needs is collected in the Conchos-PCD integration notes.
+chip integration needs is collected in the Conchos-PCD integration notes. This plan covers both
+speed grades, releases 1.0 and 1.1 at 937.5 MHz and release 2.0 at 1.0 GHz, whose budgets are given
+in section The 1.0 GHz grade.
 
 
 Data flow
@@ -595,8 +597,9 @@ cycles apart with ``rpt_ready`` high. Closer pulses are still reported in order,
 the correlator.
 
 These counts come from reading the RTL. The measured figures come from the testbench's sustained
-workload run, which prints ``id_latency_cycles`` and ``report_interval_cycles``. No figure from
-that run is recorded here yet.
+workload run, which prints ``id_latency_cycles`` and ``report_interval_cycles``. In R8 it gave 671
+and 937 cycles, and the testbench's figure, which counts one cycle more than the reading above, is
+the one held to the limits.
 
 
 Clocks and modes
@@ -660,8 +663,8 @@ The clk_smp trunk rises on M5 and M7 from the root mux to the strip's centre lin
 ways along the long axis on M6, with a double-width, double-spacing rule and large clock buffers
 about 80 um apart. M7 is vertical in this kit, which is why the long run is on M6. Trunk buffers
 and gates may be SLVT. Every clk_smp port register sits within 53 ps (5% of the period) of the
-mean clock arrival. The trunk and the regional trees are not built yet, and R1 to R3 were timed
-with ideal clocks.
+mean clock arrival. R1 to R3 were timed with ideal clocks, and the trunk and the regional trees
+stand from R4 on (section Insertion delay and skew).
 
 Regional gates
 --------------
@@ -719,9 +722,10 @@ edge was never counted. The path from
 the port to the gate is still the one OR gate, and the port also feeds the enable register.
 
 The capture gate's ``pulse_present`` path is the tightest enable. ``pulse_present`` arrives
-427 ps after the mean clock arrival, while the gate's clock arrives about one regional tree
-(130 ps) before the mean. That leaves 1066.67 - 427 - 130 - 32 = about 478 ps for the pin
-buffer, the OR gate, the wire and the gate's enable setup. The gate therefore sits on the trunk
+427 ps after the mean clock arrival, while the gate's clock arrives about one regional tree and
+the gate itself (155 ps) before the mean. The 5% early derate on the root and trunk takes about
+7 ps more and the enable setup of an LVT ICGx2 at SS 52 ps, which leaves
+1066.67 - 427 - 155 - 7 - 32 - 52 = about 393 ps for the pin buffer, the OR gate and the wire. The gate therefore sits on the trunk
 directly below the ``pulse_present`` pin, with nothing but the pin buffer and the OR gate between
 them.
 
@@ -1058,8 +1062,232 @@ The stacked V6 cuts between M6 and M7 stand at a pitch of 0.078 um, because at t
 they came 34 nm apart against the kit's 45 nm. Static IR drop is computed with the supply fed at
 the crossings of the chip's M8 straps with the M7 straps, at the pitch assumed in the Conchos-PCD
 integration notes (section Power grid and feed), rather than over the whole area, with 1.5 mW per
-256x64 macro and 3 mW per 256x128 macro. The limit is 3% per rail. No IR-drop run has been made
-yet.
+256x64 macro and 3 mW per 256x128 macro. The limit is 3% per rail, and R8 gave 0.65% on VDD
+and 0.66% on VSS.
+
+
+The 1.0 GHz grade
+=================
+
+Release 2.0 is a speed grade of release 1.1 that runs clk_smp at 1.0 GHz (a 4.0 GS/s ADC divided
+by 4), with release 1.1's function in the same slot, so a channel can hold either grade. The
+period drops from 1066.67 to 1000 ps, and every path timed within one period loses 66.7 ps. The
+port budgets (427 ps in, 480 ps out, 4.0 ns on the register port), the clock uncertainty, the
+derates and the limits on insertion delay and skew stay as they are, and the specification's
+limits for the grade are in ``signoff/conchos_pcd_1g.limits.toml``. The 1.0 GHz figures below are
+budgets and estimates. What the grade measures goes into its own run records.
+
+Sources and cycle budgets
+-------------------------
+
+The grade is built from release 1.1's patched sources, so it has the gating of ``rpt_valid`` and
+``reg_ack`` in scan mode. ``make release11-source`` applies release 1.1's patches to a copy under
+``build/release11/src``, and ``make grade1g`` runs release 1.0's stages on that copy in
+``build/grade1g`` (``make grade1g-place`` and so on). The grade is not an ECO, and its netlist and
+layout are its own.
+
+The constraints of both modes read the sample period from ``SAMPLE_PERIOD``, which is set once for
+each grade, 1066.67 in ``flow/config.mk`` for 937.5 MHz and 1000 in ``grade1g/config.mk`` for
+1.0 GHz. Each sign-off configuration passes its grade's value to both modes. The reset wire bound
+(one period) and the budgets given as a share of the period follow it. At 1.0 GHz the scan ports
+get 400 ps (40%) in functional mode, and every clk_smp port register must sit within 50 ps (5%) of
+the mean clock arrival, where R8 measured 12.2 ps.
+
+The cycle budgets are counted in cycles and do not change. A pulse is identified within 850 cycles
+of its last beat (670 by the count under Cycle budget, 671 measured in R8), and reports come at
+most 937.5 cycles apart. At 1.0 GHz the same counts are shorter in time (850 ns instead of 907 ns),
+and one pulse per microsecond leaves 1,000 cycles, so the testbench's workload with pulses 937
+cycles apart is stricter than the grade needs.
+
+Budget by path class
+--------------------
+
+The tables give each class on release 1.0's layout and the same layout timed at 1000 ps, which for
+a path within one period is the 937.5 MHz figure less 66.7 ps. Flow figures come from the flow's
+own extraction, and sign-off figures, which read about 9 ps better on the same layout (R7 against
+R8), from the sign-off command. A class that is not among the five worst clk_smp endpoints of
+R9's layout (all lanes and Farrow, +32.3 to +38.0 ps on the flow) is given as at least +38.0 ps.
+The Gardner loop stays at 10 cycles and the NCO's accumulate and wrap at one, so none of their
+stages can take a register.
+
+.. list-table:: Paths within one period, func mode at SS (ps)
+   :header-rows: 1
+   :widths: 32 24 14 30
+
+   * - Class and worst path
+     - 937.5 MHz
+     - Same layout at 1.0 GHz
+     - Margin from
+   * - correlator lanes, ``u_cor.g_group[1].u_group.rx_q[0]`` to
+       ``g_lane[4].u_lane.score[11]``
+     - +41.7 sign-off (R8), +32.3 flow (R7)
+     - -25.0 sign-off
+     - synthesis, and SLVT in the subtract, modulo and cosine lookup
+   * - Farrow interpolator (loop edges 4 to 6), ``u_trec.u_farrow_q.y[9]``
+     - +27.6 flow, routing stage (R7)
+     - -39.1 flow
+     - synthesis of the products for speed, sizing, SLVT
+   * - Gardner detector and loop filter (edges 7 to 9), ``u_trec.det_d_q_q`` to
+       ``u_trec.error_q``
+     - +60.4 sign-off on the larger core of R6, at least +38.0 flow (R9)
+     - at least -28.7 flow
+     - sizing and SLVT
+   * - NCO 24-bit accumulate and wrap (edge 10), ``u_trec.integ_q`` to ``u_trec.nco_q``
+     - at least +38.0 flow (R9)
+     - at least -28.7 flow
+     - sizing and SLVT in the sum, with the NCO and filter registers placed together
+   * - SRAM reads, writes and addresses (estimate)
+     - at least +38.0 flow (R9)
+     - at least -28.7 flow
+     - sizing on the replay address
+
+The SRAM figures rest on the typical-only timing view with its 10% derate and are estimates. The
+view's 218 ps from clock to output and 50 ps of setup become 240 and 55 ps. A read register beside
+its macro then has 1000 - 32 - 240 = 728 ps for the wire and its own setup, and addresses, write
+data and enables must reach the pins 913 ps after the launching clock pin, before skew. The longest
+of these is the replay read address, from the NCO register through the address arithmetic of edge
+1 and the slot steering in capture to the pins of four SRAMs.
+
+Hold at the SRAM pins does not depend on the period, but it is a class of its own. The view's 50 ps
+of hold becomes 55 ps with the derate, so with 8 ps of uncertainty every input needs 63 ps of
+minimum delay from its launching clock pin, before skew. The write registers drive the pins
+directly, and a scan flop gives 25 to 31 ps from clock to output at FF, so the hold repair must add
+the rest in delay cells or wire on every address, data and enable pin, in every SRAM and at every
+change of the placement. On the grade's first layout the thinnest of these read +8.9 ps at FF
+(``u_cap.write_data_q[75]`` to ``u_cap.u_buf_s1_p0_h1`` ``wd_in[11]``, sign-off of R12).
+
+.. list-table:: Port, enable and clock budgets in absolute time (ps)
+   :header-rows: 1
+   :widths: 32 24 14 30
+
+   * - Path or figure
+     - 937.5 MHz
+     - 1.0 GHz
+     - Margin from
+   * - ``pulse_present`` to ``u_clk.u_gate_cap.u_icg/ENA``, input delay 427
+     - +307.9 flow (R7), pin buffer and OR gate 87
+     - +241.2, estimate
+     - none needed, the gate stands under the pin
+   * - ``rpt_ready`` into the report FIFO, input delay 427
+     - -48.4 flow after the tree, at least +38.0 on the final layout (R9)
+     - at least -28.7 flow
+     - sizing of its fanout into the FIFO entries
+   * - ``rpt_valid`` through the two scan gates, output delay 480
+     - +191.2 sign-off (R10), +248.8 without the gates (R9)
+     - +124.5, estimate
+     - the gating synthesized beside the FIFO
+   * - clk_smp insertion delay and skew, at most 350 and 80
+     - 294.1 and 51.7 at SS, skew 36.0 at FF (R8)
+     - limits unchanged
+     - the trunk, gates and balancing of R8
+
+The capture gate keeps the budget set under Regional gates. ``pulse_present`` arrives 427 ps after
+the mean clock arrival and the gate's clock about one regional tree and the gate (155 ps) before
+it, with about 7 ps of early derate and 52 ps of enable setup, which leaves
+1000 - 427 - 155 - 7 - 32 - 52 = about 326 ps (393 ps at 937.5 MHz) for the pin buffer, the OR gate
+and the wire. The pin buffer and the OR gate took 87 ps in R7. ``rpt_valid`` has 1000 - 480 = 520 ps from the mean arrival to its pin,
+against 586.67 ps. Release 1.1 put an inverter and a NOR2 from a spare group up to 53.9 um off the
+path in front of the output buffer, which cost 57.6 ps (R9 against R10). In the grade the same
+gating comes from the patched RTL and is placed with the FIFO's output register, so we expect a
+figure between R10's and R9's, each less 66.7 ps.
+
+The trunk to the far regions keeps its limits and loses nothing to the period. Its tree is built
+again on the grade's placement, and the correlator's tree, which set the latest sink in R8, grows
+with every cell that repair adds to the lanes, so R8's 55.9 ps of insertion margin is the figure
+to watch.
+
+On R9's layout the worst path moves through the flow from the CORDIC at synthesis
+(``u_slc.u_cordic.z_q``, -86.8 ps with ideal clocks) to the Farrow's ``t_q`` to ``y`` stage after
+placement (+4.6 ps), ``rpt_ready`` after the tree (-48.4 ps before repair), the Farrow's ``y[9]``
+after that repair (+26.3 ps) and the lanes from routing on. The grade's first synthesis and
+placement lead with the CORDIC, then the Farrow, the detector and the lanes, and its first clock
+tree with the lanes.
+
+Closing the 67 ps
+-----------------
+
+We take the 66.7 ps back in the order below, each step only on paths that the one before leaves
+short. The shares are planned for the lanes and the Farrow stages, 67 ps in all, and the grade's
+run records will show what each step gave.
+
+.. list-table:: Where the margin comes from (planned, ps)
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Step
+     - Share
+     - How
+   * - synthesis at 1000 ps
+     - 20
+     - same sources and script, faster adders and products and larger drives on the datapaths
+   * - cell sizing in repair
+     - 15
+     - placement and every later repair resize cells and swap RVT for LVT, which is unrestricted
+   * - SLVT
+     - 25
+     - from the clock stage on, by the rule below
+   * - placement
+     - 7
+     - timing-driven, in the same regions, keeping the lane groups and the loop compact
+   * - clock latency at the gates
+     - 0
+     - only for a gate enable that runs short, by a delay buffer ahead of its gate (as ahead of
+       trec and slc), at the cost of insertion
+
+On R9's layout the clock stage's repair, which may take SLVT, raised the worst func SS setup from
+-48.4 ps after the tree to +26.3 ps and ended with 3.3% of the cells SLVT (flow). For the grade,
+sizing and SLVT together must give 40 ps of the 67. A cell may be SLVT only if it is one of these:
+
+* a cell of the clock tree, as in release 1.0 (pin buffers, trunk buffers, root muxes, regional
+  gates, SRAM clock buffers and the tree's own buffers)
+* a cell that a repair adds or resizes from the clock stage on, in the clock stage, in routing or
+  in the ECO stage, where the repairs mend slew, capacitance and fanout, setup under the stage's
+  margin (5 ps at the clock stage, 0 ps in routing and the ECO stage) and hold, and pick the
+  flavour by timing
+
+Synthesis maps to LVT and RVT alone (``SYNTH_VT``), and the placement repair takes no SLVT
+(``DONT_USE_CELLS``), so every SLVT cell outside the tree was put there by a repair after the tree.
+The share is measured on
+the final layout by the project's ``scripts/vt_share.py`` (in ``make grade1g-clock-checks``), over
+every standard cell except taps, fill, decap and the SRAMs. The specification's limit is 35%, about
+18,800 cells at R8's count, where R8 had 3.3% (1,750 of 53,715).
+
+What the grade costs
+--------------------
+
+Dynamic power scales with the clock, by 1000/937.5 (6.7%). R8 drew 22.44 mW on the workload run at
+TT, 20.8 mW of it in the SRAMs, which scales to about 23.9 mW (estimate). The grade's limits load
+each 256x64 SRAM with 1.6 mW and each 256x128 SRAM with 3.2 mW, against 1.5 and 3.0 mW. Leakage
+does not follow the clock, but it rises with the SLVT share, because an SLVT cell leaks far more
+than the LVT cell of the same function.
+
+Hold does not depend on the period, but faster and larger cells and shorter wires shorten the
+minimum paths at FF. The thinnest hold of R8 was +9.2 ps at FF in both modes, on a scan path from
+``u_slc.u_cordic.z_q[8][0]`` straight into the SI of ``z_q[7][5]``, and such paths lose the most
+when the launching flop becomes SLVT or larger. The hold margins stay (5 ps at the clock stage and
+in routing, 7 ps in the ECO stage), so we expect more delay cells than in R8, mostly on scan paths.
+
+The grade carries release 1.0's spare cells, 16 groups and 112 cells, placed by ``flow/spares.tcl``
+with the same settings and fixed from placement on, so a later fix to the grade can be made as a
+metal-only ECO in the same way as release 1.1.
+
+The slot
+--------
+
+The grade keeps release 1.0's slot: the die of 354.24 x 88.56 um, the core of 349.92 x 84.24 um
+(312 rows), the macro places, the pins and their order, the power grid with its M7 supply pins,
+and the M8 feed points. The floorplan runs with release 1.0's settings, and its check must still
+find utilization within 53 +- 1% with the cells that synthesis adds at 1000 ps. The floorplan stage
+swaps every flop for its scan twin before it writes its DEF, so the check counts the scan flops.
+At 54% the core holds 7,490.8 um2 of cells, 262.8 um2 more than R7's 7,228.0 um2, and that is the
+budget for what synthesis at 1000 ps may add. Placement, the tree and the repairs add cells later
+and are not counted. Should synthesis exceed it, the faster mapping is kept to the paths that
+need it rather than the outline moving, since the outline is part of the slot. The grade's sign-off
+configuration (``signoff/conchos_pcd_1g.toml``) has a frozen table that checks the pins, the pin
+order and the outline against release 1.0's final DEF. Its IR-drop check feeds the grid at the
+same 132 crossings, written from that DEF, with the SRAMs at 1.6 and 3.2 mW, against 3% per rail.
+R8 gave 0.65% on VDD and 0.66% on VSS with 1.5 and 3.0 mW. With every load 6.7% higher the drop
+scales to about 0.69% and 0.70% (estimate, before the added leakage).
 
 
 Correlator lanes
