@@ -109,7 +109,7 @@ clock-checks: $(CHECK_DIR)/$(DESIGN).def
 	  2>/dev/null; \
 	grep -h "^CLOCK REPORT\|^fault" $(CHECK_DIR)/clock_report.txt; \
 	python3 scripts/gate_share.py $< --out $(CHECK_DIR)/gate_share.txt || status=1; \
-	python3 scripts/vt_share.py $< --out $(CHECK_DIR)/vt_share.txt || status=1; \
+	python3 scripts/vt_share.py $< --before-tree $(PLACE_DIR)/$(DESIGN).def --out $(CHECK_DIR)/vt_share.txt || status=1; \
 	exit $$status
 
 # Picture of the clk_smp network of a stage's layout: trunk, gates, and the sinks by region

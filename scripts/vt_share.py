@@ -13,17 +13,11 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("--max-share", type=float, default=35.0, help="percent")
-    parser.add_argument("--out", help="also write the result here")
-    args = parser.parse_args()
-
+def flavours(def_file):
     counts = Counter()
     unknown = []
     skipped = 0
-    for inst, master in read_components(args.def_file).items():
+    for master in read_components(def_file).values():
         if master.startswith("fakeram") or PHYSICAL.match(master):
             skipped += 1
             continue
@@ -32,7 +26,18 @@ def main():
             unknown.append(master)
             continue
         counts[match.group(1)] += 1
+    return counts, unknown, skipped
 
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--max-share", type=float, default=35.0, help="percent")
+    parser.add_argument("--before-tree", help="DEF of the placement, which must hold no SLVT cell")
+    parser.add_argument("--out", help="also write the result here")
+    args = parser.parse_args()
+
+    counts, unknown, skipped = flavours(args.def_file)
     total = sum(counts.values())
     lines = [f"layout {args.def_file}"]
     if total == 0:
@@ -46,6 +51,13 @@ def main():
         verdict = "PASS" if share <= args.max_share and not unknown else "FAIL"
     if unknown:
         lines.append(f"{len(unknown)} cells of no known flavour, first {unknown[0]}")
+
+    # SLVT comes only from the tree and the repairs after it, so the placement holds none
+    if args.before_tree:
+        placed, placed_unknown, _ = flavours(args.before_tree)
+        lines.append(f"placement {args.before_tree}: {sum(placed.values())} cells, {placed['SL']} SLVT")
+        if placed["SL"] or placed_unknown or not placed:
+            verdict = "FAIL"
     lines.append(f"VT SHARE {verdict}")
     text = "\n".join(lines)
     print(text)
