@@ -12,6 +12,19 @@ source $platform/setRC.tcl
 set_dont_use $::env(ROUTE_DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Slew margin
+# Our extraction reads slews a few picoseconds under sign-off's. Where ECO_MAX_TRANSITION is set,
+# every pin of both modes is held to that tighter limit (ps), so that the ECO mends a pin that
+# sign-off would find just over the library's limit.
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  }
+  set_mode func
+  note "Slew limit in the ECO: $::env(ECO_MAX_TRANSITION) ps on every pin"
+}
+
 # Extracted parasitics
 # Each scene reads the SPEF under its own name, so that no scene keeps the parasitics of another.
 proc time_extracted {} {

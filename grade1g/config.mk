@@ -14,3 +14,8 @@ NETLIST = $(BUILD)/synth/$(DESIGN).v
 # Checks
 # Both handshakes are watched in the scan shift, as on release 1.1.
 SCAN_PLUSARGS = +handshakes
+
+# ECO
+# On R12's layout sign-off read one pin at 323.2 ps of slew at SS against the library's 320 ps,
+# where our extraction read it under the limit. The grade's ECO holds every pin to 300 ps.
+ECO_MAX_TRANSITION = 300
