@@ -326,9 +326,10 @@ signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 # Small picture of the routed block for the README, committed under runs/
+README_PICTURE ?= runs/layout.png
 .PHONY: readme-picture
 readme-picture: $(FINAL_DIR)/$(DESIGN).odb
-	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=runs/layout.png \
+	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(README_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # Release 1.1, the ECO on release 1.0's final database, and release 2.0, the 1.0 GHz grade. The

@@ -12,6 +12,7 @@ RTL_DIR = $(R11_SOURCE_DIR)/rtl
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 
 # Checks
+README_PICTURE = runs/layout_1g.png
 # Both handshakes are watched in the scan shift, as on release 1.1.
 SCAN_PLUSARGS = +handshakes
 
