@@ -46,7 +46,7 @@ define content_stamp
 endef
 
 # Floorplan, power grid, taps and scan flops
-FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PIN_DEF)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))

@@ -358,32 +358,116 @@ proc span {side from to} {
   return "$side:[format %.3f [microns $from]]-[format %.3f [microns $to]]"
 }
 
-place_pin -pin_name clk_smp -layer $pin_layer_ns \
-  -location [list [microns [expr {$die_width / 2}]] 0] -force_to_die_boundary
-place_pin -pin_name pulse_present -layer $pin_layer_ns \
-  -location [list [microns $capture_gate_x] [microns $die_height]] -force_to_die_boundary
-
-set half_0 {}
-set half_1 {}
-foreach name [port_names s_axis_tdata*] {
-  regexp {\[(\d+)\]} $name -> bit
-  if {$bit < 64} {
-    lappend half_0 $name
-  } else {
-    lappend half_1 $name
+# Pins of a reference layout
+# A speed grade takes release 1.0's slot, so with PIN_DEF set every signal pin is copied box for
+# box from that DEF instead of being placed again, and each copy is checked against it.
+proc reference_pins {def_file} {
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]
+      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    stage_fail "$def_file has no units or no PINS section"
   }
+  set scale [expr {[[ord::get_db_block] getDbUnitsPerMicron] / $def_units}]
+  set pins [dict create]
+  foreach statement [split $section ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || [string match "*+ SPECIAL*" $statement]} {
+      continue
+    }
+    if {![regexp {^-\s+(\S+)} $statement -> name]
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer x1 y1 x2 y2]
+        || ![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $statement -> px py orient]} {
+      stage_fail "unreadable pin in $def_file: [string range $statement 0 80]"
+    }
+    set corners {}
+    foreach {x y} [list $x1 $y1 $x2 $y2] {
+      switch -- $orient {
+        N {lappend corners $x $y}
+        W {lappend corners [expr {-$y}] $x}
+        S {lappend corners [expr {-$x}] [expr {-$y}]}
+        E {lappend corners $y [expr {-$x}]}
+        FN {lappend corners [expr {-$x}] $y}
+        FW {lappend corners [expr {-$y}] [expr {-$x}]}
+        FS {lappend corners $x [expr {-$y}]}
+        FE {lappend corners $y $x}
+        default {stage_fail "pin $name in $def_file has orientation $orient"}
+      }
+    }
+    lassign $corners ax ay bx by
+    dict set pins $name [list $layer \
+      [expr {($px + min($ax, $bx)) * $scale}] [expr {($py + min($ay, $by)) * $scale}] \
+      [expr {($px + max($ax, $bx)) * $scale}] [expr {($py + max($ay, $by)) * $scale}]]
+  }
+  return $pins
 }
-set_io_pin_constraint -pin_names $half_0 \
-  -region [span top [$core xMin] [expr {[lindex [dict get $column_x 1,0] 0] + $ram_width}]]
-set_io_pin_constraint -pin_names $half_1 \
-  -region [span top $east_pair [expr {$east_pair + $pair_width}]]
-set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tlast} -region [span top $gap_west $gap_east]
-set_io_pin_constraint -pin_names [port_names rpt_*] \
-  -region [span bottom [region_x 4] [$core xMax]]
-set east_ports [concat [port_names clk_reg] [port_names rst_*] [port_names reg_*] \
-  [port_names scan_*]]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+
+if {$::env(PIN_DEF) ne ""} {
+  set reference [reference_pins $::env(PIN_DEF)]
+  set tech [[ord::get_db] getTech]
+  set copied 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $reference $name]} {
+      stage_fail "pin $name is not in $::env(PIN_DEF)"
+    }
+    lassign [dict get $reference $name] layer x1 y1 x2 y2
+    set bpin [lindex [$bterm getBPins] 0]
+    if {$bpin eq ""} {
+      set bpin [odb::dbBPin_create $bterm]
+    }
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  if {$copied != [dict size $reference]} {
+    stage_fail "$copied pins copied, $::env(PIN_DEF) has [dict size $reference]"
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set placed [list [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$placed ne [dict get $reference $name]} {
+      stage_fail "pin $name stands at $placed, not at [dict get $reference $name] of $::env(PIN_DEF)"
+    }
+  }
+  note "Pins: $copied copied from $::env(PIN_DEF)"
+} else {
+  place_pin -pin_name clk_smp -layer $pin_layer_ns \
+    -location [list [microns [expr {$die_width / 2}]] 0] -force_to_die_boundary
+  place_pin -pin_name pulse_present -layer $pin_layer_ns \
+    -location [list [microns $capture_gate_x] [microns $die_height]] -force_to_die_boundary
+
+  set half_0 {}
+  set half_1 {}
+  foreach name [port_names s_axis_tdata*] {
+    regexp {\[(\d+)\]} $name -> bit
+    if {$bit < 64} {
+      lappend half_0 $name
+    } else {
+      lappend half_1 $name
+    }
+  }
+  set_io_pin_constraint -pin_names $half_0 \
+    -region [span top [$core xMin] [expr {[lindex [dict get $column_x 1,0] 0] + $ram_width}]]
+  set_io_pin_constraint -pin_names $half_1 \
+    -region [span top $east_pair [expr {$east_pair + $pair_width}]]
+  set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tlast} -region [span top $gap_west $gap_east]
+  set_io_pin_constraint -pin_names [port_names rpt_*] \
+    -region [span bottom [region_x 4] [$core xMax]]
+  set east_ports [concat [port_names clk_reg] [port_names rst_*] [port_names reg_*] \
+    [port_names scan_*]]
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+  place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+}
 
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}}]

@@ -11,6 +11,10 @@ RTL_DIR = $(R11_SOURCE_DIR)/rtl
 # The outer make exports release 1.0's netlist, which the grade's own make must not take
 NETLIST = $(BUILD)/synth/$(DESIGN).v
 
+# Floorplan
+# The slot's pins and pin order are release 1.0's, copied from its floorplan
+PIN_DEF = build/floorplan/$(DESIGN).def
+
 # Checks
 README_PICTURE = runs/layout_1g.png
 # Both handshakes are watched in the scan shift, as on release 1.1.

@@ -9,7 +9,8 @@ G1_MAKE = $(MAKE) --no-print-directory GRADE=1g
 grade1g: grade1g-design
 	$(G1_MAKE) gds
 
-grade1g-design: release11-source
+# Release 1.0's floorplan gives the grade its pins.
+grade1g-design: release11-source floorplan
 	$(G1_MAKE) grade-design
 
 grade1g-%: grade1g-design
