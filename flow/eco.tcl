@@ -25,6 +25,51 @@ if {$::env(ECO_MAX_TRANSITION) ne ""} {
   note "Slew limit in the ECO: $::env(ECO_MAX_TRANSITION) ps on every pin"
 }
 
+# Nets held constant
+# Our timer gives a net that case analysis holds constant next to no slew, where sign-off reads
+# its real slew (R12: 323.2 ps at _051222_/B, behind the inverted scan_mode). With
+# ECO_MAX_TRANSITION set, the limits are checked and mended with every case analysis of both
+# modes lifted, and then set again as each mode's constraints gave it.
+set case_lines [dict create]
+if {$::env(ECO_MAX_TRANSITION) ne ""} {
+  foreach mode {func shift} {
+    set_mode $mode
+    write_sdc $out_dir/case_$mode.sdc
+    set handle [open $out_dir/case_$mode.sdc]
+    dict set case_lines $mode [lsearch -all -inline [split [read $handle] \n] "set_case_analysis *"]
+    close $handle
+  }
+  set_mode func
+  note "Case analysis lifted for the limits: [join [concat {*}[dict values $case_lines]] {; }]"
+}
+
+proc lift_case_analysis {lifted} {
+  global case_lines
+  if {[dict size $case_lines] == 0} {
+    return
+  }
+  dict for {mode lines} $case_lines {
+    set_mode $mode
+    foreach line $lines {
+      if {![regexp {^set_case_analysis \S+ (.+)$} $line -> objects]} {
+        stage_fail "unreadable case analysis: $line"
+      }
+      if {$lifted} {
+        eval unset_case_analysis $objects
+      } else {
+        eval $line
+      }
+    }
+  }
+  set_mode func
+}
+
+proc repair_limits {} {
+  lift_case_analysis 1
+  repair_design
+  lift_case_analysis 0
+}
+
 # Extracted parasitics
 # Each scene reads the SPEF under its own name, so that no scene keeps the parasitics of another.
 proc time_extracted {} {
@@ -79,6 +124,7 @@ proc misses {worst} {
 # stops the stage rather than counting nothing.
 proc limit_violations {} {
   global timing_scenes
+  lift_case_analysis 1
   set count 0
   foreach {scene label} $timing_scenes {
     with_output_to_variable text {
@@ -97,6 +143,7 @@ proc limit_violations {} {
       stage_fail "unexpected line in the limit report of $label: $line"
     }
   }
+  lift_case_analysis 0
   return $count
 }
 
@@ -232,7 +279,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(GLOBAL_ROUTE_ADJUSTMENT)
 global_route -start_incremental
 if {$limits_before > 0} {
-  repair_design
+  repair_limits
 }
 if {[lsearch -glob $missed "* setup"] >= 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -242,7 +289,7 @@ if {[lsearch -glob $missed "* hold"] >= 0} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
   # Hold buffers on long nets can break a slew or load limit of their own.
-  repair_design
+  repair_limits
 }
 
 foreach object $held {
