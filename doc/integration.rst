@@ -548,7 +548,8 @@ Hand-off views
 
 The views are written from the final layout into ``build/views`` and are never committed.
 ``make views`` builds them, and ``make signoff`` builds them from a checkout together with every
-stage before them.
+stage before them. Release 1.1's views go to ``build/release11/views`` and those of the 1.0 GHz
+grade to ``build/grade1g/views``, with the same files.
 
 .. list-table:: Views
    :header-rows: 1
@@ -574,6 +575,9 @@ stage before them.
      - The scan chains in shift order, for test integration.
    * - ``liberty_vs_block.txt``
      - The Liberty model's port timing beside the block's own, by port group.
+   * - ``conchos_pcd_clock_report.txt``
+     - Insertion delay and skew of clk_smp by region at SS and FF in both modes, with the
+       earliest and latest sink of each region.
 
 The folder also holds the logs, the constraint copies that the models are written from
 (``constraints_SS`` and so on), the block's port timing and the slack records of the SDC
@@ -953,9 +957,45 @@ six flops that the exit procedure of release 1.1 needs must be taken from the gr
 The test procedure itself is unchanged.
 
 Power scales with the clock. The IR-drop check loads each ``fakeram_256x64`` with 1.6 mW and each
-``fakeram_256x128`` with 3.2 mW (1.5 and 3 mW at 937.5 MHz), the standard cells' dynamic power
-rises by about 6.7%, and leakage rises with the grade's SLVT share. The grade's power, IR drop,
-slack, clock figures and placed cell count are given in the run record of its sign-off.
+``fakeram_256x128`` with 3.2 mW (1.5 and 3 mW at 937.5 MHz), and the standard cells' dynamic power
+rises with the clock. The table gives the grade beside release 1.1, both from sign-off on the
+workload run at TT and with the feed points above.
+
+.. list-table:: Release 1.1 (run R11, the figures of R10) and release 2.0 (run R14)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - ``clk_smp``
+     - 937.5 MHz
+     - 1.0 GHz
+   * - power on the workload at TT
+     - 22.44 mW
+     - 23.68 mW, 22.01 mW of it in the SRAMs, 1.34 mW leakage
+   * - static IR drop, VDD and VSS
+     - 0.65% and 0.66%
+     - 0.58% and 0.52%
+   * - worst setup (func SS) and hold (FF)
+     - +41.7 and +9.2 ps
+     - +29.7 and +7.8 ps
+   * - clk_smp insertion and skew at SS
+     - 294.1 and 51.7 ps
+     - 293.6 and 59.3 ps
+   * - clk_smp insertion and skew at FF
+     - 185.5 and 36.0 ps
+     - 180.6 and 34.5 ps
+   * - ``rpt_valid`` setup at SS (output delay 480 ps)
+     - +191.2 ps
+     - +162.7 ps
+   * - placed cells, SLVT share
+     - 53,715, 3.3%
+     - 55,621, 3.0%
+
+The per-region insertion delay and skew of the grade at both corners are in its views
+(``conchos_pcd_clock_report.txt``) and in the run record of R14. The IR drop of R14 comes out
+lower than R8's at more power. Both are static runs of the sign-off command with the same feed
+points, and we have not traced the difference, so the chip should plan with the larger figures.
 
 
 Open items

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Each record gives the paths, the cause and the fix.
-Timing is at SS (0.63 V, 100 C) with 5% derates and 32 ps setup uncertainty on ``clk_smp``.
+Timing is at SS (0.63 V, 100 C) with 5% derates and 32 ps setup uncertainty on ``clk_smp``, whose
+period is 1066.67 ps up to R11 and 1000 ps for the 1.0 GHz grade of release 2.0 from R12 on. The
+grade's area is that of its own cells beside the same macros.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +105,27 @@ Timing is at SS (0.63 V, 100 C) with 5% derates and 32 ps setup uncertainty on `
      - none
      - 0 (router and deck, beyond the stock classes)
      - 7,780 of cells, 8,427 of macros; no cell added, removed, resized or moved
+   * - `R12 <r12-grade-first.rst>`_
+     - release 2.0, 1.0 GHz: first layout, sign-off without DRC, LVS, frozen and function
+     - +39.9 (sign-off, func SS)
+     - 0
+     - +6.7 (sign-off, FF)
+     - none, 15 gcell edges over the adjusted capacity
+     - 0 (router); DRC deck not run
+     - 7,954 of cells, 8,427 of macros (53.47% at the floorplan)
+   * - `R13 <r13-grade-slot.rst>`_
+     - release 2.0: ECO at 300 ps, full sign-off stopped: frozen pins and one slew fail
+     - not recorded (the run was stopped)
+     - 0
+     - not recorded
+     - none
+     - 0 (router)
+     - as R12
+   * - `R14 <r14-grade-signoff.rst>`_
+     - release 2.0: pins of the slot, ECO, GDS, full sign-off: SIGNOFF PASS
+     - +29.7 (sign-off, func SS)
+     - 0
+     - +7.8 (sign-off, shift FF)
+     - none, 21 gcell edges over the adjusted capacity
+     - 0 (router and deck, beyond the stock classes)
+     - 7,913 of cells, 8,427 of macros (53.47% at the floorplan)

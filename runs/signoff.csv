@@ -16,6 +16,23 @@ conchos_pcd,setup_slack_ns,0.041719
 conchos_pcd,synth_cells,47051
 conchos_pcd,timed_endpoints,47503
 conchos_pcd,wire_length_um,395763
+conchos_pcd_1g,bench_id_latency_cycles,671
+conchos_pcd_1g,bench_report_interval_cycles,937
+conchos_pcd_1g,bench_traffic_end_ns,139495
+conchos_pcd_1g,bench_traffic_start_ns,132611
+conchos_pcd_1g,cell_area_um2,7913.27
+conchos_pcd_1g,core_area_um2,27885.1
+conchos_pcd_1g,die_area_um2,31371.5
+conchos_pcd_1g,excepted_endpoints,2036
+conchos_pcd_1g,exceptions,9
+conchos_pcd_1g,hold_slack_ns,0.007797
+conchos_pcd_1g,max_delays_ns,1
+conchos_pcd_1g,period_ns,1
+conchos_pcd_1g,power_mw,23.6778
+conchos_pcd_1g,setup_slack_ns,0.029732
+conchos_pcd_1g,synth_cells,48492
+conchos_pcd_1g,timed_endpoints,47501
+conchos_pcd_1g,wire_length_um,408032
 conchos_pcd_eco,bench_id_latency_cycles,671
 conchos_pcd_eco,bench_report_interval_cycles,937
 conchos_pcd_eco,bench_traffic_end_ns,139951
