@@ -1234,6 +1234,11 @@ run records will show what each step gave.
      - only for a gate enable that runs short, by a delay buffer ahead of its gate (as ahead of
        trec and slc), at the cost of insertion
 
+The grade's layouts took the margin back with less than planned from SLVT. Synthesis at 1000 ps
+gave placement +26.4 ps with ideal clocks where release 1.0 had +4.6 ps (R12), and the repairs
+of the clock stage and routing, unchanged from release 1.0, left +29.7 ps at sign-off with 3.0%
+of the cells SLVT (R14).
+
 On R9's layout the clock stage's repair, which may take SLVT, raised the worst func SS setup from
 -48.4 ps after the tree to +26.3 ps and ended with 3.3% of the cells SLVT (flow). For the grade,
 sizing and SLVT together must give 40 ps of the 67. A cell may be SLVT only if it is one of these:
