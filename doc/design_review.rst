@@ -410,7 +410,7 @@ not read it. Every case below held for the plan as it then stood, and the fix is
      - moderate
      - The plan states the budget of 262.8 um2 for what synthesis may add, counted after the scan
        swap, and keeps a faster mapping to the paths that need it should synthesis exceed it.
-     - floorplan check (R12: 53.47%), CI ``grade1g-floorplan-check``
+     - floorplan check (R12 and R14: 53.47%), CI ``grade1g-floorplan-check``
    * - G-2
      - The grade's estimates rest on R8 figures (latency 671 cycles, IR drop 0.65% and 0.66%,
        insertion 294.1 ps) that other sections of the plan still called unmeasured, and 671
@@ -426,7 +426,7 @@ not read it. Every case below held for the plan as it then stood, and the fix is
      - minor
      - Both formulas are corrected (393 ps at 937.5 MHz). The path still holds with about
        240 ps to spare on R7's 87 ps.
-     - sign-off gating slack of the grade
+     - sign-off gating slack (R14: +260.7 ps at SS)
    * - G-4
      - The plan did not say whether the utilization check counts scan flops. The swap adds
        663 um2 (2.25 points), and a netlist counted before it would read 50.86%.
@@ -440,7 +440,8 @@ not read it. Every case below held for the plan as it then stood, and the fix is
        63 ps of minimum delay, of which a scan flop gives 25 to 31 ps at FF.
      - minor
      - The plan makes hold at the SRAM pins a class of its own and cites the grade's own layout.
-     - sign-off hold at FF (R12: +8.9 ps at ``u_cap.u_buf_s1_p0_h1`` ``wd_in[11]``)
+     - sign-off hold at FF (R12: +8.9 ps at ``u_cap.u_buf_s1_p0_h1`` ``wd_in[11]``; R14: +13.0 ps at
+       ``wd_in[0]`` of the same SRAM)
    * - G-6
      - The SLVT rule could not be checked: the SLVT share script measures only the share, so an
        SLVT cell put in by synthesis or the placement repair would break the rule unseen.

@@ -4,6 +4,17 @@
 BUILD = build/grade1g
 SAMPLE_PERIOD = 1000
 
+# Folders
+# An outer make passes its own folders on the command line to every make below it, so the
+# grade's stage folders are held here against them.
+override FLOORPLAN_DIR = $(BUILD)/floorplan
+override PLACE_DIR = $(BUILD)/place
+override CTS_DIR = $(BUILD)/cts
+override ROUTE_DIR = $(BUILD)/route
+override ECO_DIR = $(BUILD)/eco
+override FINAL_DIR = $(BUILD)/final
+override VIEWS_DIR = $(BUILD)/views
+
 # Sources
 DESIGN_JSON = $(BUILD)/design.json
 R11_SOURCE_DIR = build/release11/src

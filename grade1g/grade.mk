@@ -16,8 +16,11 @@ grade1g-design: release11-source floorplan
 grade1g-%: grade1g-design
 	$(G1_MAKE) $*
 
-# make views writes the grade's views too
+# make views writes the grade's views too, but not from inside release 1.1's views, whose
+# folders would reach the grade's make on its command line
+ifndef R11_VIEWS_INNER
 views: grade1g-views
+endif
 else
 
 # The grade's design file: release 1.1's, with the grade's clock
