@@ -129,3 +129,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 21 gcell edges over the adjusted capacity
      - 0 (router and deck, beyond the stock classes)
      - 7,913 of cells, 8,427 of macros (53.47% at the floorplan)
+   * - `R15 <r15-release.rst>`_
+     - release 2.0: the three releases rebuilt and signed off, ``--release``: SIGNOFF PASS on all three
+     - +29.7 (release 2.0), +41.7 (releases 1.0 and 1.1)
+     - 0
+     - +7.8 (release 2.0), +9.2 (releases 1.0 and 1.1)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R14 and R10
