@@ -1,5 +1,10 @@
 # Layout settings by stage, read by make and passed to the layout scripts
 
+# Settings files of this build, later ones overriding earlier ones, and the analyzer's strip that
+# the outline must fill (slot or compact), for the floorplan check
+SETTINGS_FILES = flow/config.mk
+STRIP = slot
+
 # Libraries
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CORNER = SS
@@ -20,6 +25,8 @@ CORE_MARGIN_MIN = 2.16
 # Both set at RTL freeze to hold the outline; empty derives it from the netlist
 DIE_HEIGHT = 88.56
 CORE_MARGIN = 2.16
+# A derivative's die width; empty takes DIE_ASPECT
+DIE_WIDTH =
 # Region edges (um) on a 351 um core: capture, timing recovery, slicer, correlator, report.
 # The capture region's east edge comes from the SRAM columns instead.
 REGION_EDGES = 0 120 180 205 330 351
@@ -86,7 +93,7 @@ SYNC_MODULES = pcd_sync pcd_reset_sync
 SYNC_STAGES = stage1_q stage2_q
 
 FLOORPLAN_SETTINGS = PLATFORM_DIR CORNER CORE_UTILIZATION DIE_ASPECT CORE_HEIGHT_MIN \
-  CORE_MARGIN_MIN DIE_HEIGHT CORE_MARGIN REGION_EDGES PIN_CHANNEL MACRO_HALO MACRO_STRIP_MIN \
+  CORE_MARGIN_MIN DIE_HEIGHT CORE_MARGIN DIE_WIDTH REGION_EDGES PIN_CHANNEL MACRO_HALO MACRO_STRIP_MIN \
   MACRO_ABUT_MAX CAPTURE_STRIP TAP_DISTANCE PIN_DEF
 PLACE_SETTINGS = SAMPLE_PERIOD PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SYNC_MODULES \
   SYNC_STAGES SPARE_CELLS SPARE_TIE SPARE_GROUP_PITCH SPARE_SEARCH

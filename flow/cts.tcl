@@ -43,12 +43,27 @@ foreach blockage [$block getBlockages] {
 }
 
 # Nearest x on the centre line clear of every keep-out
+# Keep-outs that touch, such as the back-to-back library pair's, are taken as one span, since the
+# near side of one can lie inside the other.
 proc clear_x {x} {
   global keep_outs centre_y
-  foreach box $keep_outs {
+  set spans {}
+  foreach box [lsort -real -index 0 $keep_outs] {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 - 2 && $x < $x1 + 1 && $centre_y > $y0 && $centre_y < $y1} {
-      return [expr {$x - ($x0 - 2) < ($x1 + 1) - $x ? $x0 - 2 : $x1 + 1}]
+    if {$centre_y <= $y0 || $centre_y >= $y1} {
+      continue
+    }
+    set last [lindex $spans end]
+    if {$last ne "" && $x0 - 2 <= [lindex $last 1]} {
+      lset spans end 1 [expr {max([lindex $last 1], $x1 + 1)}]
+    } else {
+      lappend spans [list [expr {$x0 - 2}] [expr {$x1 + 1}]]
+    }
+  }
+  foreach span $spans {
+    lassign $span low high
+    if {$x > $low && $x < $high} {
+      return [expr {$x - $low < $high - $x ? $low : $high}]
     }
   }
   return $x

@@ -84,7 +84,12 @@ if {$::env(DIE_HEIGHT) ne "" && $::env(CORE_MARGIN) ne ""} {
   set margin [expr {$margin_rows * $row_height}]
   set die_height [expr {$rows * $row_height + 2 * $margin}]
 }
-set die_width [expr {$aspect * $die_height}]
+# A derivative strip gives its die width, which then overrides the aspect ratio
+if {$::env(DIE_WIDTH) ne ""} {
+  set die_width [dbu $::env(DIE_WIDTH)]
+} else {
+  set die_width [expr {$aspect * $die_height}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 if {$core_width % $site_width != 0} {
@@ -359,17 +364,27 @@ proc span {side from to} {
 }
 
 # Pins of a reference layout
-# A speed grade takes release 1.0's slot, so with PIN_DEF set every signal pin is copied box for
-# box from that DEF instead of being placed again, and each copy is checked against it.
+# A speed grade or a derivative keeps release 1.0's pin sides and order, so with PIN_DEF set every
+# signal pin is copied box for box from that DEF instead of being placed again. On a shorter die,
+# pins west of the old midpoint keep their place, pins east of it and on the east edge keep their
+# distance from the east edge, and a pin within 0.1 um of the old midpoint moves to the new one.
 proc reference_pins {def_file} {
+  global die_width
   set handle [open $def_file]
   set text [read $handle]
   close $handle
   if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]
-      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
-    stage_fail "$def_file has no units or no PINS section"
+      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]
+      || ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1]} {
+    stage_fail "$def_file has no units, no die area or no PINS section"
   }
   set scale [expr {[[ord::get_db_block] getDbUnitsPerMicron] / $def_units}]
+  set old_width [expr {($die_x1 - $die_x0) * $scale}]
+  set shift [expr {$die_width - $old_width}]
+  set ::pin_shift $shift
+  if {$shift % 2 != 0} {
+    stage_fail "the die is [microns [expr {abs($shift)}]] um shorter than in $def_file, an odd number of units"
+  }
   set pins [dict create]
   foreach statement [split $section ";"] {
     set statement [string trim $statement]
@@ -396,11 +411,21 @@ proc reference_pins {def_file} {
       }
     }
     lassign $corners ax ay bx by
-    dict set pins $name [list $layer \
-      [expr {($px + min($ax, $bx)) * $scale}] [expr {($py + min($ay, $by)) * $scale}] \
-      [expr {($px + max($ax, $bx)) * $scale}] [expr {($py + max($ay, $by)) * $scale}]]
+    set x_min [expr {($px + min($ax, $bx)) * $scale}]
+    set x_max [expr {($px + max($ax, $bx)) * $scale}]
+    set centre2 [expr {$x_min + $x_max}]
+    set move [expr {abs($centre2 - $old_width) <= [dbu 0.2] ? $shift / 2 : $centre2 > $old_width ? $shift : 0}]
+    set y_min [expr {($py + min($ay, $by)) * $scale}]
+    set y_max [expr {($py + max($ay, $by)) * $scale}]
+    dict set pins $name [list $layer [expr {$x_min + $move}] $y_min [expr {$x_max + $move}] $y_max]
+    lappend ::reference_order([edge_of $x_min $y_min $x_max $y_max $old_width \
+      [expr {($die_y1 - $die_y0) * $scale}]]) [list $name [expr {$x_min + $y_min}]]
   }
   return $pins
+}
+
+proc edge_of {x_min y_min x_max y_max width height} {
+  return [expr {$y_max == $height ? "north" : $y_min == 0 ? "south" : $x_max == $width ? "east" : "west"}]
 }
 
 if {$::env(PIN_DEF) ne ""} {
@@ -439,7 +464,21 @@ if {$::env(PIN_DEF) ne ""} {
       stage_fail "pin $name stands at $placed, not at [dict get $reference $name] of $::env(PIN_DEF)"
     }
   }
-  note "Pins: $copied copied from $::env(PIN_DEF)"
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend placed_order([edge_of [$box xMin] [$box yMin] [$box xMax] [$box yMax] $die_width $die_height]) \
+        [list [$bterm getName] [expr {[$box xMin] + [$box yMin]}]]
+    }
+  }
+  foreach edge [array names ::reference_order] {
+    set before [lmap pin [lsort -integer -index 1 $::reference_order($edge)] {lindex $pin 0}]
+    set after [lmap pin [lsort -integer -index 1 [lindex [array get placed_order $edge] 1]] {lindex $pin 0}]
+    if {$before ne $after} {
+      stage_fail "the $edge edge's pin order differs from $::env(PIN_DEF)"
+    }
+  }
+  note "Pins: $copied copied from $::env(PIN_DEF), moved by [microns $::pin_shift] um east of its midpoint, order kept"
 } else {
   place_pin -pin_name clk_smp -layer $pin_layer_ns \
     -location [list [microns [expr {$die_width / 2}]] 0] -force_to_die_boundary

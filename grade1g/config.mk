@@ -2,6 +2,7 @@
 # from release 1.1's patched sources in a folder of its own, with release 1.0's floorplan.
 
 BUILD = build/grade1g
+SETTINGS_FILES = flow/config.mk grade1g/config.mk
 SAMPLE_PERIOD = 1000
 
 # Folders

@@ -7,13 +7,18 @@ import os
 import re
 import sys
 
-UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 4
 CORE_HEIGHT_MIN = 84.24
 TOP_LAYER = "M7"
 CHAINS = 16
-PLAN_WIDTH = 351.0
+
+# Outline targets of the analyzer's two strips: release 1.0's slot (exactly 4:1) and the compact
+# derivative's shorter strip (die in um)
+STRIPS = {
+    "slot": {"utilization": 53.0, "aspect": 4, "die": None},
+    "compact": {"utilization": 65.0, "aspect": None, "die": (292.032, 88.560)},
+}
+STRIP = STRIPS["slot"]
 
 NORTH = [r"s_axis_tvalid", r"s_axis_tlast", r"s_axis_tdata\[\d+\]", r"pulse_present"]
 SOUTH = [r"clk_smp", r"rpt_valid", r"rpt_ready", r"rpt_data\[\d+\]"]
@@ -34,9 +39,13 @@ def item(name, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    text = open(path).read().replace("\\\n", " ")
+    text = ""
+    for path in paths:
+        if not os.path.exists(path):
+            raise Unreadable(f"settings file {path} not found")
+        text += open(path).read().replace("\\\n", " ") + "\n"
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
         match = re.match(r"^([A-Z_]+)\s*\??=\s*(.*)$", line)
@@ -176,8 +185,13 @@ def core_of(layout):
 
 
 def check_settings(config):
-    wanted = {"CORE_UTILIZATION": str(int(UTILIZATION)), "DIE_ASPECT": str(ASPECT),
+    wanted = {"CORE_UTILIZATION": str(int(STRIP["utilization"])),
               "MAX_ROUTING_LAYER": TOP_LAYER, "SCAN_CHAINS": str(CHAINS)}
+    if STRIP["aspect"]:
+        wanted["DIE_ASPECT"] = str(STRIP["aspect"])
+        wanted["DIE_WIDTH"] = ""
+    else:
+        wanted["DIE_WIDTH"] = f"{STRIP['die'][0]:g}"
     for key, value in wanted.items():
         item(f"setting {key}", config.get(key) == value, f"{config.get(key)!r}, target {value}")
     low = config.get("MIN_ROUTING_LAYER")
@@ -189,8 +203,14 @@ def check_settings(config):
 def check_outline(layout, label):
     x0, y0, x1, y1 = layout["die"]
     width, height = x1 - x0, y1 - y0
-    item(f"{label} die aspect", width == ASPECT * height,
-         f"{width / layout['dbu']:.3f} x {height / layout['dbu']:.3f} um, target exactly {ASPECT}:1")
+    size = f"{width / layout['dbu']:.3f} x {height / layout['dbu']:.3f} um"
+    if STRIP["aspect"]:
+        item(f"{label} die aspect", width == STRIP["aspect"] * height,
+             f"{size}, target exactly {STRIP['aspect']}:1")
+    else:
+        target = tuple(round(v * layout["dbu"]) for v in STRIP["die"])
+        item(f"{label} die size", (width, height) == target,
+             f"{size}, target exactly {STRIP['die'][0]:.3f} x {STRIP['die'][1]:.3f} um")
     cx0, cy0, cx1, cy1 = core_of(layout)
     margins = (cx0 - x0, cy0 - y0, x1 - cx1, y1 - cy1)
     item(f"{label} core margins", len(set(margins)) == 1,
@@ -218,9 +238,9 @@ def check_utilization(layout, sizes, classes):
             cells += area
     utilization = 100 * (cells + macros) / core_area
     detail = (f"{utilization:.2f}% (cells {cells:.0f} + macros {macros:.0f} um2 over core {core_area:.0f} um2;"
-              f" taps {taps:.0f} um2 more), target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+              f" taps {taps:.0f} um2 more), target {STRIP['utilization']:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
 
-    item("floorplan utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
+    item("floorplan utilization", abs(utilization - STRIP["utilization"]) <= UTILIZATION_TOLERANCE, detail)
 
 
 def macros_of(layout, sizes, classes):
@@ -264,8 +284,8 @@ def check_macros(layout, sizes, classes, pin_centre, config, label):
 
     # Capture pairs face each other across the pin channel, with a placeable strip between the
     # pairs and every capture SRAM west of the timing recovery region
-    scale = (cx1 - cx0) / dbu / PLAN_WIDTH
     edges = [float(v) for v in config["REGION_EDGES"].split()]
+    scale = (cx1 - cx0) / dbu / edges[-1]
     channel = round(float(config["PIN_CHANNEL"]) * dbu)
     strip_min = float(config["MACRO_STRIP_MIN"])
     capture = [n for n in names if re.search(r"u_buf_s[01]_p[01]_h[01]", n)]
@@ -358,8 +378,8 @@ def check_pins(layout, config, sizes):
     dbu = layout["dbu"]
     die = layout["die"]
     cx0, cy0, cx1, cy1 = core_of(layout)
-    scale = (cx1 - cx0) / dbu / PLAN_WIDTH
     edges = [float(v) for v in config["REGION_EDGES"].split()]
+    scale = (cx1 - cx0) / dbu / edges[-1]
     capture_rams = [c for n, c in layout["components"].items() if re.search(r"u_buf_s[01]_p[01]_h[01]", n)]
     if not capture_rams:
         raise Unreadable("no capture SRAMs in the placed DEF")
@@ -474,13 +494,17 @@ def check_chains(path, layout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings; later files override earlier ones")
+    parser.add_argument("--strip", choices=sorted(STRIPS), default="slot", help="outline targets")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
     parser.add_argument("--chains", required=True, help="scan chain list of the placement stage")
     args = parser.parse_args()
 
+    global STRIP
+    STRIP = STRIPS[args.strip]
     try:
         config = read_config(args.config)
         for key in ("REGION_EDGES", "PIN_CHANNEL", "MACRO_HALO", "MACRO_STRIP_MIN"):
