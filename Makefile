@@ -10,17 +10,21 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
-# Release 1.0 to GDS, release 1.1 from its final database, then release 2.0, the 1.0 GHz grade
+# Release 1.0 to GDS, release 1.1 from its final database, release 2.0 (the 1.0 GHz grade) and
+# release 3.0 (the compact derivative)
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds release11 grade1g
+all: gds release11 grade1g compact
 
-# GRADE=1g builds the 1.0 GHz grade under build/grade1g with its own settings. Empty, it builds
-# the 937.5 MHz releases.
+# GRADE=1g builds the 1.0 GHz grade under build/grade1g and GRADE=compact the derivative under
+# build/compact, each with its own settings. Empty, it builds the 937.5 MHz releases.
 GRADE ?=
 include flow/config.mk
 ifeq ($(GRADE),1g)
 include grade1g/config.mk
+endif
+ifeq ($(GRADE),compact)
+include compact/config.mk
 endif
 include tools/flow.mk
 include tools/synth.mk
@@ -128,7 +132,8 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/picture.sha
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) \
+	python3 scripts/check_floorplan.py $(addprefix --config ,$(SETTINGS_FILES)) --strip $(STRIP) \
+	  --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DIR)/$(DESIGN).def --placed $(PLACE_DIR)/$(DESIGN).def \
 	  --chains $(PLACE_DIR)/scan_chains.txt
 
@@ -315,9 +320,10 @@ $(VIEW_TABLE): scripts/liberty_vs_block.py $(foreach corner,$(TABLE_CORNERS),$(V
 	$(call check_view,$@)
 
 # Feed points of the IR-drop check, written into the sign-off configuration
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 power-sources: $(FINAL_DIR)/$(DESIGN).def
 	python3 scripts/power_sources.py --def $< --layer $(FEED_LAYER) --pitch $(FEED_PITCH) \
-	  --first VDD $(FEED_VDD_FIRST) --first VSS $(FEED_VSS_FIRST) --toml signoff/$(DESIGN).toml
+	  --first VDD $(FEED_VDD_FIRST) --first VSS $(FEED_VSS_FIRST) --toml $(SIGNOFF_CONFIG)
 
 # Sign-off: every stage to GDS and the views from this checkout, the sign-off command, and the
 # project's own checks (clock insertion and skew, gated share, SLVT share, scan shift, unknowns)
@@ -332,9 +338,11 @@ readme-picture: $(FINAL_DIR)/$(DESIGN).odb
 	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(README_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# Release 1.1, the ECO on release 1.0's final database, and release 2.0, the 1.0 GHz grade. The
-# grade's own make runs the stages above with GRADE=1g.
+# Release 1.1, the ECO on release 1.0's final database, release 2.0, the 1.0 GHz grade, and
+# release 3.0, the compact derivative. The grade's and the derivative's own makes run the stages
+# above with GRADE=1g and GRADE=compact.
 ifeq ($(GRADE),)
 include eco/release11.mk
 endif
 include grade1g/grade.mk
+include compact/compact.mk

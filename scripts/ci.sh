@@ -56,6 +56,14 @@ step grade1g-floorplan-check make --no-print-directory grade1g-check-floorplan
 step grade1g-equivalence make --no-print-directory grade1g-equivalence
 signoff_step grade1g-early conchos_pcd_1g --early build/grade1g/place/conchos_pcd.def --out build/ci/grade1g-early
 
+# Release 3.0, the compact derivative: the same on its own floorplan
+step compact-design make --no-print-directory compact-design
+signoff_step compact-function conchos_pcd_compact --only lock,design,bench --out build/ci/compact-function
+step compact-place make --no-print-directory compact-place
+step compact-floorplan-check make --no-print-directory compact-check-floorplan
+step compact-equivalence make --no-print-directory compact-equivalence
+signoff_step compact-early conchos_pcd_compact --early build/compact/place/conchos_pcd.def --out build/ci/compact-early
+
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds release 1.0 to GDS and its views, release 1.1 (the ECO on release 1.0's
-# final database) and release 2.0 (the 1.0 GHz grade) with theirs, runs the sign-off command on
-# the three configurations and the project's own checks on the three layouts, and ends with one
-# line a check
+# final database), release 2.0 (the 1.0 GHz grade) and release 3.0 (the compact derivative) with
+# theirs, runs the sign-off command on the four configurations and the project's own checks on
+# the four layouts, and ends with one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -28,7 +28,7 @@ check() {
   fi
 }
 
-if ! make gds views final-picture release11 release11-synth release11-views grade1g grade1g-views \
+if ! make gds views final-picture release11 release11-synth release11-views grade1g grade1g-views compact compact-views \
   > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
@@ -39,7 +39,7 @@ record build pass
 
 # Sign-off command
 # OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g; do
+for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact; do
   log=build/signoff/$config.log
   signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
   status=$?
@@ -76,6 +76,13 @@ check grade1g-check-floorplan grade1g-check-floorplan
 check grade1g-scan-shift grade1g-scan-shift
 check grade1g-xcheck grade1g-xcheck
 check grade1g-equivalence grade1g-equivalence EQ_NETLIST=build/grade1g/final/conchos_pcd.v
+
+# The same on release 3.0's layout
+check compact-clock-checks compact-clock-checks CHECK_STAGE=final
+check compact-check-floorplan compact-check-floorplan
+check compact-scan-shift compact-scan-shift
+check compact-xcheck compact-xcheck
+check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
 
 printf "%s" "$verdicts" >> "$results"
 echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"
