@@ -130,6 +130,13 @@ $(PLACE_DIR)/$(DESIGN).png: $(PLACE_DIR)/picture.sha
 	PICTURE_DEF=$(PLACE_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
+# Congestion map of the clock stage's layout, from the open global router with the flow's layers
+# and adjustment, for the run records
+.PHONY: congestion-map
+congestion-map: $(CTS_DIR)/$(DESIGN).def flow/congestion_map.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(CTS_DIR)/congestion_map.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/congestion_map.tcl
+
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py $(addprefix --config ,$(SETTINGS_FILES)) --strip $(STRIP) \
