@@ -137,3 +137,35 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R14 and R10
+   * - `R16 <r16-release20-power-findings.rst>`_
+     - no run: analysis of the IR drop and power reports of R8, R14 and R15
+     - no run
+     - no run
+     - no run
+     - no run
+     - no run
+     - no run
+   * - `R17 <r17-compact-first.rst>`_
+     - release 3.0, compact strip: first layout to GDS, clk_smp pin moved by the whole cut, floorplan check failed
+     - +19.3 (flow, func SS)
+     - 0
+     - +7.5 (flow, FF)
+     - none, 4 gcell edges over the adjusted capacity
+     - 0 (router); DRC deck not run
+     - 7,881 of cells, 8,427 of macros (65.03% at the floorplan)
+   * - `R18 <r18-compact-layout.rst>`_
+     - release 3.0: pin at the midpoint, GDS, full sign-off without ``--record``: SIGNOFF FAIL on the record alone
+     - +28.5 (sign-off, func SS)
+     - 0
+     - +7.0 (sign-off, FF)
+     - none, 17 gcell edges over the adjusted capacity
+     - 0 (router and deck, beyond the stock classes)
+     - 7,851 of cells, 8,427 of macros (65.03% at the floorplan)
+   * - `R19 <r19-compact-signoff.rst>`_
+     - release 3.0: region edges and east trunk buffer fixed, GDS, full sign-off with ``--record``: SIGNOFF PASS
+     - +31.6 (sign-off, func SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - none, 3 gcell edges over the adjusted capacity
+     - 0 (router and deck, beyond the stock classes)
+     - 7,855 of cells, 8,427 of macros (65.03% at the floorplan)
