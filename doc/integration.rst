@@ -21,6 +21,31 @@ the core at the floorplan, before placement adds buffers and spare cells. The co
 smallest on the 2.16 um step of rows and M4 pitches that holds the 84 um library SRAMs. The outline
 is fixed by ``DIE_HEIGHT`` and ``CORE_MARGIN`` in ``flow/config.mk``.
 
+Releases 1.0, 1.1 and 2.0 fit this slot. Release 3.0, the compact derivative, has release 2.0's
+function and clock and fits the shorter strip of the analyzer's derivative floorplan, between the
+same neighbours. Section Release 3.0, the compact derivative gives its outline, pins and feed.
+
+.. list-table:: Releases and strips
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Release
+     - ``clk_smp``
+     - Strip
+     - Die and core (um)
+   * - 1.0, 1.1
+     - 937.5 MHz
+     - release 1.0's slot
+     - 354.240 x 88.560, core 349.920 x 84.240
+   * - 2.0
+     - 1.0 GHz
+     - release 1.0's slot
+     - 354.240 x 88.560, core 349.920 x 84.240
+   * - 3.0
+     - 1.0 GHz
+     - derivative strip
+     - 292.032 x 88.560, core 287.712 x 84.240
+
 The north edge abuts the channelizer and the south edge the pulse descriptor processor. The
 register fabric and the test controller connect on the east edge, and nothing connects on the
 west edge. The block uses every metal up to M7, for signals and for its supply pins, so chip
@@ -124,18 +149,21 @@ cells. The chip's own drop down to its M8 straps comes on top and must fit the c
      - Power
      - Source
    * - each ``fakeram_256x64`` (8)
-     - 1.5 mW
-     - the specification's figure
+     - 1.5 mW on top of its Liberty power (1.72 mW in R8)
+     - the specification's figure, which the sign-off command adds to what the SRAM's Liberty
+       view gives on the workload run at TT
    * - each ``fakeram_256x128`` (2)
-     - 3 mW
-     - the specification's figure
+     - 3 mW on top of its Liberty power (3.50 mW in R8)
+     - the same
    * - standard cells
      - from the workload run
      - the sign-off command's power check, at TT
 
 In the signing run R8 the sign-off command's static check, fed at these 132 points with the
-standard cells' power from the workload run at TT (22.44 mW in all, 20.8 mW of it in the SRAMs),
-gave a worst drop of 0.65% on VDD (4.55 mV) and 0.66% on VSS (4.60 mV).
+standard cells' power from the workload run at TT (22.44 mW in all, 20.77 mW of it in the SRAMs),
+gave a worst drop of 0.65% on VDD (4.55 mV) and 0.66% on VSS (4.60 mV). Of the SRAMs' power,
+18.0 mW are the specification's figures and 2.77 mW come from their Liberty views, mostly leakage
+and clock energy (run record R16).
 
 
 Pins
@@ -548,8 +576,9 @@ Hand-off views
 
 The views are written from the final layout into ``build/views`` and are never committed.
 ``make views`` builds them, and ``make signoff`` builds them from a checkout together with every
-stage before them. Release 1.1's views go to ``build/release11/views`` and those of the 1.0 GHz
-grade to ``build/grade1g/views``, with the same files.
+stage before them. Release 1.1's views go to ``build/release11/views``, those of the 1.0 GHz
+grade to ``build/grade1g/views`` and those of release 3.0 to ``build/compact/views``, with the
+same files.
 
 .. list-table:: Views
    :header-rows: 1
@@ -956,10 +985,15 @@ rules. The scan chains are stitched on the grade's own placement, so the chip's 
 six flops that the exit procedure of release 1.1 needs must be taken from the grade's chain list.
 The test procedure itself is unchanged.
 
-Power scales with the clock. The IR-drop check loads each ``fakeram_256x64`` with 1.6 mW and each
-``fakeram_256x128`` with 3.2 mW (1.5 and 3 mW at 937.5 MHz), and the standard cells' dynamic power
-rises with the clock. The table gives the grade beside release 1.1, both from sign-off on the
-workload run at TT and with the feed points above.
+The specification gives each ``fakeram_256x64`` 1.6 mW and each ``fakeram_256x128`` 3.2 mW at
+1.0 GHz (1.5 and 3 mW at 937.5 MHz). The sign-off command adds these figures to what each SRAM's
+Liberty view gives on the workload run, and the IR-drop check loads each SRAM with the sum, 1.82
+and 3.72 mW in R14 (1.72 and 3.50 mW in R8). Of the grade's 23.68 mW the SRAMs take 22.01 mW,
+19.2 mW from the specification's figures and 2.81 mW from their views (1.29 mW of leakage and
+1.52 mW of clock and pin energy). The standard cells take 1.67 mW, no more than in release 1.1,
+because the workload sends its pulses at the same rate in time at either clock (run record R16).
+The table gives the grade beside release 1.1, both from sign-off on the workload run at TT and
+with the feed points above.
 
 .. list-table:: Release 1.1 (run R11, the figures of R10) and release 2.0 (run R14)
    :header-rows: 1
@@ -993,16 +1027,209 @@ workload run at TT and with the feed points above.
      - 55,621, 3.0%
 
 The per-region insertion delay and skew of the grade at both corners are in its views
-(``conchos_pcd_clock_report.txt``) and in the run record of R14. The IR drop of R14 comes out
-lower than R8's at more power. Both are static runs of the sign-off command with the same feed
-points, and we have not traced the difference, so the chip should plan with the larger figures.
+(``conchos_pcd_clock_report.txt``) and in the run record of R14.
+
+The grade's IR drop reads lower than release 1.1's at more power, and run record R16 traces why.
+Release 1.0's worst drops (R8, repeated by release 1.1) sit at the east end of the correlator's
+rows, where the M1 and M2 rails run on past their last via stack (x = 245.65 um on VDD and
+245.46 um on VSS) to x = 249.91 um at the edge of ``u_cor.u_lib_lo``. The clock stage puts
+``clk_smp_trunk_east`` on that stretch in both grades. In R8 the tap ``clk_smp_ungated_2`` and a
+BUFx16f of its tree stood there too, which gave 4.55 mV on VDD and 4.60 mV on VSS. In R14 that tap
+stands east of the library SRAMs. The trunk buffer alone on its rail end then sets the grade's VSS
+figure (3.63 mV), and its VDD figure (4.05 mV) lies at ``u_cap.u_buf_s0_p0_h0.u_ram``. Away from
+the rail ends the grade's drop is the larger one, 4.05 against 3.83 mV on VDD and 2.42 against
+2.28 mV on VSS at that SRAM, in step with its 6% more SRAM current. A channel that may take either
+grade should therefore be planned with 0.65% on VDD and 0.66% on VSS.
+
+
+Release 3.0, the compact derivative
+===================================
+
+Release 3.0 has release 2.0's function, clock (clk_smp at 1.0 GHz), ports and port budgets, laid
+out in the shorter strip that the analyzer's derivative floorplan gives the demodulator, between
+the same neighbours. ``make compact`` builds it in ``build/compact`` from release 1.1's patched
+sources, and ``make compact-views`` writes its hand-off views to ``build/compact/views``. The
+figures of this section come from its layout, run R19, and from that layout's sign-off.
+
+Outline and pins
+----------------
+
+The die is 292.032 x 88.560 um (25,862.4 um2) and the core 287.712 x 84.240 um, 312 rows inside
+2.16 um margins. The strip is 62.208 um shorter than release 1.0's slot, and only its east end
+moves. The eight capture SRAMs keep release 1.0's places and orientations. The library pair is
+centred on the correlator, ``u_cor.u_lib_lo`` at R0 from (203.580, 2.400) and ``u_cor.u_lib_hi`` at
+MY from (220.374, 2.400). The block still closes M1 to M7, so the chip crosses it on M8 and above.
+
+Every pin keeps release 1.0's side, layer and order, so the neighbours' buses keep their order.
+The north pins keep their places over the capture columns. The report pins and every east pin keep
+their distance from the east edge, and the east pins keep their heights. ``clk_smp`` moves to the
+new south midpoint. The table gives the pin centres of both final DEFs.
+
+.. list-table:: Pins, release 1.0 against release 3.0 (run R19)
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Ports
+     - Side, layer
+     - Release 1.0 (um)
+     - Release 3.0 (um)
+   * - ``s_axis_tdata[63:0]``
+     - north, M5
+     - x = 29.964 to 36.396
+     - the same
+   * - ``s_axis_tdata[127:64]``
+     - north, M5
+     - x = 90.636 to 103.404
+     - the same
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - north, M5
+     - x = 68.940, 69.036
+     - the same
+   * - ``pulse_present``
+     - north, M5
+     - x = 127.884
+     - the same
+   * - ``clk_smp``
+     - south, M5
+     - x = 177.132
+     - x = 146.028
+   * - ``rpt_data[63:0]``
+     - south, M5
+     - x = 331.212 to 337.260
+     - x = 269.004 to 275.052
+   * - ``rpt_ready``, ``rpt_valid``
+     - south, M5
+     - x = 337.356, 337.452
+     - x = 275.148, 275.244
+   * - ``clk_reg``, ``scan_clk``, ``scan_mode``, ``rst_reg_n``, ``rst_smp_n``
+     - east, M4
+     - x = 354.198, y = 23.340 to 24.012
+     - x = 291.990, the same y
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - east, M4
+     - x = 354.198, y = 29.868 to 47.628
+     - x = 291.990, the same y
+   * - ``scan_en``, ``scan_out[15:0]``
+     - east, M4
+     - x = 354.198, y = 34.668 to 48.396
+     - x = 291.990, the same y
+   * - ``scan_in[15:0]``
+     - east, M4
+     - x = 354.198, y = 0.780 to 87.756
+     - x = 291.990, the same y
+
+North pins are centred at y = 88.518 um and south pins at y = 0.042 um in both releases. The
+clk_smp pin stands 12 nm east of the die's midpoint (146.016 um), as release 1.0's does.
+
+Supply pins and feed
+--------------------
+
+The grid is release 2.0's, cut at the new east edge. The supply pins are M7 straps of the same
+width, pitch and offsets over the same core height (y = 2.151 to 86.409), 27 of each net against
+33. With the chip's M8 straps assumed in section Power grid and feed (VDD at y = 10 and 50 um, VSS
+at y = 30 and 70 um), the block is fed where they cross the straps of the same net, taken at the
+centre lines, which gives 54 points a net against 66. ``make compact-power-sources`` writes them
+into the derivative's sign-off configuration from its final DEF.
+
+.. list-table:: Supply pins and feed points of release 3.0
+   :header-rows: 1
+   :widths: 10 10 44 36
+
+   * - Net
+     - Straps
+     - Centre lines (um)
+     - Feed points
+   * - VSS
+     - 27
+     - x = 4.160 + 10.8 k, k = 0 to 26 (4.160 to 284.960)
+     - 54, every strap at y = 30 and 70
+   * - VDD
+     - 27
+     - x = 5.248 + 10.8 k, k = 0 to 26 (5.248 to 286.048)
+     - 54, every strap at y = 10 and 50
+
+The block draws the same power as release 2.0, so each feed point carries 0.63 mA on average
+against 0.51 mA (33.8 mA a rail at 0.7 V).
+
+IR drop and power
+-----------------
+
+R19's sign-off fed the static IR-drop check at exactly these 54 points a net and loaded it as
+release 2.0's (section The 1.0 GHz grade). The average drops come from the solver's logs.
+
+.. list-table:: Release 2.0 (run R14) and release 3.0 (run R19), sign-off on the workload at TT
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - feed points a net
+     - 66
+     - 54
+   * - power
+     - 23.68 mW, 22.01 mW of it in the SRAMs, 1.34 mW leakage
+     - 23.68 mW, 22.01 mW of it in the SRAMs, 1.34 mW leakage
+   * - worst static drop, VDD
+     - 0.58% (4.05 mV), ``u_cap.u_buf_s0_p0_h0.u_ram``
+     - 0.58% (4.05 mV), the same SRAM
+   * - worst static drop, VSS
+     - 0.52% (3.63 mV), ``clk_smp_trunk_east`` at (248.51, 44.28)
+     - 0.37% (2.56 mV), ``clk_smp_trunk_east`` at (241.22, 44.28)
+   * - average drop, VDD and VSS
+     - 0.871 and 0.624 mV
+     - 1.16 and 0.833 mV
+   * - worst setup (func SS) and hold (FF)
+     - +29.7 and +7.8 ps
+     - +31.6 and +7.7 ps
+   * - placed cells
+     - 55,621
+     - 54,806
+
+The worst VDD drop stays at the north-west capture SRAM, whose straps and feed points the cut
+leaves as they were, so it does not show the fewer feed points. The average drop does, and it rose
+by 33% on both nets, more than the 22% rise in current a feed point. Every figure is far inside
+the limit of 3%. The trunk's east buffer now stands east of the library pair, and we have not
+checked whether it sits on a rail end past a via stack, as it did in release 2.0.
+
+Views and what the chip must change
+-----------------------------------
+
+The views are the same files as release 2.0's, written with the same rules from release 3.0's
+layout, and the chip must use them for a channel that takes release 3.0. The Liberty model of each
+corner is written in its own session. Its setup and hold agree with the block's within 0.1 ps, and
+its clock-to-output is optimistic by up to 28.8 ps at SS and 16.4 ps at FF (``rpt_valid``, in
+``liberty_vs_block.txt``), which the 5% derate of section Liberty models covers.
+
+Clock latency
+   The chip's clock plan must take the derivative's insertion delay, which R19's clock report
+   (``conchos_pcd_clock_report.txt``) gives by region. Over all clk_smp sinks in func mode it is
+   216.0 to 276.5 ps at SS with 49.3 ps of skew and 133.9 to 172.9 ps at FF with 32.4 ps, against
+   release 2.0's 222.6 to 293.6 ps (59.3 ps) and 139.2 to 180.6 ps (34.5 ps). clk_reg reaches its
+   sinks in 152.5 to 188.0 ps at SS and 96.6 to 117.7 ps at FF, against 164.9 to 199.8 ps and
+   108.4 to 129.1 ps.
+
+Scan chains
+   The chains are stitched on the derivative's own placement, so the chip's patterns must come
+   from its own chain list. The lengths are those of the other releases (555 or 556 flops on the
+   clk_smp trunk, 782 on the clk_reg chain, chains 1, 5, 9 and 13 inverting), but the order is
+   not. The six flops that the exit procedure of release 1.1 needs stand at chain 9 place 63
+   (``u_rpt.filled_q[0]``), chain 15 place 251 (``u_ctl.ack_q``), chain 12 places 115 and 116
+   (``u_ctl.u_rst_smp``) and chain 15 places 414 and 415 (``u_ctl.u_rst_reg``).
+
+Spare cells
+   The derivative has 15 spare groups (105 cells): 5 in cap, 4 in cor and 2 each in trec, slc and
+   rpt. Its groups are not release 2.0's, so a metal-only change picks its spares by query from
+   ``build/compact/place/spares.txt``, as release 1.1's script does, and never by a group name
+   taken from another release.
 
 
 Open items
 ==========
 
-* The chip's M8 straps are an assumption. The IR-drop figures of run R8 (0.65% on VDD, 0.66% on
-  VSS) hold only for feed points at those crossings.
+* The chip's M8 straps are an assumption. The IR-drop figures of runs R8 (0.65% on VDD, 0.66% on
+  VSS), R14 and R19 hold only for feed points at those crossings.
 * The mode files read ``at_mean_arrival`` from the sign-off installation, so they do not stand
   alone outside this project's flow. The SDC views that ``make views`` writes have every delay
   resolved.

@@ -168,12 +168,46 @@ them shift on ``scan_clk`` while ``scan_mode`` and ``scan_en`` are high. In func
 scan ports are timed against the trunk that their chain shifts on, with 40% of its period
 (426.7 ps on clk_smp, 3.2 ns on clk_reg).
 
-Releases 1.0 and 1.1 run clk_smp at 937.5 MHz, and release 2.0 runs it at 1.0 GHz (1.000 ns) with
-release 1.1's behaviour. The ports, their sides and their budgets in absolute time (427 ps, 480 ps
-and 4.0 ns) are the same in every release, and so is every cycle count in this document. The
-figures above that are tied to the period follow it, so at 1.0 GHz the reset wire is bound to
-1000 ps and the scan ports get 400 ps in functional mode. A minimum reset of 48 clk_smp cycles is
-48 ns at 1.0 GHz, and a reset of 52 ns or more still meets both minimum lengths.
+Releases 1.0 and 1.1 run clk_smp at 937.5 MHz, and releases 2.0 and 3.0 run it at 1.0 GHz
+(1.000 ns) with release 1.1's behaviour. The ports, their sides and their budgets in absolute time
+(427 ps, 480 ps and 4.0 ns) are the same in every release, and so is every cycle count in this
+document. The figures above that are tied to the period follow it, so at 1.0 GHz the reset wire is
+bound to 1000 ps and the scan ports get 400 ps in functional mode. A minimum reset of 48 clk_smp
+cycles is 48 ns at 1.0 GHz, and a reset of 52 ns or more still meets both minimum lengths.
+
+Releases and strips
+-------------------
+
+Release 3.0 is the compact derivative. It has release 2.0's function and clock, and it fits the
+shorter strip of the analyzer's derivative floorplan, between the same neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 40 32
+
+   * - Release
+     - ``clk_smp``
+     - Strip, die (um)
+     - Pins
+   * - 1.0, 1.1
+     - 937.5 MHz
+     - release 1.0's slot, 354.240 x 88.560
+     - release 1.0's places
+   * - 2.0
+     - 1.0 GHz
+     - release 1.0's slot, 354.240 x 88.560
+     - release 1.0's places
+   * - 3.0
+     - 1.0 GHz
+     - derivative strip, 292.032 x 88.560
+     - release 1.0's sides, layers and order, places below
+
+In release 3.0 the east edge lies 62.208 um further west. The north pins (``s_axis_*`` and
+``pulse_present``) keep their places, because the capture columns below them keep theirs. The
+report pins (``rpt_*``) on the south edge keep their distance from the east edge, so they move
+62.208 um west with it, and the east pins move with the edge and keep their heights. ``clk_smp``
+stays at the south midpoint, which is now at x = 146.016 um (pin centre at 146.028 um). The
+Conchos-PCD integration notes give the pin ranges of both strips.
 
 
 Sample stream
