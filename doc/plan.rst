@@ -12,12 +12,13 @@ alphabets of 2 to 16 phase levels.
 
 The block is one flat level, ``conchos_pcd``, in ASAP7 at a 937.5 MHz sample clock, with ten
 SRAM macros and 32 correlator lanes. The specification estimated about 50,000 placed cells, and
-the placement of R3 holds 50,585. The block fits a 4:1 strip between the channelizer to the
-north and the pulse descriptor processor to the south. The ports, the registers and every rule
+the placement of R3 holds 50,585. Releases 1.0 to 2.0 fit a 4:1 strip between the channelizer to
+the north and the pulse descriptor processor to the south. The ports, the registers and every rule
 that a testbench checks at them are given in the Conchos-PCD interface specification, and what
 chip integration needs is collected in the Conchos-PCD integration notes. This plan covers both
 speed grades, releases 1.0 and 1.1 at 937.5 MHz and release 2.0 at 1.0 GHz, whose budgets are given
-in section The 1.0 GHz grade.
+in section The 1.0 GHz grade, and release 3.0, which lays release 2.0 out in the analyzer's shorter
+strip (section The compact derivative).
 
 
 Data flow
@@ -1348,3 +1349,290 @@ clk_reg trunk, which sets the shift length. ``scan_en`` reaches every scan flop 
 tree of buffers. Each ``scan_out`` passes an AND with ``scan_mode`` and a buffer, so the port
 reads 0 in functional mode as in the RTL, where the last flops of nine chains have no reset. The
 scan shift simulation through every chain passed on the routed netlist of run R6.
+
+
+The compact derivative
+======================
+
+Release 3.0 lays release 2.0's function and clock (clk_smp at 1.0 GHz, from release 1.1's patched
+sources) out in the strip that the analyzer's derivative floorplan gives the demodulator, 62.208 um
+shorter and between the same neighbours. ``make compact`` builds it in ``build/compact`` with
+``compact/config.mk``, which changes only the die width, the starting utilization, the region edges
+and the placement density. The specification's limits are release 2.0's but for the die area, 25,862
+to 25,863 um2 (``signoff/conchos_pcd_compact.limits.toml``), the project's checks hold release 2.0's
+figures with a starting utilization of 65 +- 1%, and nothing is relaxed. Figures without a run are
+budgets or estimates. R19 figures come from the flow and the project's clock checks on the layout
+in ``build/compact`` and from its sign-off, which passed. R17 and R18 were the first two layouts of
+this strip, and R14 is release 2.0's signing run.
+
+Outline
+-------
+
+The die is 292.032 x 88.560 um (25,862.4 um2, 17.6% less than the slot) and the core 287.712 x
+84.240 um, 312 rows of 5,328 sites inside 2.16 um margins. The core height stays, because the
+library SRAMs are 84 um high and never rotated, the stacked capture SRAMs fill the same height and
+the neighbours abut both long edges, so only the length can shrink. The cut of 62.208 um is 1,152
+sites and 1,296 M5 pitches, and half of it, by which the clk_smp pin moves, is 648, so every moved
+pin stays on its track. With the cells of release 2.0's floorplan (7,333.6 um2 with scan flops) and
+the macros (8,426.88 um2), cells and macros fill 65.03% of the 24,236.9 um2 core at the floorplan
+(R19). The 65 +- 1% window admits 7,084.7 to 7,569.4 um2 of cells.
+
+Columns
+-------
+
+The capture region keeps its 122.56 um (four SRAM columns, two 20 um pin channels and the 15.68 um
+strip). The report region starts just west of the first report pin (268.96 against 269.00 um) as in
+release 2.0, since the report pins keep their distance from the east edge and the FIFO's output
+registers stand over them, and it keeps 20.91 um. ``REGION_EDGES`` gives the edges on the real core
+(0, 122.56, 154.4, 169.5, 266.8 and 287.712 um from its west edge), not on a 351 um plan that the
+flow scales.
+
+The 144.24 um between go to timing recovery, the slicer and the correlator at one density, each
+with the cell area it had in release 2.0's placement. The 2.16 um halo east of the capture columns
+comes off timing recovery and the library pair's 37.83 um (both columns and their halos) off the
+correlator. That leaves 104.25 um of rows, or 8,782 um2, for 1,729 + 883 + 3,465 = 6,077 um2 of
+cells, 69.2% or 58.3 um2 per um. Timing recovery then takes 1,729 / 58.3 + 2.16 = 31.8 um, the
+slicer 883 / 58.3 = 15.1 um and the correlator 3,465 / 58.3 + 37.83 = 97.3 um, which puts the edges,
+rounded to 0.1 um, at 154.4, 169.5 and 266.8 um.
+
+.. list-table:: Regions (R19 floorplan, cell area of release 2.0's placement)
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Region
+     - x (um)
+     - Free area, cells (um2), density
+   * - cap
+     - 2.16 to 124.72
+     - 3,599, 1,115, 31%
+   * - trec
+     - 124.72 to 156.56
+     - 2,500, 1,729, 69%
+   * - slc
+     - 156.56 to 171.66
+     - 1,272, 883, 69%
+   * - cor
+     - 171.66 to 268.96
+     - 5,009, 3,465, 69%
+   * - rpt
+     - 268.96 to 289.87
+     - 1,762, 444, 25%
+
+R18 shared the strip without taking the halo off, which left timing recovery at 73%, above the
+placement density of 0.70. The regions are not fenced, and the new edges hardly moved the cells. In
+R19's placement 682 of timing recovery's 895 flops and 273 of the slicer's 1,660 lie west of 124.72
+um (R18: 667 and 288, release 2.0: 486 and none), and the capture region holds 1,716 um2 of cells
+against 1,115.
+
+Macros and clock trunk
+----------------------
+
+The capture SRAMs keep release 2.0's places and orientations. The library pair keeps its
+orientations and is centred on the correlator (centre 220.31 um), ``u_lib_lo`` at R0 from x =
+203.580 and ``u_lib_hi`` at MY from 220.374, both at y = 2.400. The cap gate keeps its place
+(127.872 um) under ``pulse_present``, and the trec and slc gates stand at their regions' centres
+(140.616 and 164.106 um). The correlator's centre falls on the library, so the cor gate stands just
+east of the halo of ``u_lib_hi`` (239.382 um). Every gate stands on the centre line.
+
+Release 1.0's clk_smp pin is centred 12 nm east of the old midpoint (177.132 against 177.120 um).
+The floorplan moves a pin within 0.1 um of that midpoint by half the cut, 31.104 um, to 146.028 um,
+12 nm east of the new midpoint, where the root mux stands (146.016 um). In R17, the first compact
+layout, the rule asked for an exact match, and the pin moved by the whole cut to 114.924 um.
+
+The tree keeps release 2.0's plan: a centre buffer above the root mux, side buffers ``TRUNK_PITCH``
+(80 um) from it, and each gate and ungated cluster on the nearest. The cap gate hangs from the
+centre buffer, 18.3 um away, so no west buffer is built. The east buffer's point (226.0 um) falls on
+``u_lib_hi``, and the clock script moves it to the nearer end of the keep-out. R18's script took
+each SRAM's keep-out alone, which put the buffer on ``u_lib_lo`` and, after legalization, at 199.31
+um on the rail ends west of the library. Touching keep-outs now form one span, so the point goes to
+the pair's east end (240.25 um, as the clock stage's report prints it) and the buffer stands at
+240.62 um beside the cor gate. The trunk crosses the columns on M6 where R18's branch did, and the
+branch is 1.2 um long. The east buffer also feeds the ungated cluster at 243.8 um, and the one at
+185.4 um now hangs from the centre buffer. The farthest sink lies 144 um along the strip from the
+pin, against 175 um.
+
+.. list-table:: Trunk along the centre line and insertion at SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (R14)
+     - Release 3.0 (R19)
+   * - centre buffer to the cap gate (um)
+     - 110.7, by the west buffer
+     - 18.3
+   * - centre buffer to the cor gate (um)
+     - 110.8, by the east buffer
+     - 93.3, by the east buffer
+   * - latest arrival before balancing (ps)
+     - cap 299.7, cor 308.8
+     - cap 273.3, cor 293.1
+   * - latest sink and skew, final layout (ps)
+     - 293.6, 59.3
+     - 276.5, 49.3
+
+The insertion budget (section Insertion delay and skew) gives the trunk to the farthest gate 80 ps,
+for about 111 um on the slot. The longest branch is now 93.3 um, so we budget 67 ps for it, 292 ps
+nominal and about 307 ps with the late derate. R19 leaves 73.5 ps against R14's 56.4 ps, every
+region passes at both corners, and skew at FF is 32.4 ps (R14: 34.5).
+
+Pins
+----
+
+Every pin keeps release 1.0's side, layer and order, so the neighbours' buses keep their order. The
+floorplan copies the pins of release 1.0's floorplan: pins west of the old midpoint keep their
+place, and pins east of it and on the east edge keep their distance from the east edge. It checks
+the order on every edge, and the sign-off configuration freezes it.
+
+.. list-table:: Pins (R19 floorplan)
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Ports
+     - Place (um)
+   * - north, M5
+     - ``s_axis_*``, ``pulse_present`` (131)
+     - unchanged, 29.96 to 127.88
+   * - south, M5
+     - ``clk_smp``, ``rpt_data``, ``rpt_ready``, ``rpt_valid`` (67)
+     - 146.028, and 269.004 to 275.244 (331.212 to 337.452 on the slot)
+   * - east, M4
+     - register port, ``clk_reg``, resets, scan (121)
+     - x = 292.032, y unchanged (0.78 to 87.76)
+
+The north pins lie west of both midpoints, over the capture columns and the cap gate, so the
+channelizer meets them in the same places. Over the whole edge they come to 0.45 pins per um against
+0.37, but the pins over the two SRAM pairs stand as before, 64 within 6.4 um and 64 within 12.8 um,
+at least 0.096 um (two M5 tracks) apart.
+
+Power grid and feed
+-------------------
+
+The grid is release 2.0's, cut at the new east edge. The M7 supply straps keep their pitch and
+offset (VSS at x = 4.160 + 10.8 k, VDD at 5.248 + 10.8 k), and 27 of each net fit the core (k = 0 to
+26) against 33. With the chip's M8 straps assumed in the Conchos-PCD integration notes (section
+Power grid and feed), the block is fed at 54 points a net against 66.
+
+R14 drew 33.83 mA a rail (23.68 mW on the workload at TT), and R19's sign-off gives the same 23.68
+mW, so each feed point carries 0.63 mA against 0.51 mA (22% more). R16 traced R14's worst drops to
+local causes: 4.05 mV on VDD at the north-west capture SRAM, whose node follows its own current,
+and 3.63 mV on VSS at ``clk_smp_trunk_east``, alone on a rail end beyond the last via stack west of
+``u_lib_lo``.
+
+R19's worst VDD drop is R14's, 4.05 mV (0.579% against the specification's 3%) at
+``u_cap.u_buf_s0_p0_h0`` (10.52, 65.57), since the capture region keeps its straps and feed points.
+West of the library the last via stacks stand at x = 197.05 (VDD) and 196.86 um (VSS), and in R18
+``clk_smp_trunk_east`` stood on the rail ends beyond them (199.31, 44.28) with the worst VSS drop,
+3.19 mV (0.456%). In R19 those rail ends, now reaching 201.42 um, hold the library's SRAM clock
+buffer and eleven leaf buffers, with worst drops of 2.95 mV (VDD) and 1.92 mV (VSS). The trunk
+buffer, 1.2 um east of the VSS stack at 240.06 um, is still the worst VSS node, 2.56 mV (0.366%) at
+(241.22, 44.28), close to the library SRAMs beside it (2.54 mV).
+
+Placement density and routing
+-----------------------------
+
+The placer sees 14,022.9 um2 of free area against 19,254.2, so the 7,332.2 um2 of cells start at a
+mean density of 52.3% against 38.1%, and 53.9% against 39.5% after the timing-driven repair. A
+``PLACE_DENSITY`` of 0.60 was 1.52 times release 2.0's mean but would be 1.11 times here, and the
+lanes, the loop and the CORDIC would be spread over the capture channels and the report region. At
+0.70 (1.3 times the mean) they can pack at the planned 69%. The placer's tightest area is at
+(232.6, 73.0) over ``u_lib_hi``, 121% of what detailed routing can fill, with 5.4% of the die above
+100% (release 2.0: 121% at the pin face of ``u_lib_lo``, 6.3%). R19's global route has no overflow
+and one gcell edge over the adjusted capacity (R18: 15, R14: 9), at the pin face of ``u_lib_hi``,
+three after the repair, and detailed routing left no violation.
+
+Every macro column blocks M1 to M4, so a net crosses it on M6 and runs along it on M5 or M7. A 16.72
+um column holds 348 M5 tracks (pitch 0.048 um) and 261 M7 tracks (0.064 um), and 1,312 M6 tracks
+(0.064 um) cross its 84 um height. Over a library column the grid takes about 14 M5 straps of 4
+tracks, 32 M6 straps of 6 tracks and 2 to 4 M7 straps of 10 tracks, which leaves about 292, 1,120
+and 221 to 241 tracks. A crossing net takes one M6 track, while a net counted on M5 or M7 mostly
+takes a short piece of one, so those counts bound the use from above.
+
+.. list-table:: Nets over and across the library columns, routing stage (R19 and R14)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Column
+     - M5
+     - M6
+     - M7
+     - Crossing
+   * - ``u_lib_lo``
+     - 157 and 273
+     - 497 and 700
+     - 107 and 188
+     - 442 and 591
+   * - ``u_lib_hi``
+     - 176 and 338
+     - 522 and 693
+     - 110 and 212
+     - 467 and 680
+
+The library read now reaches its 32 lanes over 29.8 um on each side of the columns, not 43.4 um.
+R19's columns carry fewer nets than R14's, and 467 nets cross ``u_lib_hi``, 42% of its free M6
+tracks, against 680 (61%) and 519 in R18. We have not traced why. The capture columns carry more
+than in R14, with timing recovery and slicer cells west of them. The column at 38.88 um is crossed
+by 242 nets against 181 (R18: 379), and the one at 108.00 um by 220 against 130 (R18: 233).
+
+Spare cells
+-----------
+
+Release 1.0's rule gives each region one group for every ``SPARE_GROUP_PITCH`` (25 um) of its width,
+rounded, and at least two: 5 in cap, 2 each in trec, slc and rpt and 4 in cor (3.89). That makes 15
+groups and 105 cells (0.20% of R19's 51,485 placed cells) against 16 and 112, one group for 19.2 um
+of strip against 21.9 um. Two of the correlator's planned points (208.2 and 232.5 um) fall on the
+library, so its groups stand at 184.3, 197.3, 240.6 and 257.9 um. Release 2.0's ``spare_cor_5`` has
+no twin, so a metal-only change picks its spares by query, as release 1.1's script does.
+
+Timing at 1,000 ps
+------------------
+
+The period, the port budgets and the clock limits are release 2.0's, so the cut changes timing only
+through wire and the tree. Most wires get shorter, except between the timing recovery and slicer
+cells west of the capture columns and the rest of their units, and between the lanes and the
+maximum tree across the library.
+
+.. list-table:: Setup by path class, func mode at SS (ps)
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Class
+     - Wire against release 2.0
+     - R14 sign-off
+     - R19 flow
+   * - Farrow and Gardner loop
+     - timing recovery in 31.8 um at 69%, 682 flops over the capture channels
+     - +35.0, +29.7
+     - +22.0 (Gardner)
+   * - CORDIC and slicer
+     - 15.1 um, 273 flops over the capture channels
+     - +30.6
+     - +26.2
+   * - lanes and library read
+     - farthest lane 31.9 um from a library pin face, against 45.6 um
+     - +36.8
+     - +27.6
+   * - SRAM address and data (estimate)
+     - timing recovery's centre 12.5 um nearer the capture SRAMs
+     - +99.1
+     - above +28.2
+
+The five worst clk_smp endpoints of R19's final layout are the Gardner loop's error register (+22.0
+ps), two CORDIC stages (+26.2 and +27.5 ps) and two lane scores (+27.6 and +28.2 ps), so every other
+class reads at least +28.2 ps (R18's five all lay in the Farrow). R19's sign-off gives +31.6 ps of
+setup at SS on the same Gardner path (``u_trec.det_m_q_q[0]`` to ``u_trec.error_q[17]``) and +7.7 ps
+of hold at FF on a Farrow scan path (``u_trec.u_farrow_i.mu_t_q[6]`` to ``c_t_q[3]``), against +29.7
+and +7.8 ps for R14 and +28.5 and +7.0 ps for R18. The placement estimate read -26.7 ps from a
+lane's eligible flag west of the library to the first maximum-tree stage east of it, which the
+repairs after the tree closed. The transfers between the clocks, bounded to one period, read +242.2
+ps against +301.3 ps in R18 and +310.7 ps on R14's flow. The report ports keep their FIFO over their
+pins and ``pulse_present`` keeps its pin and gate, so their wires are release 2.0's.
+
+The capture gate hangs from the centre buffer, one trunk buffer sooner than in release 2.0, but in
+R19 behind a delay buffer, since the cor branch is now the latest before balancing. At the clock
+stage its clock pin arrived at 102.7 ps at SS (R18: 77.7, R14: 108.1), while the latest sink came
+17.1 ps earlier than in R14 on the final layouts, so the enable gains about 12 ps (estimate) of the
+326 ps that section The 1.0 GHz grade leaves for the pin buffer, the OR gate and the wire, where R18
+lost about 11 ps. Those took 87 ps in R7, and R14's sign-off met the enable with +260.7 ps. The
+trunk does not depend on the period, and R19's 276.5 ps of insertion is 28% of it.
