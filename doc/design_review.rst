@@ -450,3 +450,105 @@ not read it. Every case below held for the plan as it then stood, and the fix is
        ``make clock-checks`` passes it the placed DEF. Given the grade's final DEF in place of
        the placement, it fails (2,770 SLVT cells, R12).
      - clock checks of every layout
+
+Release 3.0 cases
+-----------------
+
+Release 3.0 lays release 2.0 out in the analyzer's shorter strip. Its plan (section The compact
+derivative of the plan) was reviewed from the requirements, the plan, the Conchos-PCD interface
+specification and the derivative's locked limits, by a reader who had no part in it. Every figure
+was worked by hand, and the kit's figures were checked in the tech LEF, the SRAM LEFs and the
+Liberty. Nothing was run for the review, and no run record or build output was read, so the run
+figures are those that the plan gave. The review worked five cases: cell area by column, north
+pins per um, the capture gate enable and the trunk at 1,000 ps, nets over the library columns
+against M5 to M7, and IR drop at the new feed count. Every case below held for the plan as it then
+stood, and the fix is in the plan now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The plan said that nothing is relaxed, but the die is 3.30:1 and starts at 65.03%, against
+       the requirements' 4:1 and 53%, and release 1.0's floorplan check judges 53 +- 1%. The
+       departure was not recorded.
+     - moderate
+     - The plan states that the derivative floorplan and the locked die area (25,862 to 25,863
+       um2) fix the 292.032 x 88.56 um outline and the 65 +- 1% window, which replace 4:1 and 53%
+       for release 3.0 only, and that the floorplan check holds release 3.0 to them
+       (``--strip compact``). Nothing is relaxed in the timing, clock, power, port and routing
+       targets.
+     - floorplan check on R19 (65.03%), CI ``compact-floorplan-check``, sign-off goal
+       ``die_area_um2`` on R19 (25,862 um2)
+   * - C-2
+     - The region table's cells add to 7,636 um2, which matches none of the section's totals, and
+       the stage was not named. At the floorplan that area would read 66.3%, outside the window.
+       The table's free areas add to 14,142 um2 against the placer's 14,022.9, so on the placer's
+       area the shared columns stand at 69.7 to 70.0%, and "pack at the planned 69%" left the
+       slicer no margin at a density of 0.70.
+     - minor
+     - The plan names the stage, release 2.0's placed DEF after the placement repair with spares
+       and port buffers (the placer's 7,598 um2 plus those), and gives each region's density on
+       the geometric and on the placer's free area. It says that 0.70 leaves the slicer column no
+       margin, which is why the placer spreads timing recovery and slicer cells into the capture
+       channels of regions that are not fenced.
+     - run record R19 (682 of 895 timing recovery flops west of 124.72 um). No check compares
+       planned and placed density.
+   * - C-3
+     - The plan took the enable's gain of about 12 ps from the latest sink, but the input delay
+       of ``pulse_present`` counts from the mean arrival of clk_smp. Less the gate's own 5.4 ps,
+       the gain lies between about 2 and 12 ps, about 7 ps on the window's midpoint.
+     - minor
+     - The plan gives the range as an estimate and then the sign-off figure, which settles it the
+       other way. The enable slack fell from +260.7 ps (R14) to +255.5 ps, so the enable lost
+       5.2 ps.
+     - sign-off gating slack, R19 +255.5 ps at SS (``scripts/path_classes.py``)
+   * - C-4
+     - The plan put the east trunk buffer's point at 240.25 um as the keep-out's east end, while
+       its own coordinates end ``u_lib_hi``'s keep-out at 239.254 um, 1 um further west, with no
+       reason given.
+     - minor
+     - The plan gives the keep-out end and the clearance of ``clear_x`` in ``flow/cts.tcl`` (2 um
+       west of a keep-out, 1 um east of it), so the point asked for is 240.254 um. Legalization
+       placed the buffer at 240.62 um, one row below the centre line.
+     - R19's clock stage (``build/compact/cts``), run record R19
+   * - C-5
+     - The free tracks over the library columns counted the straps at minimum spacing, but the
+       tech LEF asks 0.072 um next to any M5 to M7 wire wider than the minimum. The review gave
+       264 to 285 M5, 1,056 to 1,088 M6 and 213 to 239 M7 tracks, and 43 to 44% (R19) and 62.5
+       to 64.4% (R14) of the M6 tracks for the nets crossing ``u_lib_hi``.
+     - minor
+     - The plan takes the wide-metal spacing into the capacities. Checked against the tech LEF
+       and the grid's widths and spacings, the review's M6 figure is low. The VDD and VSS M6 straps
+       stand 0.096 um apart, closer than the 0.176 um that would keep their lost tracks apart, so
+       a pair takes 13 or 14 tracks and 1,088 to 1,104 stay free (1,100 counted on R19's final
+       DEF). The M5 straps stand in seven pairs of 9 or 10 tracks, which leaves 278 to 285. M7
+       stays at 213 to 239. The crossing nets then take 42 to 43% (R19) and 62% (R14) of M6.
+     - run record R19 (crossing counts). No check judges them against a limit.
+   * - C-6
+     - The IR percentages were taken on 0.70 V, the TT rail, while the requirements set the 3% at
+       SS, 0.63 V, and the plan named no basis.
+     - minor
+     - The plan names the TT basis, which the sign-off uses because the limits put power at TT,
+       and gives the worst VDD drop on the SS basis (same milliwatts, 1.11 times the current),
+       about 0.71% (estimate), well under 3%.
+     - sign-off ir, R19 0.58% VDD and 0.37% VSS at TT
+   * - C-7
+     - The plan drew 0.63 mA per feed point from the workload's 23.68 mW, while section The slot
+       said that the IR check loads the SRAMs at 1.6 and 3.2 mW (19.2 mW), which would give about
+       0.55 mA.
+     - minor
+     - R16 showed that the check loads each SRAM with its limits figure plus its Liberty view's
+       own power on the workload (SRAMs 22.01 mW, 19.2 from the limits and 2.81 from the views),
+       so the load is the workload's 23.68 mW and 0.63 mA stands. The statement in section The
+       slot, and release 1.0's in section Power grid, now say so, and the compact section names
+       the load.
+     - run record R16, sign-off power on R19 (23.68 mW)
+
+The reviewer's other cases agreed with the plan: the column widths, edges and free areas, the pins
+and their tracks, the enable and trunk budgets, the straps over the library and the feed count.

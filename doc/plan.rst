@@ -1062,9 +1062,10 @@ the block's supply pins and gives each SRAM a macro grid on M5.
 The stacked V6 cuts between M6 and M7 stand at a pitch of 0.078 um, because at the default pitch
 they came 34 nm apart against the kit's 45 nm. Static IR drop is computed with the supply fed at
 the crossings of the chip's M8 straps with the M7 straps, at the pitch assumed in the Conchos-PCD
-integration notes (section Power grid and feed), rather than over the whole area, with 1.5 mW per
-256x64 macro and 3 mW per 256x128 macro. The limit is 3% per rail, and R8 gave 0.65% on VDD
-and 0.66% on VSS.
+integration notes (section Power grid and feed), rather than over the whole area. Each SRAM is
+loaded with the specification's 1.5 mW (256x64) or 3 mW (256x128) plus what its Liberty view draws
+on the workload run, 1.72 and 3.50 mW in R8 (R16). The limit is 3% per rail, and R8 gave 0.65% on
+VDD and 0.66% on VSS.
 
 
 The 1.0 GHz grade
@@ -1291,9 +1292,12 @@ and are not counted. Should synthesis exceed it, the faster mapping is kept to t
 need it rather than the outline moving, since the outline is part of the slot. The grade's sign-off
 configuration (``signoff/conchos_pcd_1g.toml``) has a frozen table that checks the pins, the pin
 order and the outline against release 1.0's final DEF. Its IR-drop check feeds the grid at the
-same 132 crossings, written from that DEF, with the SRAMs at 1.6 and 3.2 mW, against 3% per rail.
-R8 gave 0.65% on VDD and 0.66% on VSS with 1.5 and 3.0 mW. With every load 6.7% higher the drop
-scales to about 0.69% and 0.70% (estimate, before the added leakage).
+same 132 crossings, written from that DEF, against 3% per rail. It loads each SRAM with the grade's
+1.6 or 3.2 mW plus what the SRAM's Liberty view draws on the workload run, 1.82 and 3.72 mW in R14,
+so the SRAMs take 22.01 mW of the 23.68 mW solved (19.2 mW from the limits, 2.81 mW from the
+views, R16). Scaling R8's 0.65% and 0.66% by 6.7% gave an estimate of about 0.69% and 0.70%. R14
+measured 0.58% and 0.52%, lower because R8's worst nodes were clock buffers on rail ends that
+R14 does not have there (R16).
 
 
 Correlator lanes
@@ -1359,8 +1363,10 @@ sources) out in the strip that the analyzer's derivative floorplan gives the dem
 shorter and between the same neighbours. ``make compact`` builds it in ``build/compact`` with
 ``compact/config.mk``, which changes only the die width, the starting utilization, the region edges
 and the placement density. The specification's limits are release 2.0's but for the die area, 25,862
-to 25,863 um2 (``signoff/conchos_pcd_compact.limits.toml``), the project's checks hold release 2.0's
-figures with a starting utilization of 65 +- 1%, and nothing is relaxed. Figures without a run are
+to 25,863 um2 (``signoff/conchos_pcd_compact.limits.toml``). The derivative floorplan and that area
+fix the outline and the starting utilization, which replace the specification's 4:1 and 53% for
+release 3.0 only (section Outline below). The project's checks hold release 2.0's figures otherwise,
+and none of the timing, clock, power, port and routing targets is relaxed. Figures without a run are
 budgets or estimates. R19 figures come from the flow and the project's clock checks on the layout
 in ``build/compact`` and from its sign-off, which passed. R17 and R18 were the first two layouts of
 this strip, and R14 is release 2.0's signing run.
@@ -1368,14 +1374,16 @@ this strip, and R14 is release 2.0's signing run.
 Outline
 -------
 
-The die is 292.032 x 88.560 um (25,862.4 um2, 17.6% less than the slot) and the core 287.712 x
-84.240 um, 312 rows of 5,328 sites inside 2.16 um margins. The core height stays, because the
+The die is 292.032 x 88.560 um (3.30:1, 25,862.4 um2, 17.6% less than the slot) and the core 287.712
+x 84.240 um, 312 rows of 5,328 sites inside 2.16 um margins. The core height stays, because the
 library SRAMs are 84 um high and never rotated, the stacked capture SRAMs fill the same height and
 the neighbours abut both long edges, so only the length can shrink. The cut of 62.208 um is 1,152
 sites and 1,296 M5 pitches, and half of it, by which the clk_smp pin moves, is 648, so every moved
 pin stays on its track. With the cells of release 2.0's floorplan (7,333.6 um2 with scan flops) and
 the macros (8,426.88 um2), cells and macros fill 65.03% of the 24,236.9 um2 core at the floorplan
-(R19). The 65 +- 1% window admits 7,084.7 to 7,569.4 um2 of cells.
+(R19). The 65 +- 1% window admits 7,084.7 to 7,569.4 um2 of cells. The floorplan check holds release
+3.0 to this outline and window in place of release 1.0's 4:1 and 53 +- 1%
+(``scripts/check_floorplan.py --strip compact``, run by ``make compact-check-floorplan`` and in CI).
 
 Columns
 -------
@@ -1387,42 +1395,62 @@ registers stand over them, and it keeps 20.91 um. ``REGION_EDGES`` gives the edg
 (0, 122.56, 154.4, 169.5, 266.8 and 287.712 um from its west edge), not on a 351 um plan that the
 flow scales.
 
-The 144.24 um between go to timing recovery, the slicer and the correlator at one density, each
-with the cell area it had in release 2.0's placement. The 2.16 um halo east of the capture columns
-comes off timing recovery and the library pair's 37.83 um (both columns and their halos) off the
-correlator. That leaves 104.25 um of rows, or 8,782 um2, for 1,729 + 883 + 3,465 = 6,077 um2 of
-cells, 69.2% or 58.3 um2 per um. Timing recovery then takes 1,729 / 58.3 + 2.16 = 31.8 um, the
-slicer 883 / 58.3 = 15.1 um and the correlator 3,465 / 58.3 + 37.83 = 97.3 um, which puts the edges,
-rounded to 0.1 um, at 154.4, 169.5 and 266.8 um.
+The 144.24 um between go to timing recovery, the slicer and the correlator at one density, each with
+the cell area it had in release 2.0's placed DEF, after the placement repair and with the spare
+cells and port buffers (``build/grade1g/place/conchos_pcd.def``). That is why the regions hold 7,636
+um2 of cells, the placer's 7,598 um2 after repair plus the spares and port buffers, and not the
+7,333.6 um2 of the floorplan. The 2.16 um halo east of the capture columns comes off timing recovery
+and the library pair's 37.83 um (both columns and their halos) off the correlator. That leaves
+104.25 um of rows, or 8,782 um2, for 1,729 + 883 + 3,465 = 6,077 um2 of cells, 69.2% or 58.3 um2 per
+um. Timing recovery then takes 1,729 / 58.3 + 2.16 = 31.8 um, the slicer 883 / 58.3 = 15.1 um and
+the correlator 3,465 / 58.3 + 37.83 = 97.3 um, which puts the edges, rounded to 0.1 um, at 154.4,
+169.5 and 266.8 um.
 
-.. list-table:: Regions (R19 floorplan, cell area of release 2.0's placement)
+.. list-table:: Regions (R19 floorplan, cells of release 2.0's placed DEF)
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 12 24 18 16 30
 
    * - Region
      - x (um)
-     - Free area, cells (um2), density
+     - Free area (um2)
+     - Cells (um2)
+     - Density, on the free area and on the placer's
    * - cap
      - 2.16 to 124.72
-     - 3,599, 1,115, 31%
+     - 3,599
+     - 1,115
+     - 31.0%, 31.2%
    * - trec
      - 124.72 to 156.56
-     - 2,500, 1,729, 69%
+     - 2,500
+     - 1,729
+     - 69.2%, 69.7%
    * - slc
      - 156.56 to 171.66
-     - 1,272, 883, 69%
+     - 1,272
+     - 883
+     - 69.4%, 70.0%
    * - cor
      - 171.66 to 268.96
-     - 5,009, 3,465, 69%
+     - 5,009
+     - 3,465
+     - 69.2%, 69.8%
    * - rpt
      - 268.96 to 289.87
-     - 1,762, 444, 25%
+     - 1,762
+     - 444
+     - 25.2%, 25.4%
+
+The free areas in the table are the rows less the halos, 14,142 um2 in all, while the placer sees
+14,022.9 um2, 119 um2 (0.84%) less. Taking that off each region in proportion gives the placer's
+densities in the last column (estimate), 69.7 to 70.0% in the three shared columns. A
+``PLACE_DENSITY`` of 0.70 therefore leaves the slicer column no margin, which is why the placer
+spreads timing recovery and slicer cells into the capture channels. The regions are not fenced.
 
 R18 shared the strip without taking the halo off, which left timing recovery at 73%, above the
-placement density of 0.70. The regions are not fenced, and the new edges hardly moved the cells. In
-R19's placement 682 of timing recovery's 895 flops and 273 of the slicer's 1,660 lie west of 124.72
-um (R18: 667 and 288, release 2.0: 486 and none), and the capture region holds 1,716 um2 of cells
-against 1,115.
+placement density of 0.70. The new edges hardly moved the cells. In R19's placement 682 of timing
+recovery's 895 flops and 273 of the slicer's 1,660 lie west of 124.72 um (R18: 667 and 288, release
+2.0: 486 and none), and the capture region holds 1,716 um2 of cells against 1,115.
 
 Macros and clock trunk
 ----------------------
@@ -1444,12 +1472,14 @@ The tree keeps release 2.0's plan: a centre buffer above the root mux, side buff
 centre buffer, 18.3 um away, so no west buffer is built. The east buffer's point (226.0 um) falls on
 ``u_lib_hi``, and the clock script moves it to the nearer end of the keep-out. R18's script took
 each SRAM's keep-out alone, which put the buffer on ``u_lib_lo`` and, after legalization, at 199.31
-um on the rail ends west of the library. Touching keep-outs now form one span, so the point goes to
-the pair's east end (240.25 um, as the clock stage's report prints it) and the buffer stands at
-240.62 um beside the cor gate. The trunk crosses the columns on M6 where R18's branch did, and the
-branch is 1.2 um long. The east buffer also feeds the ungated cluster at 243.8 um, and the one at
-185.4 um now hangs from the centre buffer. The farthest sink lies 144 um along the strip from the
-pin, against 175 um.
+um on the rail ends west of the library. Touching keep-outs now form one span, which ends at
+``u_lib_hi``'s halo, 220.374 + 16.72 + 2.16 = 239.254 um. ``clear_x`` in ``flow/cts.tcl`` puts a
+buffer 2 um west of a span's west end or 1 um east of its east end, so the point asked for is
+240.254 um (240.25 in the clock stage's report). Legalization placed ``clk_smp_trunk_east`` at
+240.62 um, one row below the centre line, beside the cor gate. The trunk crosses the columns on M6
+where R18's branch did, and the branch is 1.2 um long. The east buffer also feeds the ungated
+cluster at 243.8 um, and the one at 185.4 um now hangs from the centre buffer. The farthest sink
+lies 144 um along the strip from the pin, against 175 um.
 
 .. list-table:: Trunk along the centre line and insertion at SS
    :header-rows: 1
@@ -1514,11 +1544,17 @@ offset (VSS at x = 4.160 + 10.8 k, VDD at 5.248 + 10.8 k), and 27 of each net fi
 26) against 33. With the chip's M8 straps assumed in the Conchos-PCD integration notes (section
 Power grid and feed), the block is fed at 54 points a net against 66.
 
-R14 drew 33.83 mA a rail (23.68 mW on the workload at TT), and R19's sign-off gives the same 23.68
-mW, so each feed point carries 0.63 mA against 0.51 mA (22% more). R16 traced R14's worst drops to
-local causes: 4.05 mV on VDD at the north-west capture SRAM, whose node follows its own current,
-and 3.63 mV on VSS at ``clk_smp_trunk_east``, alone on a rail end beyond the last via stack west of
-``u_lib_lo``.
+The IR check loads each SRAM with its 1.6 or 3.2 mW from the limits plus its Liberty view's own
+power on the workload (section The slot), so it solves the workload's whole power. R14 drew 23.68 mW
+on the workload at TT, 33.83 mA a rail, and R19's sign-off gives the same 23.68 mW, so each feed
+point carries 0.63 mA against 0.51 mA (22% more). R16 traced R14's worst drops to local causes: 4.05
+mV on VDD at the north-west capture SRAM, whose node follows its own current, and 3.63 mV on VSS at
+``clk_smp_trunk_east``, alone on a rail end beyond the last via stack west of ``u_lib_lo``.
+
+The sign-off solves IR drop at TT, the corner that the limits name for power (``[power] corner =
+"TT"`` in its configuration), so every percentage below is of the 0.70 V TT rail. The specification
+sets its 3% at SS, 0.63 V, where the same milliwatts draw 1.11 times the current. On that basis the
+worst VDD drop would come to about 4.5 mV, 0.71% (estimate), still far under 3%.
 
 R19's worst VDD drop is R14's, 4.05 mV (0.579% against the specification's 3%) at
 ``u_cap.u_buf_s0_p0_h0`` (10.52, 65.57), since the capture region keeps its straps and feed points.
@@ -1536,18 +1572,24 @@ The placer sees 14,022.9 um2 of free area against 19,254.2, so the 7,332.2 um2 o
 mean density of 52.3% against 38.1%, and 53.9% against 39.5% after the timing-driven repair. A
 ``PLACE_DENSITY`` of 0.60 was 1.52 times release 2.0's mean but would be 1.11 times here, and the
 lanes, the loop and the CORDIC would be spread over the capture channels and the report region. At
-0.70 (1.3 times the mean) they can pack at the planned 69%. The placer's tightest area is at
-(232.6, 73.0) over ``u_lib_hi``, 121% of what detailed routing can fill, with 5.4% of the die above
-100% (release 2.0: 121% at the pin face of ``u_lib_lo``, 6.3%). R19's global route has no overflow
-and one gcell edge over the adjusted capacity (R18: 15, R14: 9), at the pin face of ``u_lib_hi``,
-three after the repair, and detailed routing left no violation.
+0.70 (1.3 times the mean) the shared columns are full to the limit (section Columns above), and the
+slicer's has no room to spare. The placer's tightest area is at (232.6, 73.0) over ``u_lib_hi``,
+121% of what detailed routing can fill, with 5.4% of the die above 100% (release 2.0: 121% at the
+pin face of ``u_lib_lo``, 6.3%). R19's global route has no overflow and one gcell edge over the
+adjusted capacity (R18: 15, R14: 9), at the pin face of ``u_lib_hi``, three after the repair, and
+detailed routing left no violation.
 
 Every macro column blocks M1 to M4, so a net crosses it on M6 and runs along it on M5 or M7. A 16.72
 um column holds 348 M5 tracks (pitch 0.048 um) and 261 M7 tracks (0.064 um), and 1,312 M6 tracks
-(0.064 um) cross its 84 um height. Over a library column the grid takes about 14 M5 straps of 4
-tracks, 32 M6 straps of 6 tracks and 2 to 4 M7 straps of 10 tracks, which leaves about 292, 1,120
-and 221 to 241 tracks. A crossing net takes one M6 track, while a net counted on M5 or M7 mostly
-takes a short piece of one, so those counts bound the use from above.
+(0.064 um) cross its 84 um height. Next to a wire wider than the minimum the tech LEF asks 0.072 um
+of spacing on M5 to M7, so a track is lost within half the strap's width plus 0.072 um plus half a
+minimum wire of the strap's centre. Over a library column the grid has 7 VDD and VSS pairs of M5
+straps (0.12 um, 0.072 um apart), which take 9 or 10 tracks each, 16 pairs of M6 straps (0.288 um,
+0.096 um apart), which take 13 or 14, and 2 to 4 M7 straps (0.544 um), which take 11 or 12. That
+leaves about 278 to 285 M5 tracks, 1,088 to 1,104 M6 tracks and 213 to 239 M7 tracks. Counted on the
+special nets of R19's final DEF, ``u_lib_hi`` keeps 279, 1,100 and 224. A crossing net takes one M6
+track, while a net counted on M5 or M7 mostly takes a short piece of one, so those counts bound the
+use from above.
 
 .. list-table:: Nets over and across the library columns, routing stage (R19 and R14)
    :header-rows: 1
@@ -1570,8 +1612,8 @@ takes a short piece of one, so those counts bound the use from above.
      - 467 and 680
 
 The library read now reaches its 32 lanes over 29.8 um on each side of the columns, not 43.4 um.
-R19's columns carry fewer nets than R14's, and 467 nets cross ``u_lib_hi``, 42% of its free M6
-tracks, against 680 (61%) and 519 in R18. We have not traced why. The capture columns carry more
+R19's columns carry fewer nets than R14's, and 467 nets cross ``u_lib_hi``, 42 to 43% of its free
+M6 tracks, against 680 (62%) and 519 in R18. We have not traced why. The capture columns carry more
 than in R14, with timing recovery and slicer cells west of them. The column at 38.88 um is crossed
 by 242 nets against 181 (R18: 379), and the one at 108.00 um by 220 against 130 (R18: 233).
 
@@ -1629,10 +1671,21 @@ repairs after the tree closed. The transfers between the clocks, bounded to one 
 ps against +301.3 ps in R18 and +310.7 ps on R14's flow. The report ports keep their FIFO over their
 pins and ``pulse_present`` keeps its pin and gate, so their wires are release 2.0's.
 
+The SLVT rule of section The 1.0 GHz grade holds unchanged (synthesis maps to LVT and RVT and the
+placement repair takes no SLVT, so SLVT comes only from the clock tree and the repairs after it),
+and R19 measured 3.3% SLVT (1,814 of 54,806 cells), none of them at placement
+(``scripts/vt_share.py`` in ``make compact-clock-checks``).
+
 The capture gate hangs from the centre buffer, one trunk buffer sooner than in release 2.0, but in
 R19 behind a delay buffer, since the cor branch is now the latest before balancing. At the clock
-stage its clock pin arrived at 102.7 ps at SS (R18: 77.7, R14: 108.1), while the latest sink came
-17.1 ps earlier than in R14 on the final layouts, so the enable gains about 12 ps (estimate) of the
-326 ps that section The 1.0 GHz grade leaves for the pin buffer, the OR gate and the wire, where R18
-lost about 11 ps. Those took 87 ps in R7, and R14's sign-off met the enable with +260.7 ps. The
-trunk does not depend on the period, and R19's 276.5 ps of insertion is 28% of it.
+stage its clock pin arrived at 102.7 ps at SS (R18: 77.7, R14: 108.1), 5.4 ps earlier than in R14.
+The input delay of ``pulse_present`` counts from the mean arrival of clk_smp at the block's
+registers (Conchos-PCD interface specification, section Ports), so the enable gains what the mean
+arrival moves less those 5.4 ps. On the final layouts the latest sink came 17.1 ps earlier than in
+R14 and the latest arrival less the skew 7.1 ps earlier. The gain was therefore about 2 to 12 ps,
+about 7 ps on the window's midpoint (estimate), of the 326 ps that section The 1.0 GHz grade leaves
+for the pin buffer, the OR gate and the wire. The sign-off settles it the other way. The path from
+``pulse_present`` to ``u_clk.u_gate_cap.u_icg/ENA`` has +255.5 ps of slack in R19 against +260.7 ps
+in R14 and +243.3 ps in R18 (``scripts/path_classes.py`` on the sign-off's func SS table), so the
+enable lost 5.2 ps and keeps more than 250 ps. The trunk does not depend on the period, and R19's
+276.5 ps of insertion is 28% of it.
