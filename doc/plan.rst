@@ -1512,7 +1512,10 @@ Pins
 Every pin keeps release 1.0's side, layer and order, so the neighbours' buses keep their order. The
 floorplan copies the pins of release 1.0's floorplan: pins west of the old midpoint keep their
 place, and pins east of it and on the east edge keep their distance from the east edge. It checks
-the order on every edge, and the sign-off configuration freezes it.
+the order on every edge, and the sign-off configuration freezes it. On a copy of release 1.0's
+floorplan DEF with ``rpt_ready`` moved to x = 150.012 um, west of the old midpoint, the
+derivative's floorplan stops with "the south edge's pin order differs", since ``clk_smp`` then
+moves past it.
 
 .. list-table:: Pins (R19 floorplan)
    :header-rows: 1
