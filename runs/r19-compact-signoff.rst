@@ -236,7 +236,10 @@ global route has no overflow there.
 Not checked
 -----------
 
-The DRC deck ran on 54 of the die's 270 windows, as in R18. Not run: ``make proofs``, the second
+The DRC deck ran on 54 of the die's 270 windows, as in R18. Three more draws of windows on the
+same layout (``signoff run signoff/conchos_pcd_compact.toml --only drc --seed N`` for N = 2, 3 and
+4, each its own ``--out``) passed too, 54 windows each, so up to 216 windows were checked; which of
+them overlap was not counted. Not run: ``make proofs``, the second
 mutant draw and the release bars (``--release``). No check compares a region's planned density with
 the placement, and the crossing counts and congestion hot spots were read, not judged against a
 limit.
