@@ -169,3 +169,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 3 gcell edges over the adjusted capacity
      - 0 (router and deck, beyond the stock classes)
      - 7,855 of cells, 8,427 of macros (65.03% at the floorplan)
+   * - `R20 <r20-release.rst>`_
+     - release 3.0: the four releases rebuilt and signed off, ``--release``: SIGNOFF PASS on all four
+     - +31.6 (release 3.0), +29.7 (release 2.0), +41.7 (releases 1.0 and 1.1)
+     - 0
+     - +7.7 (release 3.0), +7.8 (release 2.0), +9.2 (releases 1.0 and 1.1)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R19, R14 and R10
