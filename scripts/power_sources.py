@@ -99,7 +99,12 @@ if args.toml:
     end = kept.index("[power]") + 1
     while end < len(kept) and not kept[end].startswith("["):
         end += 1
-    while kept[end - 1].strip() == "":
+    # Blank lines and a comment just above the next table belong to that table.
+    start = kept.index("[power]") + 1
+    while end > start and (kept[end - 1].strip() == "" or kept[end - 1].lstrip().startswith("#")):
         end -= 1
-    open(args.toml, "w").write("\n".join(kept[:end] + lines + kept[end:]) + "\n")
+    after = kept[end:]
+    if after and after[0].strip() != "":
+        after = [""] + after
+    open(args.toml, "w").write("\n".join(kept[:end] + lines + after) + "\n")
     print(f"# rewrote the sources in {args.toml}")

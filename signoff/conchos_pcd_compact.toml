@@ -22,8 +22,6 @@ reason = "the derivative sits between release 1.0's neighbours, whose buses keep
 # scripts/power_sources.py from the derivative's final DEF (make compact-power-sources).
 [power]
 corner = "TT"
-
-# The constraints take the speed grade's sample period (ps) from SAMPLE_PERIOD
 sources.VDD = [
   ["M7", 5.248, 10.000], ["M7", 16.048, 10.000], ["M7", 26.848, 10.000], ["M7", 37.648, 10.000],
   ["M7", 48.448, 10.000], ["M7", 59.248, 10.000], ["M7", 70.048, 10.000], ["M7", 80.848, 10.000],
@@ -56,6 +54,8 @@ sources.VSS = [
   ["M7", 230.960, 70.000], ["M7", 241.760, 70.000], ["M7", 252.560, 70.000], ["M7", 263.360, 70.000],
   ["M7", 274.160, 70.000], ["M7", 284.960, 70.000],
 ]
+
+# The constraints take the speed grade's sample period (ps) from SAMPLE_PERIOD
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
