@@ -229,22 +229,30 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DIR)/picture.sha
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Hand-off views: GDS, LEF, netlist and scan chains, Liberty and SPEF for each corner, SDC for each
-# mode, and the table of the Liberty model beside the block's own port timing
+# Hand-off views: GDS, LEF, netlist and scan chains, SPEF for each corner, SDC for each mode, a
+# Liberty model for each mode and corner, and the check of each model against the block's own port
+# timing
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _scan_chains.txt _clock_report.txt \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
-VIEW_TABLE = $(VIEWS_DIR)/liberty_vs_block.txt
-TABLE_CORNERS = SS FF
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)))
+VIEW_TABLES = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/liberty_vs_block_$(mode).txt)
+VIEW_STEPS = $(VIEWS_DIR)/models/$(DESIGN)_model_top.v $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(addprefix $(VIEWS_DIR)/models/,$(DESIGN)_$(mode)_$(corner)_written.lib $(DESIGN)_$(mode)_$(corner)_derated.lib \
+  slack_$(mode)_$(corner)_derated.txt slack_$(mode)_$(corner)_written.txt) \
+  $(addprefix $(VIEWS_DIR)/,port_timing_$(mode)_$(corner).txt slack_block_$(mode)_$(corner).txt \
+  slack_model_$(mode)_$(corner).txt)))
+.SECONDARY: $(VIEW_STEPS)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-.PHONY: view-table
-views: $(VIEW_FILES) $(VIEW_TABLE)
+.PHONY: view-table block-views
+views: block-views
+block-views: $(VIEW_FILES) $(VIEW_TABLES)
 lef: $(VIEWS_DIR)/$(DESIGN).lef
-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+liberty: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
-view-table: $(VIEW_TABLE)
+view-table: $(VIEW_TABLES)
 
-# A view must hold something, and the logs of the run that wrote it must show no error. One that
-# fails is removed, so that the next make writes it again.
 define check_view
 	@test -s $(1) || { echo "$(1): missing or empty"; rm -f $(1); exit 1; }
 	$(if $(2),@for log in $(2); do \
@@ -275,12 +283,55 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DIR)/$(DESIGN).odb flow/setup.tcl flow/view_
 	$(view_lef_command) || { rm -f $@; exit 1; }
 	$(call check_view,$@,$(view_lef_log))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN).odb flow/setup.tcl flow/view_liberty.tcl constraints/func.sdc \
-  constraints/common.sdc
+# Liberty models
+# Each mode and corner is written in a session of its own. Its clock-to-output and clock tree
+# delays are then derated to the block's own figures, and every arc at which the model, with the
+# mode's own drivers and loads, still gives a port other slack than the block is moved to it.
+$(VIEWS_DIR)/models/$(DESIGN)_%_written.lib: $(FINAL_DIR)/$(DESIGN).odb flow/setup.tcl flow/view_liberty.tcl \
+  constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	@mkdir -p $(@D)
 	rm -f $@
 	$(call view_liberty_command,$*) || { rm -f $@; exit 1; }
 	$(call check_view,$@,$(call view_liberty_log,$*))
+
+$(VIEWS_DIR)/models/$(DESIGN)_%_derated.lib: $(VIEWS_DIR)/models/$(DESIGN)_%_written.lib $(VIEWS_DIR)/port_timing_%.txt \
+  scripts/liberty_derate.py scripts/liberty_vs_block.py constraints/common.sdc
+	rm -f $@
+	python3 scripts/liberty_derate.py --model $< --timing $(VIEWS_DIR)/port_timing_$*.txt --sdc constraints/common.sdc \
+	  --tolerance $(VIEW_DERATE_TOLERANCE) --out $@ || { rm -f $@; exit 1; }
+	$(call check_view,$@)
+
+$(VIEWS_DIR)/models/$(DESIGN)_model_top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/model_wrapper.py --netlist $< --out $@ || { rm -f $@; exit 1; }
+
+SLACK_INPUTS = flow/setup.tcl scripts/port_slack.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+$(VIEWS_DIR)/slack_block_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(SLACK_INPUTS)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call port_slack_command,$*,block,,$@) || { rm -f $@; exit 1; }
+	$(call check_view,$@,$(basename $@).log)
+
+$(VIEWS_DIR)/models/slack_%.txt: $(VIEWS_DIR)/models/$(DESIGN)_%.lib $(VIEWS_DIR)/models/$(DESIGN)_model_top.v \
+  $(VIEWS_DIR)/$(DESIGN).lef $(SLACK_INPUTS)
+	rm -f $@
+	$(call port_slack_command,$*,model,$<,$@) || { rm -f $@; exit 1; }
+	$(call check_view,$@,$(basename $@).log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/models/$(DESIGN)_%_derated.lib $(VIEWS_DIR)/slack_block_%.txt \
+  $(VIEWS_DIR)/models/slack_%_derated.txt $(FINAL_DIR)/$(DESIGN).def scripts/liberty_derate.py
+	rm -f $@
+	python3 scripts/liberty_derate.py align --model $< --block-slack $(VIEWS_DIR)/slack_block_$*.txt \
+	  --model-slack $(VIEWS_DIR)/models/slack_$*_derated.txt --def $(FINAL_DIR)/$(DESIGN).def \
+	  --threshold $(VIEW_ALIGN_THRESHOLD) --moves $(VIEWS_DIR)/models/moves_$*.txt --out $@ || { rm -f $@; exit 1; }
+	$(call check_view,$@)
+
+$(VIEWS_DIR)/slack_model_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/models/$(DESIGN)_model_top.v \
+  $(VIEWS_DIR)/$(DESIGN).lef $(SLACK_INPUTS)
+	rm -f $@
+	$(call port_slack_command,$*,model,$<,$@) || { rm -f $@; exit 1; }
+	$(call check_view,$@,$(basename $@).log)
 
 # Each mode's SDC is written, then read back alone and timed against the mode's own constraints.
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).odb flow/setup.tcl flow/view_sdc.tcl constraints/%.sdc \
@@ -311,20 +362,44 @@ $(VIEWS_DIR)/$(DESIGN)_clock_report.txt: $(FINAL_DIR)/$(DESIGN).def scripts/cloc
 	cp $(FINAL_DIR)/clock_report.txt $@
 	$(call check_view,$@)
 
-# Port timing of the block under the constraints that each corner's model was written from, and
-# the table of both
-$(VIEWS_DIR)/port_timing_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN)_%.lib flow/setup.tcl \
-  scripts/port_timing.tcl
+# Port timing of the block under the constraints that each model was written from, and the table
+# of both for each mode. A model that is optimistic at any port by more than VIEW_OPTIMISM, or
+# pessimistic by more than its bound, fails the views; the table is then kept as .failed.txt.
+$(VIEWS_DIR)/port_timing_%.txt: $(VIEWS_DIR)/models/$(DESIGN)_%_written.lib flow/setup.tcl scripts/port_timing.tcl
 	rm -f $@
-	$(call port_timing_command,$*,$(VIEWS_DIR)/constraints_$*/func.sdc,$@) || { rm -f $@; exit 1; }
+	$(call port_timing_command,$*,$(VIEWS_DIR)/constraints_$*/$(call view_mode,$*).sdc,$@) || { rm -f $@; exit 1; }
 	$(call check_view,$@,$(call port_timing_log,$*))
 
-$(VIEW_TABLE): scripts/liberty_vs_block.py $(foreach corner,$(TABLE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib \
-  $(VIEWS_DIR)/port_timing_$(corner).txt)
-	rm -f $@
-	python3 scripts/liberty_vs_block.py --out $@ $(foreach corner,$(TABLE_CORNERS),--corner $(corner) \
-	  $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/port_timing_$(corner).txt) || { rm -f $@; exit 1; }
+view_table_corners = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(2)/$(DESIGN)_$(1)_$(corner)$(3).lib \
+  $(VIEWS_DIR)/port_timing_$(1)_$(corner).txt $(VIEWS_DIR)/slack_block_$(1)_$(corner).txt $(4)_$(1)_$(corner)$(3).txt)
+VIEW_LIMITS = --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --pulse-share $(VIEW_PULSE_SHARE)
+
+$(VIEWS_DIR)/liberty_vs_block_%.txt: scripts/liberty_vs_block.py $(foreach corner,$(VIEW_CORNERS),\
+  $(addprefix $(VIEWS_DIR)/,$(DESIGN)_%_$(corner).lib port_timing_%_$(corner).txt slack_block_%_$(corner).txt \
+  slack_model_%_$(corner).txt))
+	rm -f $@ $(VIEWS_DIR)/liberty_vs_block_$*.failed.txt
+	python3 scripts/liberty_vs_block.py --mode $* $(VIEW_LIMITS) --out $@.new --ports-out $(VIEWS_DIR)/ports_vs_block_$*.txt \
+	  $(call view_table_corners,$*,$(VIEWS_DIR),,$(VIEWS_DIR)/slack_model) > /dev/null \
+	  || { test ! -f $@.new || mv -f $@.new $(VIEWS_DIR)/liberty_vs_block_$*.failed.txt; exit 1; }
+	mv $@.new $@
 	$(call check_view,$@)
+
+# The view check run on the functional models as the writer left them, without the derate and
+# alignment steps. It must fail there on clock-to-output and insertion delays; this target passes
+# only if it does.
+VIEW_CONTROL = $(VIEWS_DIR)/liberty_vs_block_control.txt
+
+.PHONY: view-table-control
+view-table-control: scripts/liberty_vs_block.py $(foreach corner,$(VIEW_CORNERS),\
+  $(addprefix $(VIEWS_DIR)/,models/$(DESIGN)_func_$(corner)_written.lib port_timing_func_$(corner).txt \
+  slack_block_func_$(corner).txt models/slack_func_$(corner)_written.txt))
+	rm -f $(VIEW_CONTROL)
+	if python3 scripts/liberty_vs_block.py --mode func $(VIEW_LIMITS) --out $(VIEW_CONTROL) \
+	  $(call view_table_corners,func,$(VIEWS_DIR)/models,_written,$(VIEWS_DIR)/models/slack) > /dev/null; \
+	  then echo "view-table-control: FAIL, the check passed models without the derate step"; exit 1; fi
+	@grep -E '^- func (SS|TT|FF) .*(setup slack|insertion max): the model is optimistic' $(VIEW_CONTROL) \
+	  || { echo "view-table-control: FAIL, the check failed for another reason (see $(VIEW_CONTROL))"; exit 1; }
+	@echo "view-table-control: PASS, the check failed on the models without the derate step ($(VIEW_CONTROL))"
 
 # Feed points of the IR-drop check, written into the sign-off configuration
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml

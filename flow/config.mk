@@ -137,6 +137,11 @@ KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # Hand-off views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
+VIEW_OPTIMISM = 1.0
+VIEW_PESSIMISM = 0.5
+VIEW_PULSE_SHARE = 0.0953
+VIEW_DERATE_TOLERANCE = 0.005
+VIEW_ALIGN_THRESHOLD = 0.25
 
 # Power feed
 # The chip's M8 straps are assumed horizontal, each net at a 40 um pitch from its first centre

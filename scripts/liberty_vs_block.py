@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the block's Liberty model beside the routed block's own, by port group."""
+"""Port timing of the block's Liberty model beside the routed block's own, by port group, for one mode."""
 
 import argparse
 import bisect
@@ -15,14 +15,22 @@ GROUPS = [
     ("rpt_ready", "input", r"rpt_ready"),
     ("reg_* inputs", "input", r"reg_(req|we|addr\[\d+\]|wdata\[\d+\])"),
     ("scan_in", "input", r"scan_in\[\d+\]"),
+    ("scan_en", "input", r"scan_en"),
+    ("rst_smp_n, rst_reg_n", "input", r"rst_(smp|reg)_n"),
     ("rpt_* outputs", "output", r"rpt_(valid|data\[\d+\])"),
     ("reg_* outputs", "output", r"reg_(ack|rdata\[\d+\])"),
     ("scan_out", "output", r"scan_out\[\d+\]"),
 ]
-# Clocks, resets, test controls held by case analysis, and supplies
-UNTIMED = re.compile(r"clk_smp|clk_reg|scan_clk|rst_smp_n|rst_reg_n|scan_en|scan_mode|VDD|VSS")
+# Clocks, the test mode held by case analysis, and supplies
+UNTIMED = re.compile(r"clk_smp|clk_reg|scan_clk|scan_mode|VDD|VSS")
 CHECKS = {"input": ("setup", "hold"), "output": ("clk-to-out max", "clk-to-out min")}
+SLACK_CHECKS = ("setup slack", "hold slack")
+CLOCK_CHECKS = ("insertion max", "insertion min", "least period", "pulse high", "pulse low")
+# Checks where the model promises more when its figure is larger
+LOWER_BOUNDS = ("clk-to-out min", "insertion min")
 EDGES = ("rise", "fall")
+# Arrival at each clock's reference pin, by clock and corner
+REFERENCES = {}
 FIELDS = [f"{quantity}_{side}_{edge}" for side in ("max", "min") for quantity in ("arrival", "required", "slew")
           for edge in EDGES]
 
@@ -192,12 +200,31 @@ def model_pins(library, cell_name):
     return templates, pins
 
 
-def model_figures(library, templates, pin, clock_port, block_port, clock_slew):
+def arc_tables(arc, names, where):
+    found = {}
+    for name in names:
+        tables = [group for group in arc["groups"] if group["type"] == name]
+        if len(tables) != 1:
+            fail(f"{where}: {arc['attrs'].get('timing_type')} arc has {len(tables)} {name} tables")
+        found[name] = tables[0]
+    return found
+
+
+def output_load(pin, block_port, edge, where):
+    """The load that a timer puts on an output of the model: the external load and the pin's own
+    capacitance, which stands for the block's wire from its output buffer to the pin."""
+    if "load" not in block_port:
+        return 0.0
+    own = pin["attrs"].get(f"{edge}_capacitance", pin["attrs"].get("capacitance"))
+    if own is None:
+        fail(f"{where}: output without capacitance")
+    return block_port["load"] + float(own)
+
+
+def model_figures(templates, pin, clock_port, block_port, clock_slew, where):
     """The model's figure for each check and edge at the block's slews and load, worst over
-    the arcs that the model has, or None where it has no arc."""
-    where = f"{library['path']}: pin {pin['args'][0]}"
-    arcs = [group for group in subgroups(pin, "timing")
-            if group["attrs"].get("related_pin") == clock_port]
+    the arcs that the model has; a check without an arc is left out."""
+    arcs = [group for group in subgroups(pin, "timing") if group["attrs"].get("related_pin") == clock_port]
     figures = {}
     kinds = {"setup_rising": ("setup", "{edge}_constraint", max), "hold_rising": ("hold", "{edge}_constraint", max),
              "rising_edge": (None, "cell_{edge}", None)}
@@ -208,21 +235,37 @@ def model_figures(library, templates, pin, clock_port, block_port, clock_slew):
         check, table_kind, pick = kinds[timing_type]
         for edge in EDGES:
             table_name = table_kind.format(edge=edge)
-            tables = [group for group in arc["groups"] if group["type"] == table_name]
-            if len(tables) != 1:
-                fail(f"{where}: {timing_type} arc has {len(tables)} {table_name} tables")
-            table = Table(tables[0], templates, where)
+            table = Table(arc_tables(arc, [table_name], where)[table_name], templates, where)
             point = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew,
                      "constrained_pin_transition": block_port.get(f"slew_max_{edge}", 0.0),
-                     "total_output_net_capacitance": block_port.get("load", 0.0)}
+                     "total_output_net_capacitance": output_load(pin, block_port, edge, where)}
             value = table.lookup(point)
-            if check:
-                keys = [(check, edge, pick)]
-            else:
-                keys = [("clk-to-out max", edge, max), ("clk-to-out min", edge, min)]
+            keys = [(check, edge, pick)] if check else [("clk-to-out max", edge, max), ("clk-to-out min", edge, min)]
             for name, key_edge, choose in keys:
                 old = figures.get((name, key_edge))
                 figures[(name, key_edge)] = value if old is None else choose(old, value)
+    return figures
+
+
+def model_clock_figures(templates, pin, clock_port, clock_slew, where):
+    """Insertion delay, least period and pulse widths of the model's clock pin."""
+    figures = {}
+    point = {"related_pin_transition": clock_slew, "input_net_transition": clock_slew}
+    for arc in subgroups(pin, "timing"):
+        timing_type = arc["attrs"].get("timing_type")
+        if timing_type in ("max_clock_tree_path", "min_clock_tree_path"):
+            check = "insertion max" if timing_type.startswith("max") else "insertion min"
+            tables = arc_tables(arc, ["cell_rise", "cell_fall"], where)
+            for edge in EDGES:
+                figures[(check, edge)] = Table(tables[f"cell_{edge}"], templates, where).lookup(point)
+        elif timing_type == "minimum_period" and arc["attrs"].get("related_pin") == clock_port:
+            tables = arc_tables(arc, ["rise_constraint", "fall_constraint"], where)
+            figures[("least period", "rise")] = max(Table(table, templates, where).lookup(point)
+                                                   for table in tables.values())
+        elif timing_type == "min_pulse_width" and arc["attrs"].get("related_pin") == clock_port:
+            tables = arc_tables(arc, ["rise_constraint", "fall_constraint"], where)
+            figures[("pulse high", "rise")] = Table(tables["rise_constraint"], templates, where).lookup(point)
+            figures[("pulse low", "fall")] = Table(tables["fall_constraint"], templates, where).lookup(point)
     return figures
 
 
@@ -233,36 +276,60 @@ def read_block(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
-    corner = None
+    header = {}
     clocks = {}
     ports = {}
+
+    def clock_entry(name, number):
+        if name not in clocks:
+            fail(f"{path}:{number}: clock {name} before its clock line")
+        return clocks[name]
+
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "corner" and len(words) == 2:
-            corner = words[1]
-        elif words[0] == "clock" and len(words) == 6 and words[2] == "period" and words[4] == "port":
-            clocks[words[1]] = {"period": float(words[3]), "port": words[5]}
-        elif words[0] == "port" and len(words) >= 5 and len(words) % 2 == 1:
-            port = {"direction": words[2]}
-            fields = dict(zip(words[3::2], words[4::2]))
-            clocks_field = fields.pop("clocks", "-")
-            port["clocks"] = [] if clocks_field == "-" else clocks_field.split(",")
-            for key, value in fields.items():
-                try:
+        try:
+            if words[0] in ("corner", "mode") and len(words) == 2:
+                header[words[0]] = words[1]
+            elif words[0] == "clock" and len(words) == 6 and words[2] == "period" and words[4] == "port":
+                clocks[words[1]] = {"period": float(words[3]), "port": words[5]}
+            elif words[0] == "latency" and len(words) == 10:
+                clock_entry(words[1], number)["latency"] = {key: float(value) for key, value in
+                                                             zip(words[2::2], words[3::2])}
+            elif words[0] == "min_period" and len(words) == 3:
+                clock_entry(words[1], number)["min_period"] = float(words[2])
+            elif words[0] == "reference" and len(words) == 7 and words[3] == "early" and words[5] == "late":
+                clock_entry(words[1], number)["reference"] = {"pin": words[2], "early": float(words[4]),
+                                                               "late": float(words[6])}
+            elif words[0] == "pulse_width" and len(words) == 6 and words[2] == "high" and words[4] == "low":
+                clock_entry(words[1], number)["pulse"] = {"high": float(words[3]), "low": float(words[5])}
+            elif words[0] == "port" and len(words) >= 5 and len(words) % 2 == 1:
+                port = {"direction": words[2]}
+                fields = dict(zip(words[3::2], words[4::2]))
+                clocks_field = fields.pop("clocks", "-")
+                port["clocks"] = [] if clocks_field == "-" else clocks_field.split(",")
+                for key, value in fields.items():
                     port[key] = float(value)
-                except ValueError:
-                    fail(f"{path}:{number}: {key} is '{value}'")
-            missing = [key for key in FIELDS + (["load"] if port["direction"] == "output" else []) if key not in port]
-            if missing:
-                fail(f"{path}:{number}: no {missing[0]} for port {words[1]}")
-            ports[words[1]] = port
-        else:
-            fail(f"{path}:{number}: cannot parse '{line}'")
-    if corner is None or not clocks or not ports:
-        fail(f"{path}: no corner, clock or port section")
-    return corner, clocks, ports
+                missing = [key for key in FIELDS + (["load"] if port["direction"] == "output" else [])
+                           if key not in port]
+                if missing:
+                    fail(f"{path}:{number}: no {missing[0]} for port {words[1]}")
+                ports[words[1]] = port
+            else:
+                fail(f"{path}:{number}: cannot parse '{line}'")
+        except ValueError:
+            fail(f"{path}:{number}: a figure is not a number in '{line}'")
+    if "corner" not in header or "mode" not in header or not clocks or not ports:
+        fail(f"{path}: no corner, mode, clock or port section")
+    for name, clock in clocks.items():
+        missing = [key for key in ("latency", "min_period", "pulse", "reference") if key not in clock]
+        if missing:
+            fail(f"{path}: no {missing[0]} line for clock {name}")
+        wanted = {f"arrival_{side}_{edge}" for side in ("min", "max") for edge in EDGES}
+        if set(clock["latency"]) != wanted:
+            fail(f"{path}: latency of {name} does not give {', '.join(sorted(wanted))}")
+    return header["corner"], header["mode"], clocks, ports
 
 
 def block_figures(port, clock, clock_port):
@@ -278,6 +345,16 @@ def block_figures(port, clock, clock_port):
                       "clk-to-out min": port[f"arrival_min_{edge}"] - clock_port["arrival_min_rise"]}
         for check, value in values.items():
             figures[(check, edge)] = value if math.isfinite(value) else None
+    return figures
+
+
+def block_clock_figures(clock):
+    latency = clock["latency"]
+    figures = {("least period", "rise"): clock["min_period"], ("pulse high", "rise"): clock["pulse"]["high"],
+               ("pulse low", "fall"): clock["pulse"]["low"]}
+    for edge in EDGES:
+        figures[("insertion max", edge)] = latency[f"arrival_max_{edge}"]
+        figures[("insertion min", edge)] = latency[f"arrival_min_{edge}"]
     return figures
 
 
@@ -305,27 +382,94 @@ def bus_ranges(names):
 
 def optimism(check, model, block):
     """How much the model promises more than the block gives; negative where it is pessimistic."""
-    return model - block if check == "clk-to-out min" else block - model
+    return model - block if check in LOWER_BOUNDS or check in SLACK_CHECKS else block - model
 
 
 def worst(check, values):
-    return min(values) if check == "clk-to-out min" else max(values)
+    return min(values) if check in LOWER_BOUNDS or check in SLACK_CHECKS else max(values)
 
 
-def compare_corner(corner, lib_path, timing_path, design, results, other_arcs):
+def add_figures(results, label, checks, corner, members, clock_name, model, block, name):
+    for check in checks:
+        entry = results.setdefault((label, check), {}).setdefault(corner, {
+            "ports": members, "clocks": set(), "model": [], "block": [], "optimism": [],
+            "model only": [], "block only": []})
+        if clock_name:
+            entry["clocks"].add(clock_name)
+        for edge in EDGES:
+            model_value = model.get((check, edge))
+            block_value = block.get((check, edge))
+            if model_value is not None:
+                entry["model"].append(model_value)
+            if block_value is not None:
+                entry["block"].append(block_value)
+            if model_value is not None and block_value is not None:
+                entry["optimism"].append((optimism(check, model_value, block_value), name, edge))
+            elif model_value is not None:
+                entry["model only"].append(name)
+            elif block_value is not None:
+                entry["block only"].append(name)
+
+
+def read_slack(path, source):
+    ports = {}
+    header = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("corner", "mode", "source") and len(words) == 2:
+            header[words[0]] = words[1]
+        elif words[0] == "port" and len(words) % 2 == 1 and len(words) >= 5:
+            fields = dict(zip(words[3::2], words[4::2]))
+            port = {"direction": words[2], "clocks": fields.pop("clocks")}
+            try:
+                port.update({key: float(value) for key, value in fields.items()})
+            except ValueError:
+                fail(f"{path}:{number}: a figure is not a number")
+            ports[words[1]] = port
+        else:
+            fail(f"{path}:{number}: cannot parse '{line}'")
+    if header.get("source") != source or "corner" not in header or "mode" not in header or not ports:
+        fail(f"{path}: not a {source} slack record with its corner, mode and ports")
+    return header, ports
+
+
+def compare_corner(mode, corner, lib_path, timing_path, block_slack_path, model_slack_path, design, results,
+                   other_arcs):
     """Add one corner's model and block figures to results, by group and check."""
-    block_corner, clocks, ports = read_block(timing_path)
-    if block_corner != corner:
-        fail(f"{timing_path} is timed at {block_corner}, not {corner}")
+    block_corner, block_mode, clocks, ports = read_block(timing_path)
+    if (block_corner, block_mode) != (corner, mode):
+        fail(f"{timing_path} is timed in {block_mode} mode at {block_corner}, not in {mode} mode at {corner}")
     library = parse_liberty(lib_path)
-    if corner not in library["args"][0]:
-        fail(f"{lib_path}: library {library['args'][0]} is not of corner {corner}")
+    if not library["args"][0].endswith(f"_{mode}_{corner}"):
+        fail(f"{lib_path}: library {library['args'][0]} is not of {mode} mode at {corner}")
     templates, pins = model_pins(library, design)
     signal_ports = {name for name, port in ports.items() if port["direction"] in ("input", "output")}
     if set(pins) != signal_ports:
         differ = sorted(set(pins) ^ signal_ports)
         fail(f"{lib_path} and {timing_path} differ in their ports, such as {differ[0]}")
 
+    for clock_name in sorted(clocks):
+        clock = clocks[clock_name]
+        if clock["port"] not in pins:
+            fail(f"{lib_path}: no pin for the clock port {clock['port']}")
+        where = f"{lib_path}: pin {clock['port']}"
+        model = model_clock_figures(templates, pins[clock["port"]], clock["port"],
+                                    ports[clock["port"]]["slew_max_rise"], where)
+        add_figures(results, f"{clock['port']} clock", CLOCK_CHECKS, corner, 1, clock_name, model,
+                    block_clock_figures(clock), clock["port"])
+        REFERENCES.setdefault(clock_name, {})[corner] = clock["reference"]
+
+    block_header, block_slack = read_slack(block_slack_path, "block")
+    model_header, model_slack = read_slack(model_slack_path, "model")
+    for header, path in ((block_header, block_slack_path), (model_header, model_slack_path)):
+        if (header["corner"], header["mode"]) != (corner, mode):
+            fail(f"{path} is not of {mode} mode at {corner}")
     grouped = set()
     for label, direction, pattern in GROUPS:
         members = sorted((name for name in ports if re.fullmatch(pattern, name)), key=port_order)
@@ -333,43 +477,22 @@ def compare_corner(corner, lib_path, timing_path, design, results, other_arcs):
             fail(f"{timing_path}: no port in group {label}")
         grouped.update(members)
         for name in members:
-            port = ports[name]
-            if port["direction"] != direction:
-                fail(f"{name} is an {port['direction']}, group {label} holds {direction}s")
-            if len(port["clocks"]) > 1:
-                fail(f"{name} is timed on {len(port['clocks'])} clocks")
-            block, model, clock_name = {}, {}, None
-            if port["clocks"]:
-                clock_name = port["clocks"][0]
-                if clock_name not in clocks or clocks[clock_name]["port"] not in ports:
-                    fail(f"{timing_path}: {name} is timed on {clock_name}, which has no clock or port line")
-                clock = clocks[clock_name]
-                clock_port = ports[clock["port"]]
-                block = block_figures(port, clock, clock_port)
-                model = model_figures(library, templates, pins[name], clock["port"], port, clock_port["slew_max_rise"])
-            else:
-                related = sorted({arc["attrs"].get("related_pin") for arc in subgroups(pins[name], "timing")} - {None})
-                for clock_pin in related:
-                    model.update(model_figures(library, templates, pins[name], clock_pin, port, 0.0))
-            for check in CHECKS[direction]:
-                entry = results.setdefault((label, check), {}).setdefault(corner, {
-                    "ports": len(members), "clocks": set(), "model": [], "block": [], "optimism": [],
-                    "model only": [], "block only": []})
-                if clock_name:
-                    entry["clocks"].add(clock_name)
+            if ports[name]["direction"] != direction:
+                fail(f"{name} is an {ports[name]['direction']}, group {label} holds {direction}s")
+            if name not in block_slack or name not in model_slack:
+                fail(f"no slack for {name} in {block_slack_path} or {model_slack_path}")
+            clocks_field = block_slack[name]["clocks"]
+            clock_name = None if clocks_field == "-" else clocks_field
+            block, model = {}, {}
+            for check, side in (("setup slack", "max"), ("hold slack", "min")):
                 for edge in EDGES:
-                    model_value = model.get((check, edge))
-                    block_value = block.get((check, edge))
-                    if model_value is not None:
-                        entry["model"].append(model_value)
-                    if block_value is not None:
-                        entry["block"].append(block_value)
-                    if model_value is not None and block_value is not None:
-                        entry["optimism"].append((optimism(check, model_value, block_value), name, edge))
-                    elif model_value is not None:
-                        entry["model only"].append(name)
-                    elif block_value is not None:
-                        entry["block only"].append(name)
+                    for figures, record in ((block, block_slack), (model, model_slack)):
+                        value = record[name].get(f"slack_{side}_{edge}")
+                        if value is None:
+                            fail(f"no slack_{side}_{edge} for {name}")
+                        if abs(value) < 1e29:
+                            figures[(check, edge)] = value
+            add_figures(results, label, SLACK_CHECKS, corner, len(members), clock_name, model, block, name)
 
     for (label, check), entries in results.items():
         lacking = entries.get(corner, {}).get("block only")
@@ -379,11 +502,12 @@ def compare_corner(corner, lib_path, timing_path, design, results, other_arcs):
     loose = sorted(name for name in ports if name not in grouped and not UNTIMED.fullmatch(name))
     if loose:
         fail(f"{timing_path}: {len(loose)} ports belong to no group, such as {loose[0]}")
+    clock_ports = {clock["port"] for clock in clocks.values()}
     for name in sorted(pins, key=port_order):
         arcs = subgroups(pins[name], "timing")
         if not arcs:
             other_arcs.setdefault(name, [])
-        elif name not in grouped:
+        elif name not in grouped and name not in clock_ports:
             for arc in arcs:
                 kind = arc["attrs"].get("timing_type")
                 related = arc["attrs"].get("related_pin")
@@ -392,18 +516,21 @@ def compare_corner(corner, lib_path, timing_path, design, results, other_arcs):
                     other_arcs[name].append(text)
 
 
-def table_lines(design, corners, results, other_arcs):
+def table_lines(design, mode, corners, results, other_arcs, limits):
     lines = [
-        f"Liberty model of {design} beside the routed block, functional mode, times in ps",
+        f"Liberty model of {design} beside the routed block, {mode} mode, times in ps",
         "",
-        "Model: the Liberty views of make views. Block: the final database and SPEF, timed with the",
-        "functional constraints that the model was written from (no port drivers), clock uncertainty",
-        "set to 0 since the model leaves it to the chip. Setup and hold are the requirements at the",
-        "data port against the rising clock at the clock port, clock-to-out the delay from that edge",
-        "to the output port with the constraints' load, rising and falling data alike. Each row gives",
-        "the worst port of its group. Optimism is the most by which the model promises any port of",
-        "the group more than the block gives, and a negative figure means the model is pessimistic",
-        "on every port.",
+        "Model: the Liberty view of make views. Block: the final database and SPEF. Clock rows compare",
+        "the model's clock pin with the block timed without port drivers and without clock uncertainty,",
+        "as the model is written: insertion delay to the register and SRAM clock pins, least period and",
+        "the pulse widths that the clock port must give. Port rows compare the worst setup and hold",
+        f"slack of each group, with the {mode} constraints' own port drivers, loads and uncertainty on",
+        "the block and on the model in a wrapper, every port delay counted from the clock at its port",
+        "(so hold slack at the inputs reads low by the clock's insertion delay). Optimism is the most by",
+        "which the model promises any port of the group more than the block gives, and a negative",
+        "figure means that the model is pessimistic",
+        f"on every port. Limits: optimism {limits['optimism']:.1f} ps, pessimism {limits['pessimism']:.1f} ps, "
+        f"pessimism of a pulse width {limits['pulse_share']:.4f} of the clock's latest insertion.",
         "",
     ]
     header = f"{'group':28s} {'ports':>5s} {'clock':15s} {'check':15s}"
@@ -411,10 +538,15 @@ def table_lines(design, corners, results, other_arcs):
         header += f" | {corner + ' model':>9s} {'block':>8s} {'optimism':>9s}"
     lines += [header, "-" * len(header)]
     notes = []
-    for label, direction, _ in GROUPS:
+    failures = []
+    clock_labels = sorted({label for label, _ in results if label.endswith(" clock")})
+    rows = [(label, CLOCK_CHECKS) for label in clock_labels] + [(label, SLACK_CHECKS) for label, _, _ in GROUPS]
+    for label, checks in rows:
         timed = False
-        for number, check in enumerate(CHECKS[direction]):
-            entries = results[(label, check)]
+        for number, check in enumerate(checks):
+            entries = results.get((label, check), {})
+            if not any(entries.get(corner) for corner in corners):
+                continue
             optimistic = []
             clocks = sorted(set().union(*(entries[corner]["clocks"] for corner in corners)))
             first = entries[corners[0]]
@@ -430,41 +562,84 @@ def table_lines(design, corners, results, other_arcs):
                 if entry["model only"]:
                     notes.append(f"{corner} {label} {check}: the model has an arc at {len(set(entry['model only']))} "
                                  f"ports that the block does not check, such as {entry['model only'][0]}.")
-                if entry["optimism"] and max(entry["optimism"])[0] >= 0.05:
+                if entry["optimism"]:
                     value, name, edge = max(entry["optimism"])
-                    optimistic.append(f"{value:.1f} ps at {corner} ({name}, {edge})")
+                    if value >= 0.05:
+                        optimistic.append(f"{value:.1f} ps at {corner} ({name}, {edge})")
+                    if value > limits["optimism"]:
+                        failures.append(f"{mode} {corner} {label} {check}: the model is optimistic by {value:.1f} ps "
+                                        f"at {name} ({edge}), over the limit of {limits['optimism']:.1f} ps")
+                    bound = limits["pessimism"]
+                    if check.startswith("pulse"):
+                        latest = results.get((label, "insertion max"), {}).get(corner, {}).get("block")
+                        if not latest:
+                            fail(f"{mode} {corner} {label}: no insertion delay to bound the pulse width by")
+                        bound = limits["pulse_share"] * max(latest)
+                    value, name, edge = min(entry["optimism"])
+                    if -value > bound:
+                        failures.append(f"{mode} {corner} {label} {check}: the model is pessimistic by {-value:.1f} ps "
+                                        f"at {name} ({edge}), over the bound of {bound:.1f} ps")
             lines.append(row)
             if optimistic:
                 notes.append(f"{label}, {check}: the model is optimistic by up to {' and '.join(optimistic)}.")
         if not timed:
-            notes.append(f"{label}: neither the model nor the block times these ports in functional mode.")
+            notes.append(f"{label}: neither the model nor the block times these ports in {mode} mode.")
     bare = [name for name, arcs in other_arcs.items() if not arcs]
     if bare:
         notes.append(f"The model has no arc at {len(bare)} ports: {', '.join(bus_ranges(bare))}.")
     for name, arcs in other_arcs.items():
         if arcs:
             notes.append(f"{name} has {', '.join(arcs)} in the model, which the table does not compare.")
+    for clock_name, by_corner in sorted(REFERENCES.items()):
+        arrivals = ", ".join(f"{corner} {by_corner[corner]['early']:.1f} to {by_corner[corner]['late']:.1f}"
+                             for corner in corners if corner in by_corner)
+        pins = sorted({entry["pin"] for entry in by_corner.values()})
+        notes.append(f"Port budgets on {clock_name} count from its mean arrival at the registers, at the clock "
+                     f"pin {' and '.join(pins)}: {arrivals} ps early to late.")
     lines += ["", "Notes:"] + [f"- {note}" for note in notes]
-    return lines
+    lines += ["", f"Result: {'FAIL' if failures else 'PASS'}"] + [f"- {failure}" for failure in failures]
+    return lines, failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIB", "TIMING"),
-                        help="a corner, its Liberty model and the block's port timing")
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", nargs=5, action="append", required=True,
+                        metavar=("NAME", "LIB", "TIMING", "BLOCK_SLACK", "MODEL_SLACK"),
+                        help="a corner, its Liberty model, the block's port timing without drivers, and the port "
+                             "slack of the block and of the model with the mode's drivers and loads")
     parser.add_argument("--design", default="conchos_pcd")
+    parser.add_argument("--optimism", type=float, required=True, help="most optimism allowed at any port (ps)")
+    parser.add_argument("--pessimism", type=float, required=True, help="most pessimism allowed at any port (ps)")
+    parser.add_argument("--pulse-share", type=float, required=True,
+                        help="most pessimism allowed in a clock port's pulse widths, as a share of its latest insertion")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--ports-out", help="every port's figures, one line a port, check, corner and edge")
     args = parser.parse_args()
 
     results = {}
     other_arcs = {}
-    for corner, lib_path, timing_path in args.corner:
-        compare_corner(corner, lib_path, timing_path, args.design, results, other_arcs)
-    lines = table_lines(args.design, [corner for corner, _, _ in args.corner], results, other_arcs)
+    for corner, lib_path, timing_path, block_slack_path, model_slack_path in args.corner:
+        compare_corner(args.mode, corner, lib_path, timing_path, block_slack_path, model_slack_path, args.design,
+                       results, other_arcs)
+    limits = {"optimism": args.optimism, "pessimism": args.pessimism, "pulse_share": args.pulse_share}
+    lines, failures = table_lines(args.design, args.mode, [corner for corner, *_ in args.corner], results,
+                                  other_arcs, limits)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
+    if args.ports_out:
+        with open(args.ports_out, "w") as out:
+            out.write(f"# {args.mode} mode: corner, group, check, port, edge, optimism of the model in ps\n")
+            for (label, check), entries in results.items():
+                for corner, entry in entries.items():
+                    for value, name, edge in sorted(entry["optimism"], key=lambda item: (port_order(item[1]), item[2])):
+                        out.write(f"{corner} {label.replace(' ', '_')} {check.replace(' ', '_')} {name} {edge} "
+                                  f"{value:+.2f}\n")
     print("\n".join(lines))
+    if failures:
+        print(f"liberty_vs_block: {len(failures)} rows over their limits, see {args.out}", file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

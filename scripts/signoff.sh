@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# make signoff: rebuilds release 1.0 to GDS and its views, release 1.1 (the ECO on release 1.0's
-# final database), release 2.0 (the 1.0 GHz grade) and release 3.0 (the compact derivative) with
-# theirs, runs the sign-off command on the four configurations and the project's own checks on
-# the four layouts, and ends with one line a check
+# make signoff: rebuilds release 1.0 to GDS, release 1.1 (the ECO on release 1.0's final
+# database), release 2.0 (the 1.0 GHz grade) and release 3.0 (the compact derivative), runs the
+# sign-off command on the four configurations and the project's own checks on the four layouts,
+# writes and checks every release's views, and ends with one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -28,8 +28,7 @@ check() {
   fi
 }
 
-if ! make gds views final-picture release11 release11-synth release11-views grade1g grade1g-views compact compact-views \
-  > build/signoff/build.log 2>&1; then
+if ! make gds final-picture release11 release11-synth grade1g compact > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"
@@ -83,6 +82,14 @@ check compact-check-floorplan compact-check-floorplan
 check compact-scan-shift compact-scan-shift
 check compact-xcheck compact-xcheck
 check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
+
+# Hand-off views of the four releases, each with its models checked against its block in both
+# modes at every corner, and the check seen failing on models without the derate step
+check release10-views block-views
+check view-table-control view-table-control
+check release11-views release11-views
+check grade1g-views grade1g-views
+check compact-views compact-views
 
 printf "%s" "$verdicts" >> "$results"
 echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"
