@@ -13,15 +13,21 @@ final_command = $(LAYPNR) $(LAYPNR_OPTIONS) -log $(FINAL_DIR)/final.log flow/fin
 view_lef_log = $(VIEWS_DIR)/lef.log
 view_lef_command = $(LAYPNR) $(LAYPNR_OPTIONS) -log $(view_lef_log) flow/view_lef.tcl
 view_liberty_log = $(VIEWS_DIR)/liberty_$(1).log
-view_liberty_command = VIEW_CORNER=$(1) $(LAYPNR) $(LAYPNR_OPTIONS) -log $(call view_liberty_log,$(1)) \
-  flow/view_liberty.tcl
+view_liberty_command = VIEW_MODE=$(call view_mode,$(1)) VIEW_CORNER=$(call view_corner,$(1)) \
+  $(LAYPNR) $(LAYPNR_OPTIONS) -log $(call view_liberty_log,$(1)) flow/view_liberty.tcl
 view_sdc_log = $(VIEWS_DIR)/sdc_$(1).log $(VIEWS_DIR)/sdc_$(1)_check.log
 view_sdc_command = VIEW_MODE=$(1) $(LAYPNR) $(LAYPNR_OPTIONS) -log $(VIEWS_DIR)/sdc_$(1).log flow/view_sdc.tcl \
   && VIEW_MODE=$(1) VIEW_SDC_CHECK=1 $(LAYPNR) $(LAYPNR_OPTIONS) -log $(VIEWS_DIR)/sdc_$(1)_check.log \
   flow/view_sdc.tcl
 port_timing_log = $(VIEWS_DIR)/port_timing_$(1).log
-port_timing_command = PORT_TIMING_CORNER=$(1) PORT_TIMING_SDC=$(2) PORT_TIMING_OUT=$(3) \
+port_timing_command = PORT_TIMING_MODE=$(call view_mode,$(1)) PORT_TIMING_CORNER=$(call view_corner,$(1)) \
+  PORT_TIMING_SDC=$(2) PORT_TIMING_OUT=$(3) \
   $(LAYPNR) $(LAYPNR_OPTIONS) -log $(call port_timing_log,$(1)) scripts/port_timing.tcl
+
+port_slack_command = PORT_SLACK_MODE=$(call view_mode,$(1)) PORT_SLACK_CORNER=$(call view_corner,$(1)) \
+  PORT_SLACK_SOURCE=$(2) PORT_SLACK_MODEL=$(3) PORT_SLACK_WRAPPER=$(VIEWS_DIR)/models/$(DESIGN)_model_top.v \
+  PORT_SLACK_LEF=$(VIEWS_DIR)/$(DESIGN).lef PORT_SLACK_OUT=$(4) \
+  $(LAYPNR) $(LAYPNR_OPTIONS) -log $(basename $(4)).log scripts/port_slack.tcl
 
 # Lines of a log that mark a failed run: the tool's errors and the flow's own stage_fail
 VIEW_LOG_ERRORS = \[ERROR|^Error|FLOW FAIL
