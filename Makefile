@@ -307,10 +307,11 @@ $(VIEWS_DIR)/models/$(DESIGN)_model_top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/mode
 
 SLACK_INPUTS = flow/setup.tcl scripts/port_slack.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-$(VIEWS_DIR)/slack_block_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(SLACK_INPUTS)
+$(VIEWS_DIR)/slack_block_%.txt: $(FINAL_DIR)/$(DESIGN).odb $(SLACK_INPUTS) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(call port_slack_command,$*,block,,$@) || { rm -f $@; exit 1; }
+	PORT_SLACK_REFERENCE_SDC=$(VIEWS_DIR)/$(DESIGN)_$(call view_mode,$*).sdc \
+	  $(call port_slack_command,$*,block,,$@) || { rm -f $@; exit 1; }
 	$(call check_view,$@,$(basename $@).log)
 
 $(VIEWS_DIR)/models/slack_%.txt: $(VIEWS_DIR)/models/$(DESIGN)_%.lib $(VIEWS_DIR)/models/$(DESIGN)_model_top.v \
@@ -400,6 +401,9 @@ view-table-control: scripts/liberty_vs_block.py $(foreach corner,$(VIEW_CORNERS)
 	@grep -E '^- func (SS|TT|FF) .*(setup slack|insertion max): the model is optimistic' $(VIEW_CONTROL) \
 	  || { echo "view-table-control: FAIL, the check failed for another reason (see $(VIEW_CONTROL))"; exit 1; }
 	@echo "view-table-control: PASS, the check failed on the models without the derate step ($(VIEW_CONTROL))"
+
+# View trial: every release's views used as a chip team would use them (tests/views)
+include tools/views.mk
 
 # Feed points of the IR-drop check, written into the sign-off configuration
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml

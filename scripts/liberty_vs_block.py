@@ -299,9 +299,6 @@ def read_block(path):
                                                              zip(words[2::2], words[3::2])}
             elif words[0] == "min_period" and len(words) == 3:
                 clock_entry(words[1], number)["min_period"] = float(words[2])
-            elif words[0] == "reference" and len(words) == 7 and words[3] == "early" and words[5] == "late":
-                clock_entry(words[1], number)["reference"] = {"pin": words[2], "early": float(words[4]),
-                                                               "late": float(words[6])}
             elif words[0] == "pulse_width" and len(words) == 6 and words[2] == "high" and words[4] == "low":
                 clock_entry(words[1], number)["pulse"] = {"high": float(words[3]), "low": float(words[5])}
             elif words[0] == "port" and len(words) >= 5 and len(words) % 2 == 1:
@@ -323,7 +320,7 @@ def read_block(path):
     if "corner" not in header or "mode" not in header or not clocks or not ports:
         fail(f"{path}: no corner, mode, clock or port section")
     for name, clock in clocks.items():
-        missing = [key for key in ("latency", "min_period", "pulse", "reference") if key not in clock]
+        missing = [key for key in ("latency", "min_period", "pulse") if key not in clock]
         if missing:
             fail(f"{path}: no {missing[0]} line for clock {name}")
         wanted = {f"arrival_{side}_{edge}" for side in ("min", "max") for edge in EDGES}
@@ -424,6 +421,12 @@ def read_slack(path, source):
             continue
         if words[0] in ("corner", "mode", "source") and len(words) == 2:
             header[words[0]] = words[1]
+        elif words[0] == "reference" and len(words) == 7 and words[3] == "early" and words[5] == "late":
+            try:
+                header.setdefault("references", {})[words[1]] = {"pin": words[2], "early": float(words[4]),
+                                                                 "late": float(words[6])}
+            except ValueError:
+                fail(f"{path}:{number}: a figure is not a number")
         elif words[0] == "port" and len(words) % 2 == 1 and len(words) >= 5:
             fields = dict(zip(words[3::2], words[4::2]))
             port = {"direction": words[2], "clocks": fields.pop("clocks")}
@@ -463,10 +466,15 @@ def compare_corner(mode, corner, lib_path, timing_path, block_slack_path, model_
                                     ports[clock["port"]]["slew_max_rise"], where)
         add_figures(results, f"{clock['port']} clock", CLOCK_CHECKS, corner, 1, clock_name, model,
                     block_clock_figures(clock), clock["port"])
-        REFERENCES.setdefault(clock_name, {})[corner] = clock["reference"]
 
     block_header, block_slack = read_slack(block_slack_path, "block")
     model_header, model_slack = read_slack(model_slack_path, "model")
+    references = block_header.get("references", {})
+    if set(references) != set(clocks):
+        fail(f"{block_slack_path}: reference pins for {', '.join(sorted(references)) or 'no clock'}, "
+             f"not for every clock of {timing_path}")
+    for clock_name, reference in references.items():
+        REFERENCES.setdefault(clock_name, {})[corner] = reference
     for header, path in ((block_header, block_slack_path), (model_header, model_slack_path)):
         if (header["corner"], header["mode"]) != (corner, mode):
             fail(f"{path} is not of {mode} mode at {corner}")
@@ -594,8 +602,9 @@ def table_lines(design, mode, corners, results, other_arcs, limits):
         arrivals = ", ".join(f"{corner} {by_corner[corner]['early']:.1f} to {by_corner[corner]['late']:.1f}"
                              for corner in corners if corner in by_corner)
         pins = sorted({entry["pin"] for entry in by_corner.values()})
-        notes.append(f"Port budgets on {clock_name} count from its mean arrival at the registers, at the clock "
-                     f"pin {' and '.join(pins)}: {arrivals} ps early to late.")
+        notes.append(f"Port budgets on {clock_name} count from the SDC view's reference pin {' and '.join(pins)}, "
+                     f"which the clock reaches from its port, with the mode's port driver, in {arrivals} ps early "
+                     f"to late.")
     lines += ["", "Notes:"] + [f"- {note}" for note in notes]
     lines += ["", f"Result: {'FAIL' if failures else 'PASS'}"] + [f"- {failure}" for failure in failures]
     return lines, failures

@@ -36,10 +36,27 @@ if {$source eq "model"} {
   }
 }
 
+# Arrival at the register clock pin that the SDC view counts each clock's port budgets from
+set references {}
+if {$source eq "block"} {
+  set channel [open $::env(PORT_SLACK_REFERENCE_SDC)]
+  set view [read $channel]
+  close $channel
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![regexp "\\-clock \\\[get_clocks \\{$name\\}\\\] \[^\n\]*-reference_pin \\\[get_pins \\{(\[^\}\]+)\\}\\\]" \
+      $view -> pin_name]} {
+      stage_fail "no reference pin for $name in $::env(PORT_SLACK_REFERENCE_SDC)"
+    }
+    set pin [get_pins $pin_name]
+    lappend references "reference $name $pin_name early [get_property $pin arrival_min_rise] late [get_property $pin arrival_max_rise]"
+  }
+}
+
 set lines [list \
   "# Port slack of the $source in $mode mode at $corner, with constraints/$mode.sdc and port delays" \
   "# from the clock port. Times in ps." \
-  "corner $corner" "mode $mode" "source $source"]
+  "corner $corner" "mode $mode" "source $source" {*}$references]
 foreach port [get_ports *] {
   set direction [get_property $port direction]
   set clocks [lmap clock [get_property $port clock_domains] {get_full_name $clock}]

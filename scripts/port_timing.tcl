@@ -91,15 +91,6 @@ foreach clock [all_clocks] {
     lappend widths $level [expr {$period / 2.0 - $worst}]
   }
   lappend lines "pulse_width $name $widths"
-
-  # The register clock pin that the port delays count from, and its arrival
-  set reference [at_mean_arrival $name]
-  set index [lsearch -exact $reference -reference_pin]
-  if {$index < 0} {
-    stage_fail "no reference pin for $name"
-  }
-  set pin [lindex $reference [expr {$index + 1}]]
-  lappend lines "reference $name [get_full_name $pin] early [get_property $pin arrival_min_rise] late [get_property $pin arrival_max_rise]"
 }
 
 # Arrival, required time and slew of every port, and the external load of each output

@@ -84,12 +84,15 @@ check compact-xcheck compact-xcheck
 check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
 
 # Hand-off views of the four releases, each with its models checked against its block in both
-# modes at every corner, and the check seen failing on models without the derate step
+# modes at every corner, and the check seen failing on models without the derate step. Then the
+# view trial on all four, and seen failing on a planted fault.
 check release10-views block-views
 check view-table-control view-table-control
 check release11-views release11-views
 check grade1g-views grade1g-views
 check compact-views compact-views
+check view-trial view-trial
+check view-trial-bad view-trial-bad
 
 printf "%s" "$verdicts" >> "$results"
 echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"
