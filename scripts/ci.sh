@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check"
-step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
 signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
