@@ -552,3 +552,95 @@ stood, and the fix is in the plan now.
 
 The reviewer's other cases agreed with the plan: the column widths, edges and free areas, the pins
 and their tracks, the enable and trunk budgets, the straps over the library and the feed count.
+
+Release 3.1 integration trial
+-----------------------------
+
+Release 3.1 re-issues the hand-off views of all four releases. Before any view changed, release
+3.0's and then release 2.0's hand-off folders of run R20 were used as a chip team would use them,
+with the Conchos-PCD interface specification and integration notes and no RTL or flow script, by
+a reader who had no part in the views (run record R21). Each finding below was shown with a
+failing case. The last column names the check or run that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V-1
+     - With the interface's ``BUFx4_ASAP7_75t_L`` on every input, the model's hold slack exceeded
+       the netlist's by up to 9.5 ps (release 3.0 ``scan_in[3]``, SS) at inputs with a long wire
+       to their first buffer, in 16 cases in 3.0 and 64 in 2.0. The old comparison had no port
+       drivers and did not see it.
+     - major
+     - Each model is timed in a wrapper with the mode's own drivers and loads, and every arc at
+       which its port slack differs from the block's by 0.25 ps or more is moved to the block's.
+       The check compares port slacks with those drivers and loads. A chip driver other than the
+       interface's stays an open item.
+     - ``make views`` check (``liberty_vs_block_func.txt``, ``_shift.txt``) on all four releases,
+       run R22; ``make view-trial``
+   * - V-2
+     - The notes said that every port has a buffer next to its pin, while release 3.0's
+       ``scan_in[3]`` carries 19.1 fF and release 2.0's ``reg_addr[9]`` 15.9 fF up to theirs.
+     - moderate
+     - The notes list every input above 2 fF for each release. No buffer is added, since release
+       3.1 changes no layout; the models are aligned for those pins (V-1).
+     - integration notes, section Pins (R22 figures)
+   * - V-3
+     - The ten SRAM cells are empty in the merged GDS, and the notes did not say that the chip
+       supplies their layout.
+     - moderate
+     - The notes name ``fakeram_256x64`` and ``fakeram_256x128`` as abstracts whose layout the
+       chip supplies under those names. The kit has no layout for them.
+     - ``make view-trial`` (GDS step, against the notes' list)
+   * - V-4
+     - The views give +22.0 ps worst setup on release 3.0 (+16.5 ps on 2.0) where the notes gave
+       sign-off's +31.6 ps (+29.7 ps), and 2.0's hold +8.8 ps against +7.8 ps.
+     - minor
+     - The notes give both sets of figures with their sources (the views' SPEF is the flow's
+       extraction, sign-off extracts its own) and list the gap as an open item.
+     - run R21; integration notes, section SDC views
+   * - V-5
+     - The models' area was the placed cell area (16,110.392 um2 on 3.0), not the die's.
+     - minor
+     - The alignment step writes the die area from the final DEF.
+     - ``make views`` (the step stops unless it sets exactly one cell area), R22
+   * - V-6
+     - The port budgets count from the mean clock arrival inside the block, which a chip with
+       only the model cannot see.
+     - moderate
+     - The check reports the arrival at the SDC view's reference register from the clock port,
+       with the interface's driver, for each clock and corner, and the notes give it for every
+       release.
+     - ``liberty_vs_block_*.txt`` notes, R22; integration notes, section Liberty models
+   * - V-7
+     - With ideal clocks the model's clock-to-output was off by the block's insertion delay.
+     - minor
+     - The notes say that the model's clock tree delay counts only with propagated clocks.
+     - integration notes, section Liberty models
+   * - V-8
+     - The models had no shift mode, and their clock-to-output needed the chip's own 5% derate.
+       This was known before the trial.
+     - major
+     - A shift model for each corner, and every arc derated as sign-off derates the block.
+     - ``make views`` check, both modes, R22; ``make view-table-control``
+   * - V-9
+     - At the outputs the model was up to 26.4 ps pessimistic against the netlist timed with the
+       SDC view.
+     - none
+     - No fix. The SDC view's reference pin gives the netlist a clock reconvergence credit that a
+       Liberty model cannot carry. The project's check counts port delays from the clock port,
+       where the two agree.
+     - run R21
+
+Building the check turned up four more faults in the writer's models, none of them seen by the
+trial. The reset inputs' setup arcs were up to 309.6 ps optimistic under the interface's bound
+(moved by the alignment, V-1). The clock tree path arcs were underated like the clock-to-output
+arcs (derated with them, V-8). The least period of each clock held the 32 ps setup uncertainty
+that the rest of the model leaves to the chip (the models are now written without it). The pulse
+widths lack the clock reconvergence credit and are pessimistic by 10.4 to 31.4 ps, within the
+bound that the notes derive, and stay so (open item).

@@ -213,8 +213,39 @@ leaves its edge or layer.
        ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - anywhere on the edge (y = 0.78 to 87.76)
 
-Every port has a buffer next to its pin. The constraints assume that every input is driven by a
-``BUFx4_ASAP7_75t_L`` and that every output drives 5 fF.
+Every output and most inputs have a buffer next to their pin. Some inputs reach their first
+buffer over a long wire, and the Liberty model's pin capacitance gives that load (run R22, SS,
+fF). The constraints assume that every input
+is driven by a ``BUFx4_ASAP7_75t_L`` and that every output drives 5 fF, and the models are aligned
+to the block for that driver (section Liberty models). The test inputs ``scan_mode`` and
+``scan_en`` drive buffer trees and are listed for their load only.
+
+.. list-table:: Inputs with more than 2 fF of pin capacitance
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Release
+     - Inputs (fF)
+   * - 1.0, 1.1
+     - ``scan_in[6]`` 24.7, ``scan_in[1]`` 21.3, ``scan_in[9]`` 21.0, ``scan_in[4]`` 19.8,
+       ``scan_in[0]`` 18.1, ``reg_wdata[5]`` 11.1 (11.3 in 1.1), ``reg_wdata[6]`` 10.6,
+       ``reg_wdata[2]`` 9.8, ``reg_wdata[4]`` 9.7, ``reg_req`` 9.4, ``scan_in[2]`` 8.9,
+       ``scan_in[3]`` 8.5, ``reg_wdata[3]`` 7.2, ``scan_in[5]`` 7.1, ``scan_in[7]`` 3.9,
+       ``scan_mode`` 15.9 (25.5 in 1.1), ``scan_en`` 5.6
+   * - 2.0
+     - ``scan_in[5]`` 17.9, ``scan_in[4]`` 16.5, ``reg_addr[9]`` 16.5, ``reg_addr[5]`` 16.2,
+       ``reg_wdata[1]`` 15.3, ``reg_addr[4]`` 13.8, ``reg_addr[8]`` 13.2, ``rst_reg_n`` 12.3,
+       ``reg_req`` 12.2, ``reg_addr[6]`` 11.9, ``scan_in[8]`` 11.8, ``scan_in[9]`` 9.1,
+       ``scan_in[6]`` 8.9, ``reg_wdata[2]`` 8.8, ``reg_wdata[29]`` 8.7, ``scan_in[3]`` 8.6,
+       ``scan_in[2]`` 8.0, ``reg_addr[0]`` 7.8, ``scan_in[15]`` 7.7, ``scan_in[7]`` 7.0,
+       ``reg_addr[1]`` 6.8, ``scan_in[1]`` 6.5, ``scan_in[10]`` 4.9, ``scan_in[13]`` 3.1,
+       ``scan_mode`` 16.2, ``scan_en`` 2.8
+   * - 3.0
+     - ``scan_in[3]`` 19.6, ``scan_in[8]`` 19.3, ``scan_in[2]`` 18.6, ``scan_in[0]`` 15.6,
+       ``scan_in[10]`` 6.4, ``scan_in[15]`` 4.3, ``scan_in[1]`` 3.8, ``scan_in[9]`` 3.4,
+       ``scan_mode`` 21.4, ``scan_en`` 10.4
+
+The chip sizes its drivers from these loads. Every other input is below 2 fF.
 
 
 Clocks
@@ -578,7 +609,9 @@ The views are written from the final layout into ``build/views`` and are never c
 ``make views`` builds them, and ``make signoff`` builds them from a checkout together with every
 stage before them. Release 1.1's views go to ``build/release11/views``, those of the 1.0 GHz
 grade to ``build/grade1g/views`` and those of release 3.0 to ``build/compact/views``, with the
-same files.
+same files. Release 3.1 re-issued the views of all four releases with a Liberty model for each
+mode, the block's derates in every arc and the check of each model against the block, and left
+every layout as it was.
 
 .. list-table:: Views
    :header-rows: 1
@@ -587,14 +620,19 @@ same files.
    * - File
      - Contents and use
    * - ``conchos_pcd.gds``
-     - The merged layout of ``make gds``, for the chip's GDS.
+     - The merged layout of ``make gds``, for the chip's GDS. The kit has no layout for the SRAM
+       macros, so the eight ``fakeram_256x64`` and two ``fakeram_256x128`` instances are empty
+       cells of those names in it. The chip supplies their layout under the same cell names, as
+       it supplies their LEF and Liberty views.
    * - ``conchos_pcd.lef``
      - The abstract for chip placement and routing. It holds the pins and closes M1 to M7 over the
        whole die, so the chip crosses the block on M8 and above.
    * - ``conchos_pcd.v``
      - The final netlist without taps and fillers, for chip timing, simulation and test.
-   * - ``conchos_pcd_SS.lib``, ``conchos_pcd_TT.lib``, ``conchos_pcd_FF.lib``
-     - The timing model of the functional mode at each corner.
+   * - ``conchos_pcd_func_SS.lib``, ``conchos_pcd_func_TT.lib``, ``conchos_pcd_func_FF.lib``
+     - The timing models of the functional mode at each corner.
+   * - ``conchos_pcd_shift_SS.lib``, ``conchos_pcd_shift_TT.lib``, ``conchos_pcd_shift_FF.lib``
+     - The timing models of the scan shift mode at each corner.
    * - ``conchos_pcd_SS.spef``, ``conchos_pcd_TT.spef``, ``conchos_pcd_FF.spef``
      - The parasitics of the final netlist. The kit has one set of extraction rules, so the three
        files are the same.
@@ -602,63 +640,338 @@ same files.
      - The constraints of each mode, for timing the netlist with its SPEF outside our flow.
    * - ``conchos_pcd_scan_chains.txt``
      - The scan chains in shift order, for test integration.
-   * - ``liberty_vs_block.txt``
-     - The Liberty model's port timing beside the block's own, by port group.
+   * - ``liberty_vs_block_func.txt``, ``liberty_vs_block_shift.txt``
+     - Each mode's models beside the block at the three corners, by port group, and
+       ``ports_vs_block_func.txt`` and ``ports_vs_block_shift.txt`` with every port.
    * - ``conchos_pcd_clock_report.txt``
      - Insertion delay and skew of clk_smp by region at SS and FF in both modes, with the
        earliest and latest sink of each region.
 
 The folder also holds the logs, the constraint copies that the models are written from
-(``constraints_SS`` and so on), the block's port timing and the slack records of the SDC
-read-back. These are not views.
+(``constraints_func_SS`` and so on), the block's port timing and port slack, and in ``models``
+the models as the writer left them, the derated models, the wrapper that the models are timed in
+and the list of arcs moved for each mode and corner. These are not views.
 
 Liberty models
 --------------
 
-Each corner's model is written in a session of its own, from the functional constraints without
-their ``set_driving_cell`` lines, because the tool would otherwise count the input driver into
-every arc. The model holds no clock uncertainty, so the chip's own uncertainty applies. Its setup
-and hold arcs include the block's 5% derates, but its clock-to-output arcs carry none. On the
-layout of R8 they came out 5% below the block's late figures (30.8 ps at most at SS) and 5%
-above its early ones. On the layout of R6, with the derates taken off the block, its
-clock-to-output agreed with the model within 0.6 ps. The chip should therefore derate the model's delay arcs by 5% each way itself
-(``-cell_delay``), and put no check derate on it.
+Each model is one cell, ``conchos_pcd``, in a library named after its mode and corner
+(``conchos_pcd_func_SS`` and so on), and the chip reads the model of the mode that it times. The
+functional model holds ``scan_mode`` and ``scan_en`` at 0. The shift model holds ``scan_mode`` at
+1, as the shift constraints do, and leaves ``scan_en`` free: it times ``scan_in`` and ``scan_en``
+against scan_clk at 100 MHz, ``scan_out`` from it, and every other data port against scan_clk as
+the shift constraints give. In shift mode ``rpt_valid`` and ``reg_ack`` of releases 1.1 to 3.0
+are held low and have no arc.
 
-The model covers the functional mode only. It has no arc at ``scan_clk``, ``scan_en``,
-``scan_mode`` or ``scan_out``, so shift timing at the chip must come from the netlist with its
-SPEF and the shift SDC. The reset inputs get a setup arc against their clock, which stands in for
-the block's own bound of one clk_smp period from the pin to the synchronizer without clock
-latency. The chip should time the resets with that bound from the SDC view instead.
+Every arc of every model carries the block's on-chip variation as the block's own sign-off
+applies it: late derate on late arrivals and early derate on early ones, 5% on cells and wires
+and 10% on the SRAMs, in the clock-to-output and clock tree delays as in the setup, hold, period
+and pulse width checks. The chip must therefore put no derate on the block's instance. Where the
+chip sets a derate for the whole design, it sets the instance back to 1.0 for cell delays and
+cell checks, early and late (``set_timing_derate -early -cell_delay 1.0`` and so on, on the
+instance). The models hold no clock uncertainty, so the chip's own uncertainty applies.
 
-``liberty_vs_block.txt`` compares the SS and FF models with the block, timed from the final
-database and SPEF under the same constraints. For each port group it gives the worst setup and
-hold requirement or clock-to-output delay of both, and the most by which the model is optimistic
-at any port of the group. The table of the signing run R8 follows (times in ps, worst port of
-each group, clock uncertainty left out on both sides).
+Each model starts from the timer's model writer, run in a session of its own for each mode and
+corner on the final database and SPEF, with the mode's constraints less their
+``set_driving_cell`` lines and with no clock uncertainty. The writer derates the checks but writes
+the clock-to-output and clock tree delays underated, so a project step scales each of those tables
+by the block's own derated figure over the table's figure at the constraints' slew and load. The
+factors came out between 1.048 and 1.052 late and between 0.950 and 0.952 early on every
+release, and a table whose factor strays more than 0.005 from the block's derate stops the step.
+A second step times the model in a wrapper with the mode's own drivers and loads
+(``BUFx4_ASAP7_75t_L`` on every input, 5 fF on every output) and compares each port's slack with
+the block's under the same constraints. Each arc at which the two differ by 0.25 ps or more is
+moved by the difference. This moves the following arcs (list in ``models/moves_func_SS.txt`` and
+so on, run R22).
+
+* The setup arcs of ``rst_smp_n`` and ``rst_reg_n``, by 145 to 310 ps. The block bounds the wire
+  from each reset pin to its synchronizer to one clk_smp period without clock latency, which a
+  setup arc against the clock cannot hold as written.
+* The setup and hold arcs of the inputs that reach their first buffer over a long wire (section
+  Pins), by up to 13.4 ps (release 1.0, ``scan_in[6]`` at SS). The timer puts such a pin's whole
+  capacitance on the chip's driver, where in the block the wire's resistance shields part of it,
+  so the model's data arrives too late. Unmoved, hold there was optimistic by up to 11.9 ps.
+* A few shift-mode output arcs, by less than 0.5 ps.
+
+The model's area is the die's. An output pin's capacitance is that of the block's wire from its
+output buffer to the pin (up to 22.9 fF at ``scan_out``), which the timer adds to the chip's load,
+and the output tables start there. The clock tree delay stands in the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, which the timer adds only to a propagated clock,
+so the model is timed with the chip's propagated clocks. With an ideal clock, the model's
+clock-to-output is reduced by that delay.
+
+The port budgets of the interface count from the mean clock arrival at the block's registers,
+which the SDC views pin to one register clock pin (``-reference_pin``). A chip with only the model
+adds that pin's arrival to the budgets. The table gives it from the clock edge at the input of
+the ``BUFx4_ASAP7_75t_L`` that the interface puts on the block's clock port, at every corner, for
+the register that each release's SDC view names (run R22, early to late, ps). Release 1.1's clk_smp
+and clk_reg figures differ from release 1.0's by 0.1 ps at most.
+
+.. list-table:: Arrival at the SDC view's reference pin
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Release
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - 1.0, 1.1
+     - clk_smp
+     - 238.3 to 279.4
+     - 181.9 to 212.5
+     - 151.8 to 176.7
+   * - 1.0, 1.1
+     - clk_reg
+     - 166.3 to 191.7
+     - 128.9 to 148.5
+     - 108.8 to 125.2
+   * - 1.0
+     - scan_clk
+     - 296.1 to 344.6
+     - 227.8 to 264.1
+     - 191.5 to 221.1
+   * - 1.1
+     - scan_clk
+     - 296.7 to 344.0
+     - 229.6 to 265.4
+     - 194.1 to 223.6
+   * - 2.0
+     - clk_smp
+     - 233.5 to 273.0
+     - 179.3 to 208.8
+     - 150.6 to 174.9
+   * - 2.0
+     - clk_reg
+     - 169.6 to 195.3
+     - 132.2 to 152.0
+     - 111.9 to 128.6
+   * - 2.0
+     - scan_clk
+     - 290.6 to 338.0
+     - 221.1 to 255.6
+     - 182.8 to 210.6
+   * - 3.0
+     - clk_smp
+     - 223.5 to 261.6
+     - 170.2 to 198.4
+     - 141.4 to 164.1
+   * - 3.0
+     - clk_reg
+     - 156.1 to 180.9
+     - 118.4 to 136.7
+     - 97.8 to 112.6
+   * - 3.0
+     - scan_clk
+     - 273.2 to 318.2
+     - 208.2 to 241.0
+     - 172.3 to 198.7
+
+Model against block
+-------------------
+
+``liberty_vs_block_func.txt`` and ``liberty_vs_block_shift.txt`` compare each model with the
+routed block at SS, TT and FF. The clock rows take the model's clock pin at the constraints' slew
+against the block timed as the model is written (no port drivers, no clock uncertainty):
+insertion delay to the earliest and latest register and SRAM clock pin, least period, and the
+pulse widths that the clock pin must give. The port rows take the worst setup and hold slack of
+each port group, from the block with its SPEF and from the model in the wrapper, both with the
+mode's own drivers, loads and uncertainty and with every port delay counted from the clock at its
+port, so that both see the same external arrivals. Hold slack at the inputs therefore reads low by
+the clock's insertion delay. Optimism is the most by which the model promises any port more than
+the block gives.
+
+``make views`` fails, and keeps the table as ``liberty_vs_block_MODE.failed.txt``, where any model
+is optimistic by more than 1.0 ps at any port or clock figure, or pessimistic by more than a bound.
+The bound is 0.5 ps, since the derate step makes every clock-to-output and insertion delay equal
+to the block's at the constraints' slew and load, the alignment leaves every port's slack within
+0.25 ps of the block's, and the writer rounds its tables to 0.01 ps. A larger difference means
+that a step failed or that the layout changed under the views. The pulse widths are the
+exception. The writer leaves out the clock reconvergence credit that the block gets on the part
+of the clock path that both edges share, so its widths are pessimistic by that credit. The
+credit is at most the spread between the late and the early derate over the whole insertion
+delay, (1.05 - 0.95) / 1.05 = 9.53% of the clock's latest insertion, which is their bound.
+``make view-table-control`` runs the check on the writer's own functional models, without the
+derate and alignment steps, and passes only when the check fails there (run R22: optimistic by up
+to 30.3 ps at the outputs, 14.9 ps in insertion delay and 244.7 ps at the resets).
+
+The tables below give the optimism of each row for every release (run R22, ``make views`` on
+commit 60e4805, ps; a dash where neither times the ports in that mode, an empty cell where the
+clock does not exist in it). All four releases pass. The port figures are equal within 0.25 ps
+because the alignment made them so, and they show that it did. The clock figures and the check
+arcs that were not moved come from the writer and the derate step alone.
+
+Release 1.0:
 
 .. code-block:: text
 
-   group                        ports clock    check           |  SS model  block  optimism |  FF model  block  optimism
-   s_axis_tdata                   128 clk_smp  setup           |      28.8   28.8      +0.0 |     -35.2  -35.2      +0.0
-                                      clk_smp  hold            |     131.9  131.9      +0.0 |     113.9  113.9      +0.0
-   s_axis_tvalid, s_axis_tlast      2 clk_smp  setup           |     -41.2  -41.2      +0.0 |     -56.9  -56.9      +0.0
-                                      clk_smp  hold            |     134.1  134.1      +0.0 |     106.4  106.4      +0.0
-   pulse_present                    1 clk_smp  setup           |      23.5   23.5      +0.0 |       1.6    1.6      +0.0
-                                      clk_smp  hold            |     191.6  191.6      +0.0 |     120.8  120.9      +0.0
-   rpt_ready                        1 clk_smp  setup           |     243.8  243.8      +0.0 |     109.4  109.4      +0.0
-                                      clk_smp  hold            |     137.1  137.1      +0.0 |     104.4  104.4      +0.0
-   reg_* inputs                    50 clk_reg  setup           |      90.1   90.1      +0.0 |       7.9    7.9      +0.0
-                                      clk_reg  hold            |     106.2  106.2      +0.0 |      78.1   78.1      +0.0
-   scan_in                         16 both     setup           |      48.5   48.5      +0.0 |      -7.3   -7.4      +0.0
-                                      both     hold            |     192.9  192.9      +0.0 |     118.6  118.6      +0.0
-   rpt_* outputs                   65 clk_smp  clk-to-out max  |     614.5  645.3     +30.8 |     337.0  353.8     +16.8
-                                      clk_smp  clk-to-out min  |     379.3  361.1     +28.9 |     221.6  210.9     +15.9
-   reg_* outputs                   33 clk_reg  clk-to-out max  |     566.2  594.6     +28.4 |     300.9  315.8     +14.9
-                                      clk_reg  clk-to-out min  |     372.1  354.0     +26.9 |     212.5  202.1     +14.3
+   group                        check           | func SS     TT     FF | shift SS     TT     FF
+   clk_reg clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -17.6  -13.8  -11.8 |
+                                pulse low       |   -17.8  -13.8  -11.9 |
+   clk_smp clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -24.8  -19.4  -15.5 |
+                                pulse low       |   -26.1  -18.6  -16.2 |
+   scan_clk clock               insertion max   |                       |     +0.0   +0.0   +0.0
+                                insertion min   |                       |     +0.0   +0.0   +0.0
+                                least period    |                       |     +0.0   +0.0   +0.0
+                                pulse high      |                       |    -30.0  -23.4  -18.9
+                                pulse low       |                       |    -31.4  -22.6  -19.6
+   s_axis_tdata                 setup slack     |    +0.0   +0.0   +0.0 |     +0.1   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   s_axis_tvalid, s_axis_tlast  setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   pulse_present                setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   rpt_ready                    setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   -0.1   +0.0 |     -0.1   -0.1   +0.0
+   reg_* inputs                 setup slack     |    +0.1   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_in                      setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_en                      setup slack     |       -      -      - |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |     +0.0   +0.0   +0.0
+   rst_smp_n, rst_reg_n         setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |        -      -      -
+   rpt_* outputs                setup slack     |    +0.0   +0.2   +0.0 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   -0.2   +0.0 |     +0.0   -0.1   +0.0
+   reg_* outputs                setup slack     |    +0.0   +0.2   -0.1 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   -0.1   +0.1 |     +0.0   -0.1   +0.0
+   scan_out                     setup slack     |       -      -      - |     +0.0   +0.1   +0.2
+                                hold slack      |       -      -      - |     +0.0   -0.1   +0.0
 
-Setup and hold of the model equal the block's at every input group. Its clock-to-output is
-optimistic by up to 30.8 ps at SS and 16.8 ps at FF, which the 5% derate above covers. The model
-has no arc at ``scan_clk``, ``scan_en``, ``scan_mode`` or ``scan_out``.
+Release 1.1:
+
+.. code-block:: text
+
+   group                        check           | func SS     TT     FF | shift SS     TT     FF
+   clk_reg clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -17.6  -13.8  -11.8 |
+                                pulse low       |   -17.8  -13.8  -11.9 |
+   clk_smp clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -24.8  -19.4  -15.5 |
+                                pulse low       |   -26.1  -18.6  -16.2 |
+   scan_clk clock               insertion max   |                       |     +0.0   +0.0   +0.0
+                                insertion min   |                       |     +0.0   +0.0   +0.0
+                                least period    |                       |     +0.0   +0.0   +0.0
+                                pulse high      |                       |    -30.0  -23.4  -18.9
+                                pulse low       |                       |    -31.4  -22.6  -19.6
+   s_axis_tdata                 setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   s_axis_tvalid, s_axis_tlast  setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   pulse_present                setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   -0.1   +0.0
+   rpt_ready                    setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   -0.1   +0.0 |     -0.1   -0.1   +0.0
+   reg_* inputs                 setup slack     |    +0.1   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_in                      setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_en                      setup slack     |       -      -      - |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |     +0.0   +0.0   +0.0
+   rst_smp_n, rst_reg_n         setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |        -      -      -
+   rpt_* outputs                setup slack     |    +0.0   +0.2   +0.0 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   -0.2   +0.0 |     +0.0   -0.1   +0.0
+   reg_* outputs                setup slack     |    +0.0   +0.2   -0.1 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   -0.1   +0.1 |     +0.0   -0.1   +0.0
+   scan_out                     setup slack     |       -      -      - |     +0.0   +0.1   +0.2
+                                hold slack      |       -      -      - |     +0.0   -0.1   +0.0
+
+Release 2.0:
+
+.. code-block:: text
+
+   group                        check           | func SS     TT     FF | shift SS     TT     FF
+   clk_reg clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -18.0  -14.0  -12.0 |
+                                pulse low       |   -17.2  -13.9  -11.9 |
+   clk_smp clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -24.1  -18.7  -15.8 |
+                                pulse low       |   -26.1  -19.0  -15.9 |
+   scan_clk clock               insertion max   |                       |     +0.0   +0.0   +0.0
+                                insertion min   |                       |     +0.0   +0.0   +0.0
+                                least period    |                       |     +0.0   +0.0   +0.0
+                                pulse high      |                       |    -29.3  -22.7  -19.1
+                                pulse low       |                       |    -30.0  -23.0  -19.2
+   s_axis_tdata                 setup slack     |    +0.0   +0.0   +0.0 |     +0.1   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   s_axis_tvalid, s_axis_tlast  setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   -0.1   +0.0
+   pulse_present                setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   rpt_ready                    setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   -0.1   +0.0
+   reg_* inputs                 setup slack     |    +0.1   +0.1   +0.0 |     +0.1   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_in                      setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_en                      setup slack     |       -      -      - |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |     +0.2   +0.2   +0.2
+   rst_smp_n, rst_reg_n         setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |        -      -      -
+   rpt_* outputs                setup slack     |    +0.0   +0.2   +0.0 |     -0.1   +0.1   +0.2
+                                hold slack      |    +0.0   -0.2   +0.0 |     +0.0   -0.1   +0.0
+   reg_* outputs                setup slack     |    +0.0   +0.2   +0.2 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   -0.1   +0.1 |     +0.0   -0.1   +0.1
+   scan_out                     setup slack     |       -      -      - |     +0.0   +0.1   +0.2
+                                hold slack      |       -      -      - |     +0.0   -0.1   +0.0
+
+Release 3.0:
+
+.. code-block:: text
+
+   group                        check           | func SS     TT     FF | shift SS     TT     FF
+   clk_reg clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -15.9  -12.3  -10.4 |
+                                pulse low       |   -16.7  -12.5  -10.7 |
+   clk_smp clock                insertion max   |    +0.0   +0.0   +0.0 |
+                                insertion min   |    +0.0   +0.0   +0.0 |
+                                least period    |    +0.0   +0.0   +0.0 |
+                                pulse high      |   -22.7  -17.3  -14.5 |
+                                pulse low       |   -24.4  -18.0  -15.2 |
+   scan_clk clock               insertion max   |                       |     +0.0   +0.0   +0.0
+                                insertion min   |                       |     +0.0   +0.0   +0.0
+                                least period    |                       |     +0.0   +0.0   +0.0
+                                pulse high      |                       |    -27.0  -20.7  -17.3
+                                pulse low       |                       |    -29.5  -21.3  -18.0
+   s_axis_tdata                 setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   s_axis_tvalid, s_axis_tlast  setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   pulse_present                setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   +0.0   +0.0
+   rpt_ready                    setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     -0.1   -0.1   +0.0
+   reg_* inputs                 setup slack     |    +0.1   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    -0.1   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_in                      setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+   scan_en                      setup slack     |       -      -      - |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |     +0.0   +0.0   +0.0
+   rst_smp_n, rst_reg_n         setup slack     |    +0.0   +0.0   +0.0 |     +0.0   +0.0   +0.0
+                                hold slack      |       -      -      - |        -      -      -
+   rpt_* outputs                setup slack     |    +0.0   +0.2   +0.0 |     +0.0   +0.1   +0.0
+                                hold slack      |    +0.0   -0.2   +0.0 |     +0.0   -0.1   +0.0
+   reg_* outputs                setup slack     |    +0.0   +0.2   -0.1 |     +0.0   +0.1   +0.2
+                                hold slack      |    +0.0   +0.1   +0.1 |     +0.0   -0.1   +0.0
+   scan_out                     setup slack     |       -      -      - |     +0.0   +0.1   +0.2
+                                hold slack      |       -      -      - |     +0.0   -0.1   +0.0
 
 SDC views
 ---------
@@ -672,6 +985,13 @@ and on the layout of R6 the SS pick lay within 2.0 ps of the TT and FF means (1.
 session that never loads the flow's constraint procedures, checks every endpoint for a
 constraint, and requires the same setup and hold slack as the mode's own constraints at every
 port and path group.
+
+The SPEF of the views is the flow's extraction, while the sign-off command extracts the layout
+itself, and the slack figures elsewhere in these notes come from the sign-off command. On the
+worst setup path of releases 2.0 and 3.0 (``u_trec.error_q[17]``, func, SS) the views give
++16.5 ps and +22.0 ps against sign-off's +29.7 ps and +31.6 ps, and worst hold at FF +8.8 ps
+and +7.7 ps against +7.8 ps and +7.7 ps (integration trial R21). A chip that times the netlist
+with the views' SPEF reproduces the views' figures, and the models follow the same extraction.
 
 Scan chains
 -----------
@@ -700,9 +1020,11 @@ Rebuilding
 ``make views`` rebuilds every view whose inputs are newer than it, and ``make lef``,
 ``make liberty``, ``make sdc`` and ``make view-table`` build a part. A view whose file is missing
 or empty, or whose logs show an error, fails its rule and is removed, so the next run writes it
-again. From the final layout of R6 all views took 43 s on two threads. The slowest were the
-Liberty models (7 to 9 s a corner) and the SDC views (4 to 6 s a mode with the read-back), and
-the GDS merge of ``make gds`` before them took 46 s.
+again. ``make block-views`` builds the views of the layout in ``FINAL_DIR`` alone, and each
+release has its own target (``make release11-views``, ``make grade1g-views``,
+``make compact-views``). In run R22 the views of all four releases took 5.5 minutes from empty
+folders with three jobs of four threads. Each model session (writer, port timing, port slack)
+takes 5 to 10 s, and each release writes six models.
 
 
 Spare cells
@@ -1197,10 +1519,9 @@ Views and what the chip must change
 -----------------------------------
 
 The views are the same files as release 2.0's, written with the same rules from release 3.0's
-layout, and the chip must use them for a channel that takes release 3.0. The Liberty model of each
-corner is written in its own session. Its setup and hold agree with the block's within 0.1 ps, and
-its clock-to-output is optimistic by up to 28.8 ps at SS and 16.4 ps at FF (``rpt_valid``, in
-``liberty_vs_block.txt``), which the 5% derate of section Liberty models covers.
+layout, and the chip must use them for a channel that takes release 3.0. Its models pass the check
+of section Model against block in both modes at every corner (run R22), and its inputs with a long
+wire to their first buffer are the ``scan_in`` ports of section Pins.
 
 Clock latency
    The chip's clock plan must take the derivative's insertion delay, which R19's clock report
@@ -1233,5 +1554,100 @@ Open items
 * The mode files read ``at_mean_arrival`` from the sign-off installation, so they do not stand
   alone outside this project's flow. The SDC views that ``make views`` writes have every delay
   resolved.
-* The Liberty models cover the functional mode only and carry no derate on clock-to-output.
 * The SRAMs have typical timing views only, so their paths are estimates with a 10% derate.
+* The worst static IR drop is the drop at one node, and that node can be a rail end where the M1
+  and M2 rails run past their last via stack to an SRAM's keep-out. Release 1.0's figures stand at
+  a clock buffer on such a stretch west of the library (R16), so the figures of different layouts
+  compare local spots, not their grids. The chip should plan with release 1.0's 0.65% and 0.66%
+  for every release (section The 1.0 GHz grade).
+* The floorplan's power grid step warns 32 times that it placed no M5 to M6 via where an M6 strap
+  only grazes the north capture SRAMs' macro grid. The grid check finds both nets connected, every
+  SRAM reached by M4 to M5 vias, and the IR drop of R9 is 0.66% at most.
+* Our timer gives nets that case analysis holds constant next to no slew, where sign-off reads
+  their real slew. The ECO of releases 2.0 and 3.0 lifts the case analysis for its limit check and
+  repair. The earlier stages and release 1.0's ECO do not, and release 1.0 passes sign-off's slew
+  check without it.
+* In the testbench, the ``every_code_wins`` and ``threshold_edges`` sections take their
+  expectations from the specification, not from the model. The empty pulses of the reset sweeps
+  and the pulses around the resets in ``reset_both`` may still drop, and there a drop is accepted
+  when two earlier pulses were still unreported. The sign-off command runs the testbench on the
+  simulator that the Tools notes list for its bench check. It also passed on the team's simulator
+  in four states and from all ones when it was changed. ``make bench-run`` runs one of its runs
+  there, and the release 1.1 gating mutants use it, but no target runs the whole release 1.0
+  regression there.
+* The unit benches fail on unknown handshakes and status flags, but loops that wait on a design
+  flag still leave on an unknown value, and data outputs without a valid signal are not checked
+  for unknowns. Their lint stays on the sign-off bench's simulator (Tools, section Unit benches).
+* The second draw of mutants (``--seed 2``) leaves six survivors. Three of them (a CORDIC stage's
+  unused sign, and two short pipelines that clear themselves within the minimum reset) are proved
+  equivalent by ``make proofs``, which CI does not run (about 8 minutes). A result register
+  reload is judged equivalent by reasoning only. A proof with free clocks and inputs finds a
+  difference only with inputs that the interface rules out, and no proof under the interface's
+  rules has been written. Two load conditions of the register port's holding registers cannot be
+  caught by a requester that keeps to the handshake, because at every extra edge they take the
+  values of the request that is held until its acknowledge. A test would have to change
+  ``reg_we``, ``reg_addr`` or ``reg_wdata`` while ``reg_req`` is high, which the interface forbids.
+* The one mutant of the default draw that survives (bit 9 of the Farrow interpolator's second
+  product stuck at 1) cannot reach the interpolant, since the product's bits below 14 never carry
+  into the result, which a SAT proof run by hand showed.
+* The ECO stage makes one repair round and reports, rather than fails on, timing still under its
+  margin afterwards. Its workaround for a pin without access point in the router was never needed
+  and is untested, and the release 1.1 script has none.
+* Release 1.1 protects the neighbours only while ``scan_mode`` is high. Entry and exit rest on the
+  chip's test procedure, which the Conchos-PCD interface specification gives (section Scan mode
+  and the handshakes), with ``rpt_ready`` low across the entry and a last load with zeros in the
+  handshake registers and the reset synchronizers. A wrong last load still gives a spurious report
+  at the exit (``make release11-scan-control`` shows it). The gate-level runs have no delays, so a
+  glitch at a change of ``scan_mode`` is not modelled, and the four synchronizer stages that the
+  exit load sets are not observed directly.
+* The ``gating`` run of the release 1.1 testbench still changes ``scan_mode`` with the functional
+  clocks running and goes back to traffic without the exit procedure. It tests the root muxes, not
+  the interface rule, and relies on the block keeping a waiting report across that, which the rule
+  does not promise.
+* In scan mode both gated ports read 0, so scan capture no longer observes about six cells in
+  front of them and the two output buffers. The router moved the wires of one clk_reg leaf net
+  next to the ECO's nets (its latest sink 0.3 ps later at SS).
+* Release 2.0 has less setup margin than release 1.1 (+29.7 against +41.7 ps), and its five worst
+  classes (loop filter, CORDIC, Farrow, lanes, NCO) lie within 8.3 ps of each other, so a
+  metal-only change near them has little room. Copying release 1.0's pins cost every class 9 to
+  15 ps against the grade's first layout (R12 against R14). Release 3.0 has +31.6 ps, and its
+  three worst classes (loop filter, lanes, CORDIC) lie within 2.9 ps of each other (R19).
+* The grade's spare cells are release 1.0's 16 groups and 112 cells by name, cell and region, but
+  85 of them stand up to 13.1 um from release 1.0's places, so an ECO script written for release
+  1.0 must pick the grade's spares by query, as release 1.1's does, and not by place.
+* Release 3.0's placement puts part of timing recovery and the slicer into the capture region's
+  channels, where the placement density allows it, so about twice as many nets cross the capture
+  columns as in release 2.0 (runs R18 and R19). They route clean, but those channels have less
+  room left for a later change.
+* Release 3.0's spare cells follow release 1.0's rule on the shorter strip, 15 groups and 105
+  cells against 16 and 112, so a metal-only change picks them by query.
+* The congestion maps in ``runs/`` come from a separate global route of the clock stage's DEF
+  (Tools), not from the router of the flow, so they show where the placement is dense rather than
+  the router's figures.
+
+* The models are aligned to the block for the interface's driver, ``BUFx4_ASAP7_75t_L``, at the
+  inputs with a long wire to their first buffer (section Pins). A weaker chip driver there leaves
+  hold optimistic by part of the amount moved (up to 11.9 ps, release 1.0 ``scan_in[6]`` at SS,
+  run R22), and a stronger one leaves setup optimistic by part of up to 13.4 ps. Such a chip times
+  those ports from the netlist and SPEF. A buffer at each of those pins needs a layout release.
+* The reset arcs are moved by 145 to 310 ps (R22) so that the model holds the block's bound of one
+  clk_smp period from the pin to the synchronizer under the interface's constraints. A chip that
+  constrains the resets otherwise gets that bound, not its own.
+* The models' pulse widths are pessimistic by the clock reconvergence credit that the writer
+  leaves out, 10.4 to 31.4 ps in R22, within their bound of 9.53% of the latest insertion.
+* Timed against the netlist under the SDC views, as the view trial does, the models read the
+  outputs up to 48.2 ps pessimistic (release 1.0 ``scan_out[12]``, shift, SS, run R22). That is the
+  clock reconvergence credit that the SDC view's reference pin gives the netlist, which a Liberty
+  model cannot carry.
+* The check of each model compares the clock rows without port drivers and the port rows with the
+  interface's driver and load, so slews and loads other than these rest on the writer's tables,
+  scaled and moved as a whole.
+* The views' SPEF is the flow's extraction, which gives releases 2.0 and 3.0 13.2 and 9.6 ps less
+  setup slack on their worst path than the sign-off command's own extraction, and release 2.0
+  1.0 ps more hold slack at FF (integration trial R21, section SDC views).
+* The integration trial (R21) did not route to the block's pins or connect a chip M8 grid with a
+  grid generator, and checked the feed points by geometry only. The LEF's obstructions cover the
+  pin shapes on M4, M5 and M7, and whether a router or grid generator reaches the pins through
+  them was not tried.
+* The grade's and release 3.0's scan chains are stitched on their own placements, so the chip's
+  patterns and the exit procedure's last load must come from each release's own chain list.

@@ -177,3 +177,19 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R19, R14 and R10
+   * - `R21 <r21-view-trial.rst>`_
+     - release 3.1: integration trial of R20's views of releases 3.0 and 2.0, as a chip team would use them: five findings
+     - views: +22.0 (release 3.0), +16.5 (release 2.0), func SS
+     - 0
+     - views: +7.7 (release 3.0), +8.8 (release 2.0), FF
+     - not run
+     - not run
+     - as R19 and R14
+   * - `R22 <r22-view-check.rst>`_
+     - release 3.1: functional and shift models of all four releases, derated and aligned; check passes, and fails on the writer's own models
+     - as R9, R10, R14, R19 (no layout changed)
+     - 0
+     - as R9, R10, R14, R19
+     - not run
+     - not run
+     - as R10, R14 and R19
