@@ -298,7 +298,7 @@ $(VIEWS_DIR)/models/$(DESIGN)_%_derated.lib: $(VIEWS_DIR)/models/$(DESIGN)_%_wri
   scripts/liberty_derate.py scripts/liberty_vs_block.py constraints/common.sdc
 	rm -f $@
 	python3 scripts/liberty_derate.py --model $< --timing $(VIEWS_DIR)/port_timing_$*.txt --sdc constraints/common.sdc \
-	  --tolerance $(VIEW_DERATE_TOLERANCE) --out $@ || { rm -f $@; exit 1; }
+	  --tolerance $(VIEW_DERATE_TOLERANCE) --early-marker "$(MODEL_EARLY_MARKER)" --out $@ || { rm -f $@; exit 1; }
 	$(call check_view,$@)
 
 $(VIEWS_DIR)/models/$(DESIGN)_model_top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/model_wrapper.py

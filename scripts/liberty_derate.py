@@ -22,7 +22,6 @@ DELAY_TYPES = {"rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_
 CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
                "recovery_falling", "removal_rising", "removal_falling", "min_pulse_width", "minimum_period"}
 DELAY_TABLES = {"cell_rise", "cell_fall"}
-EARLY_NOTE = "Early times stand in the groups with an sdf_cond."
 
 DERATE = re.compile(r"^\s*set_timing_derate\s+(.*?)\s*(#.*)?$")
 NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
@@ -179,9 +178,9 @@ def compare_cell(library):
     return cells[0]["args"][0]
 
 
-def derate_model(text, factors):
-    if EARLY_NOTE not in text:
-        fail("the model does not say which delay arcs hold the early times")
+def derate_model(text, factors, early_marker):
+    if early_marker not in text:
+        fail(f"the model lacks the line '{early_marker}' that says which delay arcs hold the early times")
     lines = text.splitlines()
     out = []
     pin = None
@@ -403,6 +402,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints that hold the block's derates")
     parser.add_argument("--tolerance", type=float, required=True,
                         help="most by which a table's factor may differ from the block's derate")
+    parser.add_argument("--early-marker", required=True,
+                        help="the writer's line saying that the delay groups with an sdf_cond hold the early times")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -412,7 +413,7 @@ def main():
         text = open(args.model).read()
     except OSError as error:
         fail(f"cannot read {args.model}: {error.strerror}")
-    lines, counts = derate_model(text, factors)
+    lines, counts = derate_model(text, factors, args.early_marker)
     note = (f"/* {mode} mode at {corner}. Clock-to-output and clock tree delays carry the block's derates "
             f"({derates['late']} late, {derates['early']} early) as its sign-off applies them, and the checks "
             f"carry them from the model writer. Put no further derate on this cell. */")
