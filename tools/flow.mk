@@ -24,6 +24,9 @@ port_timing_command = PORT_TIMING_MODE=$(call view_mode,$(1)) PORT_TIMING_CORNER
   PORT_TIMING_SDC=$(2) PORT_TIMING_OUT=$(3) \
   $(LAYPNR) $(LAYPNR_OPTIONS) -log $(call port_timing_log,$(1)) scripts/port_timing.tcl
 
+# The model writer's line that puts each output's early arc in the group with an sdf_cond
+MODEL_EARLY_MARKER = Early times stand in the groups with an sdf_cond.
+
 port_slack_command = PORT_SLACK_MODE=$(call view_mode,$(1)) PORT_SLACK_CORNER=$(call view_corner,$(1)) \
   PORT_SLACK_SOURCE=$(2) PORT_SLACK_MODEL=$(3) PORT_SLACK_WRAPPER=$(VIEWS_DIR)/models/$(DESIGN)_model_top.v \
   PORT_SLACK_LEF=$(VIEWS_DIR)/$(DESIGN).lef PORT_SLACK_OUT=$(4) \
