@@ -193,3 +193,11 @@ grade's area is that of its own cells beside the same macros.
      - not run
      - not run
      - as R10, R14 and R19
+   * - `R23 <r23-release.rst>`_
+     - release 3.1: the four releases rebuilt and signed off with their new views, the model checks and the view trial, ``--release``: SIGNOFF PASS on all four, 0 of 32 entries failed
+     - +31.6 (release 3.0), +29.7 (release 2.0), +41.7 (releases 1.0 and 1.1)
+     - 0
+     - +7.7 (release 3.0), +7.8 (release 2.0), +9.2 (releases 1.0 and 1.1)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R19, R14 and R10
