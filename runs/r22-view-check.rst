@@ -72,7 +72,11 @@ without the derate and the alignment, and it failed on 39 rows, as it must:
 Earlier in the same work the check failed on release 3.0 for two faults of its own, both fixed
 before this run: the falling clock arrival was read without the half period (500 ps of apparent
 insertion delay), and an output table was read at the chip's load alone, without the pin's own
-capacitance that the timer adds (1.1 ps of apparent optimism at ``rpt_valid``, SS).
+capacitance that the timer adds (1.1 ps of apparent optimism at ``rpt_valid``, SS). The second
+fault also stopped the derate step on release 3.0's shift model, whose ``scan_out`` pins carry
+22.9 fF of their own: 60 tables strayed from the derate, such as ``scan_out[0]`` at 585.28 ps in
+the block over 544.31 ps in the table (1.0753 against 0.95). With the pin's capacitance counted,
+every factor lies within 0.002 of the derate.
 
 View trial
 ----------
