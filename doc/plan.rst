@@ -1692,3 +1692,233 @@ for the pin buffer, the OR gate and the wire. The sign-off settles it the other 
 in R14 and +243.3 ps in R18 (``scripts/path_classes.py`` on the sign-off's func SS table), so the
 enable lost 5.2 ps and keeps more than 250 ps. The trunk does not depend on the period, and R19's
 276.5 ps of insertion is 28% of it.
+
+
+The wide-memory derivative
+==========================
+
+Release 4.0 is release 3.0's function and clock (release 1.1's patched sources at 1,000 ps) in
+release 3.0's strip, with the pins on the same sides, in the same order and at the same places, so
+that it drops into the same place. What changes is the memory. The ten narrow SRAMs give way to
+three ``fakeram7_256x256`` (256 words of 256 bits, 33.25 x 84.0 um, every signal pin on the west
+edge on M4 at a 0.144 um pitch, M1 to M4 blocked, no write mask, a typical-only timing view). Each
+holds the bits of four 256x64 or two 256x128 in about their footprint. The specification's limits
+are release 3.0's with 6.4 mW for each 256x256 in the IR and power figures
+(``signoff/conchos_pcd_wide.limits.toml``). ``make wide`` builds it in ``build/wide`` with
+``wide/config.mk``, and the derivative's modules stand in ``wide/rtl``, which make lays over a copy of
+release 1.1's patched sources. Figures below without a run are budgets or estimates.
+
+.. list-table:: Memories of release 4.0
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Instance
+     - Replaces
+     - Row r holds
+   * - ``u_cap.u_buf_s0``, ``u_cap.u_buf_s1``
+     - the four 256x64 of the slot
+     - beat 2r in bits 127:0 and beat 2r+1 in bits 255:128
+   * - ``u_cor.u_lib``
+     - ``u_lib_lo`` and ``u_lib_hi``
+     - the register port's library row r, as before (bits 255:128 were ``u_lib_hi``)
+
+Capture writes
+--------------
+
+Without a write mask a row must be written whole, once. An even beat therefore waits in a 128-bit
+hold register, and the odd beat that follows is written with it, into row b/2 of the filling
+slot, through the same write registers (one enable per slot, a row address and 256 data bits)
+that release 3.0 used for one parity. The odd beat's row reaches the SRAM at the edge at which
+release 3.0 wrote that beat.
+
+A pulse that ends on an even beat leaves its last row half filled. When that beat carries
+``in_last``, the row is written at once with the hold register's contents in the odd half, since
+framing ends in the same cycle. When ``pulse_present`` falls after an even beat, framing ends at
+the first edge where ``pp_q`` is 0, and the held beat is written then. In both cases the write
+reaches the SRAM at the closing edge, the edge at which the slot turns FULL, so the rule of section
+Slot manager holds unchanged: a slot turns FULL only at the edge at which its last beat reaches the
+SRAM, and replay never reads a row before its last write. The odd half of such a row holds
+whatever the hold register had, and replay never uses it, since taps past the last sample are
+clamped to it.
+
+Drops, truncation and back-to-back pulses are release 3.0's. Beats after the 512th are discarded
+before the hold register, so a truncated pulse ends on an odd beat and a full row. A pulse that
+starts while both slots are full is dropped before it owns a hold register. A new pulse cannot
+start before the one before it has closed, because ``pp_rise`` needs a 0 in ``pp_q``, which has
+already ended framing and written any held beat. A reset of the sample domain in the middle of a
+half row clears the write enables and the slot states, so the held beat is never written.
+
+Replay reads
+------------
+
+Each token of timing recovery reads a window of four samples, which lies in two consecutive beats B
+and B+1, and release 3.0 read both in one cycle, the even beat from one parity's SRAMs at word
+``rd_even_addr`` and the odd beat from the other's at ``rd_odd_addr``. With one SRAM per slot a row
+read gives beats 2r and 2r+1 only, so a window that starts on an odd beat needs two rows. That
+happens whenever the first tap n-1 falls in the second half of a row, three positions in eight.
+
+One read a cycle cannot serve one token a cycle. The workload's pulse (512 beats, 32 samples a
+chip) steps 16 samples, two rows, per token, and the windows of all its 127 interpolating tokens
+cross a row edge, so they need 254 distinct rows. Keeping the last row read only helps while a step
+is at most one row (chips of 16 samples or less). We ran three read schemes through the reference
+model's token positions for all 124 pulses of the testbench's case sets: keep the last row read and
+stall a token whose window needs another, also read ahead for the next token in a cycle that needs
+no new row, and read two rows for every token. The first two cost the same 1,487 extra cycles, up to
+127 on one pulse, and leave 45 pulses without one. They save cycles on short chips, but make a
+replay's length depend on the NCO's path through the data. Reading two rows for every token costs
+one cycle a token, also up to 127 on one pulse, and keeps the unit's timing fixed and simple, so
+timing recovery runs at half rate while it replays. Every token takes two
+cycles. In the first, capture reads row ``rd_odd_addr`` of the replay slot and keeps its odd beat,
+in the second it reads row ``rd_even_addr`` and keeps its even beat, and the read register hands
+timing recovery the same 256 bits as in release 3.0, the even beat above the odd beat.
+
+The trec gate opens every other cycle while a replay runs, so every register of timing recovery
+loads once a token and nothing in its data path gains an enable. Counted in timing recovery's own
+edges, the NCO, the tap window, the loop delay of ten updates, the end rules and every report are
+release 3.0's. Counted in cycles, a replay of E tokens takes 2E cycles and the tokens reach the
+slicer every other cycle. Each SRAM output still goes straight into a read register that loads only
+in the cycle after a read of its SRAM.
+
+.. list-table:: Edges after the last beat, pulse of 64 chips, 32 lanes (estimate)
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Release 3.0
+     - Release 4.0
+   * - write, replay request, trec enable and start
+     - 4
+     - 4
+   * - 128 tokens and END through the loop pipeline to the slicer
+     - 138
+     - about 276
+   * - slicer, chip buffer hand-over, correlator and report
+     - 528
+     - 528
+   * - report, edge reached
+     - 670
+     - about 808
+
+Replay end, and with it the end of a slot's occupancy, comes about 138 cycles later for a pulse of
+64 chips, 273 cycles after its last beat, against 144. The latency stays inside the specification's
+850 cycles, and a pulse of 64 chips still takes the correlator (513 cycles) for longer than the
+replay (about 276), so the report interval at one pulse per microsecond does not change. What the
+ports see changes in two ways. Reports of pulses that start close together come later, and a pulse
+that starts while both slots are occupied is dropped, so a stream denser than one pulse per
+microsecond can lose a pulse that release 3.0 kept. The Conchos-PCD interface specification gives
+both, and the reference model follows with an option for the derivative's timing.
+
+Code library
+------------
+
+``u_cor.u_lib`` holds the register port's library row r whole, symbol r mod 64 of the 64 codes of
+group r/64, with the former ``u_lib_hi`` bits above the former ``u_lib_lo`` bits. The staging-row
+write, the row read-back and the correlator's one-row read per cycle are therefore release 3.0's,
+cycle for cycle, and only the wrapper changes. Storing one whole code per row instead would turn a
+register-port row write into 64 read-modify-write cycles (the SRAM has no write mask) and the
+correlator's passes into one code a cycle, both visible at the ports, so we keep the row layout.
+
+Macros and floorplan
+--------------------
+
+The three macros take 8,379.0 um2 of the 24,236.9 um2 core against 8,426.9. They stand where the
+data flows, flush with the core's long edges (84.0 um in a 84.24 um core), never rotated.
+
+.. list-table:: Macro places (plan)
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Instance
+     - Orientation
+     - Place
+   * - ``u_cap.u_buf_s0``
+     - MY
+     - flush with the core's west edge, pins facing east into the capture channel
+   * - ``u_cap.u_buf_s1``
+     - R0
+     - east of the channel, pins facing west into it (a face-to-face pair)
+   * - ``u_cor.u_lib``
+     - MY
+     - at the correlator's west end, pins facing east toward the lanes
+
+The capture channel between the pair holds the input registers, the hold register, the write
+registers, both slots' read registers and the hold buffers of 532 SRAM inputs. The north pins
+``s_axis_*`` (29.96 to 127.88 um) stand over ``u_buf_s0``'s east part, the channel and ``u_buf_s1``,
+so the input registers take the channel's north end and their wires come down on M5 over the
+macros. Timing recovery follows the pair, and its read register sits at the channel's east side,
+so the 256 read bits after the slot select cross ``u_buf_s1`` on M6. The library's read register
+stands at its pin face, and the lanes and the maximum tree fill the correlator east of it. The
+staging row comes from ``pcd_ctl`` by the east edge to the library's ``wd_in`` pins over the lanes.
+
+Each pin face carries 512 data pins (``rd_out`` from y = 0.05 to 36.8 um and ``wd_in`` from 39.7
+to 76.5 um above the macro's south edge) and 11 more, 523 in all at one pin in every third M4
+track. The face is 84 um long, so it offers 1,750 M4 tracks (0.048 um) for the pins' own wires
+into the channel, and the wires that run along it use M5 (0.048 um) in the channel. A channel of
+W um gives W/0.048 M5 tracks less the grid's straps. The wires that must run along the face are the
+128 input data nets from the north pins to their registers and from there to the hold and write
+registers near the ``wd_in`` span, and the address and control nets of both macros, about 300 in
+all, while the 512 read and 256 write nets per face leave it straight on M4 and M2. A channel of 24
+um (500 M5 tracks) therefore holds the nets at about 60% of its M5 tracks before the straps, which
+the congestion map at the faces must confirm. Across each macro run the nets that leave the
+channel to the east on M6, 1,312 tracks of 0.064 um in 84 um less the straps (about 1,100 free,
+section The compact derivative, Placement density and routing), of which the 256 read bits, the
+write registers' enables and the clock take under 30%.
+
+The regions keep release 3.0's order. The capture region now ends at the east halo of ``u_buf_s1``,
+about 37 um further west than release 3.0's 122.56 um, and the edges of timing recovery, the slicer
+and the correlator follow from their cell areas at one density, as in section The compact
+derivative. In release 3.0 the regions were not fenced and 682 of timing recovery's 895 flops sat
+west of its edge, in the capture channels. The derivative guides each unit's cells into its region,
+so that the regional trees stay short and the capture channel keeps its tracks for the SRAMs.
+
+Clock
+-----
+
+The trunk, the root muxes and the gates keep release 3.0's plan. The cap gate stays under
+``pulse_present`` (127.9 um), whose path to the gate's enable is the tightest one (section Regional
+gates). The capture region's sinks now lie 35 to 90 um west of the gate, across ``u_buf_s1``, so
+the cap tree has about 55 um more wire than in release 3.0, two buffer stages of about 15 ps each
+at SS (estimate). The balancing delays the other regions to the latest one, so the insertion budget
+of 350 ps keeps about 40 ps of the 73.5 ps that release 3.0 left. The SRAM clock pins hang on the
+register tree as before, one buffer per macro. The trec gate's enable register alternates while a
+replay runs, and its clock pin sees the trunk's edge every cycle, so insertion and skew are
+unchanged by the half rate.
+
+Power grid and feed
+-------------------
+
+The grid, its feed points and the 6.4 mW of each macro follow the limits. Three macros now draw
+19.2 mW, as the ten did, but each draws four times the current of a 256x64 (9.1 mA at 0.70 V) from
+one 33.25 um column. Release 3.0's worst drop was 4.05 mV at a 256x64, so at four times the current
+through the same macro grid the drop at a slot SRAM could reach about 12 to 16 mV (1.7 to 2.3% of
+the TT rail, estimate), close to the specification's 3%. The macro grid's M5 straps over each
+256x256 therefore stand at half release 3.0's pitch, and the feed rows of the chip's M8 straps
+(section Power grid and feed of the integration notes) each cross every macro with three M7 straps
+a net. The IR check of the sign-off settles it.
+
+Timing at 1,000 ps
+------------------
+
+The 256x256 Liberty view gives the same figures as the 256x64's (218 ps clock to output, 50 ps
+setup and hold, 10% derate at sign-off), so the SRAM paths change only by their wires and the
+half-rate row select. The address path from the NCO register now passes the 2:1 select between
+``rd_odd_addr`` and ``rd_even_addr`` and crosses ``u_buf_s1`` to the channel, about 60 ps more
+than release 3.0's (estimate), against the +99.1 ps it had. Write data leave the write registers in
+the channel straight for the pins. The read register of the library stands at its pin face as
+before. The classes that bound release 3.0 (Gardner loop, CORDIC, lanes) keep their logic, and
+their wires shorten where the guided regions keep them together.
+
+Tests
+-----
+
+The locked testbench runs on the derivative unchanged with its own SRAM model
+(``tb/models/fakeram7_256x256.sv``, overwriting as the others). Every report must come out
+bit-identical. Its backpressure and random runs compare report edges with schedules that the model
+computed for release 3.0's timing, so on the derivative they fail on those edges. The reference
+model's derivative option writes the same case sets with the derivative's schedules, and the same
+testbench passes them in a run folder of its own (``make wide-schedules``), which stands in for the
+two runs. A unit bench of the capture write path sends pulses of 1, 2, 511, 512 and 513 beats, ends
+pulses by a fall of ``pulse_present`` after an even and an odd beat, sends a third pulse while both
+slots are full, resets the sample domain with a beat held, and checks every row written and that no
+row is read before its last write. It must fail on a copy of the capture unit that writes the even
+beat alone.
