@@ -1732,14 +1732,17 @@ that release 3.0 used for one parity. The odd beat's row reaches the SRAM at the
 release 3.0 wrote that beat.
 
 A pulse that ends on an even beat leaves its last row half filled. When that beat carries
-``in_last``, the row is written at once with the hold register's contents in the odd half, since
-framing ends in the same cycle. When ``pulse_present`` falls after an even beat, framing ends at
-the first edge where ``pp_q`` is 0, and the held beat is written then. In both cases the write
-reaches the SRAM at the closing edge, the edge at which the slot turns FULL, so the rule of section
-Slot manager holds unchanged: a slot turns FULL only at the edge at which its last beat reaches the
-SRAM, and replay never reads a row before its last write. The odd half of such a row holds
-whatever the hold register had, and replay never uses it, since taps past the last sample are
-clamped to it.
+``in_last``, framing ends in the cycle that takes it, and the row goes into the write registers at
+once with any odd half. When ``pulse_present`` falls after an even beat, framing ends in the first
+cycle in which ``pp_q`` is 0, and the held beat goes into the write registers at the next edge,
+together with ``closing_q``. In both cases the SRAM writes the row at the edge after that, which is
+the edge at which release 3.0 turned the slot FULL. For example, with the even beat sampled at
+edge k and ``pulse_present`` low in the next cycle, ``pp_q`` is 0 from edge k+1, the write
+registers and ``closing_q`` load at k+2, and the SRAM writes the row and the slot turns FULL at
+k+3, in both releases. The rule of section Slot manager therefore holds unchanged: a slot turns
+FULL only at the edge at which its last beat reaches the SRAM, and replay never reads a row before
+its last write. The odd half of such a row holds whatever the write register had, and replay never
+uses it, since taps past the last sample are clamped to it.
 
 Drops, truncation and back-to-back pulses are release 3.0's. Beats after the 512th are discarded
 before the hold register, so a truncated pulse ends on an odd beat and a full row. A pulse that
@@ -1775,9 +1778,19 @@ timing recovery the same 256 bits as in release 3.0, the even beat above the odd
 The trec gate opens every other cycle while a replay runs, so every register of timing recovery
 loads once a token and nothing in its data path gains an enable. Counted in timing recovery's own
 edges, the NCO, the tap window, the loop delay of ten updates, the end rules and every report are
-release 3.0's. Counted in cycles, a replay of E tokens takes 2E cycles and the tokens reach the
-slicer every other cycle. Each SRAM output still goes straight into a read register that loads only
-in the cycle after a read of its SRAM.
+release 3.0's. Counted in cycles, a replay of E tokens takes 2E cycles, and each token must reach
+the slicer, which runs at full rate, exactly once. Each SRAM output still goes straight into a read
+register that loads only in the cycle after a read of its SRAM. Both rows of a token arrive within
+two cycles, and the next token's reads follow at once, so the window must be held for timing
+recovery's tap select, which comes two of its edges (four cycles) after the reads.
+
+This is a deviation from the specification. The Gardner recursion stays at ten NCO updates, but
+those are now 20 clk_smp cycles, against the specification's limit of 10 cycles. The loop's
+behaviour depends only on updates, so its gains, its stability and every report are unchanged, and
+the loop-latency assertion counts timing recovery's own edges. The NCO's accumulate and wrap still
+take one of its edges, two clk_smp cycles. A single 256-bit row per slot cannot give one window a
+cycle, as shown above, so the derivative cannot meet the 10-cycle figure with the memories it is
+given, and the deviation is listed among its open items.
 
 .. list-table:: Edges after the last beat, pulse of 64 chips, 32 lanes (estimate)
    :header-rows: 1
@@ -1799,8 +1812,8 @@ in the cycle after a read of its SRAM.
      - 670
      - about 808
 
-Replay end, and with it the end of a slot's occupancy, comes about 138 cycles later for a pulse of
-64 chips, 273 cycles after its last beat, against 144. The latency stays inside the specification's
+Replay end, and with it the end of a slot's occupancy, comes about 139 cycles later for a pulse of
+64 chips, 283 cycles after its last beat, against 144. The latency stays inside the specification's
 850 cycles, and a pulse of 64 chips still takes the correlator (513 cycles) for longer than the
 replay (about 276), so the report interval at one pulse per microsecond does not change. What the
 ports see changes in two ways. Reports of pulses that start close together come later, and a pulse
@@ -1841,8 +1854,11 @@ data flows, flush with the core's long edges (84.0 um in a 84.24 um core), never
      - MY
      - at the correlator's west end, pins facing east toward the lanes
 
-The capture channel between the pair holds the input registers, the hold register, the write
-registers, both slots' read registers and the hold buffers of 532 SRAM inputs. The north pins
+The capture channel between the pair is 24 um wide. It holds the capture data path: the input
+registers, the hold register, the write registers, both slots' read registers, the address steering
+and the hold buffers of 532 SRAM inputs, about 1,040 flops and 500 to 600 um2, or 30 to 36% of its
+rows (estimate). The slot records, the configuration shadow and the counters (about 1,400 flops)
+stand east of ``u_buf_s1``, next to the units that read them, as they did in release 3.0. The north pins
 ``s_axis_*`` (29.96 to 127.88 um) stand over ``u_buf_s0``'s east part, the channel and ``u_buf_s1``,
 so the input registers take the channel's north end and their wires come down on M5 over the
 macros. Timing recovery follows the pair, and its read register sits at the channel's east side,
@@ -1857,15 +1873,17 @@ into the channel, and the wires that run along it use M5 (0.048 um) in the chann
 W um gives W/0.048 M5 tracks less the grid's straps. The wires that must run along the face are the
 128 input data nets from the north pins to their registers and from there to the hold and write
 registers near the ``wd_in`` span, and the address and control nets of both macros, about 300 in
-all, while the 512 read and 256 write nets per face leave it straight on M4 and M2. A channel of 24
-um (500 M5 tracks) therefore holds the nets at about 60% of its M5 tracks before the straps, which
-the congestion map at the faces must confirm. Across each macro run the nets that leave the
+all. The channel's other nets leave the faces straight on M4 and M2: 256 ``rd_out`` nets from each
+face to its read registers, and 256 write nets, each of which joins ``wd_in[i]`` of both faces at
+the same height, since MY and R0 keep a pin's y. A channel of 24 um (500 M5 tracks, about 458 after
+the straps) therefore holds the nets at about 65% of its M5 tracks, which the congestion map at the
+faces must confirm. Across each macro run the nets that leave the
 channel to the east on M6, 1,312 tracks of 0.064 um in 84 um less the straps (about 1,100 free,
 section The compact derivative, Placement density and routing), of which the 256 read bits, the
 write registers' enables and the clock take under 30%.
 
 The regions keep release 3.0's order. The capture region now ends at the east halo of ``u_buf_s1``,
-about 37 um further west than release 3.0's 122.56 um, and the edges of timing recovery, the slicer
+92.66 um into the core, 29.9 um further west than release 3.0's 122.56 um, and the edges of timing recovery, the slicer
 and the correlator follow from their cell areas at one density, as in section The compact
 derivative. In release 3.0 the regions were not fenced and 682 of timing recovery's 895 flops sat
 west of its edge, in the capture channels. The derivative guides each unit's cells into its region,
@@ -1876,10 +1894,14 @@ Clock
 
 The trunk, the root muxes and the gates keep release 3.0's plan. The cap gate stays under
 ``pulse_present`` (127.9 um), whose path to the gate's enable is the tightest one (section Regional
-gates). The capture region's sinks now lie 35 to 90 um west of the gate, across ``u_buf_s1``, so
-the cap tree has about 55 um more wire than in release 3.0, two buffer stages of about 15 ps each
-at SS (estimate). The balancing delays the other regions to the latest one, so the insertion budget
-of 350 ps keeps about 40 ps of the 73.5 ps that release 3.0 left. The SRAM clock pins hang on the
+gates). The channel's rows lie 70.6 to 90.3 um west of the gate and the two SRAM clock pins 68.5 and
+92.5 um, so the farthest capture sink is about 16 um nearer than release 3.0's west channel (109 um).
+What changes is that the branch must cross ``u_buf_s1`` and its halos, 37.6 um without a place for
+a buffer against 21 um over one 16.72 um column. With the flow's clock wire (51.4 ohm/um, 0.145
+fF/um) that span adds about 10 ps of wire and a slow slew, so we budget one buffer stage (about 15
+ps at SS) for it, driven from a buffer at the east halo of ``u_buf_s1``, with the channel's first
+buffer at its north end beside both SRAM clock pins. The insertion budget of 350 ps then keeps at
+least about 58 ps of the 73.5 ps that release 3.0 left (estimate). The SRAM clock pins hang on the
 register tree as before, one buffer per macro. The trec gate's enable register alternates while a
 replay runs, and its clock pin sees the trunk's edge every cycle, so insertion and skew are
 unchanged by the half rate.
@@ -1888,13 +1910,17 @@ Power grid and feed
 -------------------
 
 The grid, its feed points and the 6.4 mW of each macro follow the limits. Three macros now draw
-19.2 mW, as the ten did, but each draws four times the current of a 256x64 (9.1 mA at 0.70 V) from
-one 33.25 um column. Release 3.0's worst drop was 4.05 mV at a 256x64, so at four times the current
-through the same macro grid the drop at a slot SRAM could reach about 12 to 16 mV (1.7 to 2.3% of
-the TT rail, estimate), close to the specification's 3%. The macro grid's M5 straps over each
-256x256 therefore stand at half release 3.0's pitch, and the feed rows of the chip's M8 straps
-(section Power grid and feed of the integration notes) each cross every macro with three M7 straps
-a net. The IR check of the sign-off settles it.
+19.2 mW, as the ten did, and each draws 3.7 times a 256x64's current (its 6.4 mW plus its view's
+own power, about 6.7 mW, against 1.82 mW), but over four times the area. Its current per um2 is
+0.93 times a 256x64's, its current per um of strip 0.92 times that of a column of two stacked
+256x64, and its macro grid at release 3.0's 2.16 um pitch has 15 straps on its 110 rails a net
+against 7 on 56, so each via stack carries 0.88 times the current. The drop that follows the macro's
+own current therefore stays near release 3.0's 4.05 mV, and the capture pair draws about 1.2 times
+release 3.0's current per um of strip, so we expect 4 to 5 mV, 0.6 to 0.7% of the TT rail, or about
+0.8% on the specification's SS basis (estimate). The macro grid keeps release 3.0's pitch, since
+half the pitch would take 44% of the M5 tracks over the macros, unless the first IR run asks for
+more. The feed rows of the chip's M8 straps (section Power grid and feed of the integration notes)
+cross every macro with three M7 straps a net. The IR check of the sign-off settles it.
 
 Timing at 1,000 ps
 ------------------
@@ -1916,8 +1942,14 @@ The locked testbench runs on the derivative unchanged with its own SRAM model
 bit-identical. Its backpressure and random runs compare report edges with schedules that the model
 computed for release 3.0's timing, so on the derivative they fail on those edges. The reference
 model's derivative option writes the same case sets with the derivative's schedules, and the same
-testbench passes them in a run folder of its own (``make wide-schedules``), which stands in for the
-two runs. A unit bench of the capture write path sends pulses of 1, 2, 511, 512 and 513 beats, ends
+testbench passes them in a run folder of its own (``make wide-schedules``). That run shows the RTL
+right against the model, but it does not count as the sign-off's bench check, which reads the
+committed case sets of every release from one folder. The two runs therefore stay listed as open
+for the derivative, with their cause, and the derivative cannot reach a sign-off pass while they
+are. The testbench's scan run and the exit procedure of the Conchos-PCD interface specification (section
+Scan mode and the handshakes) hold as in release 3.0. The shifts write chain data into all three
+macros, the library included, which is why the procedure rewrites the library after a test. A unit
+bench of the capture write path sends pulses of 1, 2, 511, 512 and 513 beats, ends
 pulses by a fall of ``pulse_present`` after an even and an odd beat, sends a third pulse while both
 slots are full, resets the sample domain with a beat held, and checks every row written and that no
 row is read before its last write. It must fail on a copy of the capture unit that writes the even
