@@ -12,7 +12,7 @@ XCHECK_RTL_DIR ?= $(RTL_DIR)
 XCHECK_RTL = $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(RTL_FILES))
 
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_MACROS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SIM_MACROS = $(foreach macro,$(SRAM_MACROS),tb/models/$(macro).sv)
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_PLUSARGS ?=
 XCHECK_DIR ?= $(BUILD)/xcheck

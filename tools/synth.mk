@@ -42,7 +42,7 @@ $(SYNTH_DIR)/conchos_pcd.v: $(SYNTH_DIR)/inputs.sha256
 EQ_NETLIST ?= $(PLACE_DIR)/conchos_pcd.v
 EQ_DIR ?= $(BUILD)/eq
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+          $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/conchos_pcd.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in

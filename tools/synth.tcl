@@ -10,18 +10,26 @@ set_thread_count 8
 
 # Libraries
 # The first library sets the units (ps, fF), so the SRAM views, which count in ns and pF, come last.
-# SYNTH_VT names the threshold flavours that synthesis may map to, the first of them for the flops.
+# SYNTH_VT names the threshold flavours that synthesis may map to, the first of them for the flops,
+# and SRAM_MACROS the release's SRAM macros.
 set platform $env(FLOW_HOME)/platforms/asap7
 foreach vt $env(SYNTH_VT) {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+if {![info exists env(SRAM_MACROS)] || [llength $env(SRAM_MACROS)] == 0} {
+  error "synth.tcl: SRAM_MACROS is not set"
+}
+foreach macro $env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef -library $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
+foreach macro $env(SRAM_MACROS) {
+  read_lef -library $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # Cells kept out
