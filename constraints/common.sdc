@@ -9,8 +9,8 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # The SRAMs come with a typical view only, so their own delays get 10% each way instead of 5%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Clock uncertainty
 set_clock_uncertainty -setup 32 [all_clocks]

@@ -1,0 +1,421 @@
+// Timing recovery: replay NCO, tap select, Farrow interpolator, Gardner detector, PI filter
+//
+// The NCO register steps through the captured pulse by half a chip per token, alternating
+// on-time and midpoint tokens, and addresses the replay reads with no register in between.
+// During a replay the region's clock passes every other edge, because capture reads two buffer
+// rows for each token, and every edge count below is one of this clock. The Gardner error of
+// each chip reaches the PI filter at edge 9 after its token and the NCO at edge 10, where the PI
+// sum, step add and accumulate share one cycle, so both gains are shifts.
+
+module pcd_trec (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         trec_enable,
+
+  input  logic         replay_request,
+  input  logic [9:0]   rec_beats,
+  input  logic         rec_truncated,
+  input  logic [15:0]  rec_tag,
+  input  logic [15:0]  rec_chip_period,
+  input  logic [4:0]   rec_kp_shift,
+  input  logic [4:0]   rec_ki_shift,
+  output logic         trec_active,
+
+  output logic         rd_en,
+  output logic [7:0]   rd_even_addr,
+  output logic [7:0]   rd_odd_addr,
+  input  logic [255:0] rd_data,
+
+  output logic         tok_valid,
+  output logic         tok_ontime,
+  output logic         tok_end,
+  output logic [17:0]  tok_yi,
+  output logic [17:0]  tok_yq,
+  output logic [6:0]   tok_chips,
+  output logic [15:0]  tok_period,
+  output logic         tok_truncated,
+  output logic [15:0]  tok_tag
+);
+
+  localparam int LAST_CHIP = 63;
+
+  // working settings
+  logic         active_q;
+  logic         start;
+  logic [15:0]  period_q;
+  logic [9:0]   beats_q;
+  logic [4:0]   kp_shift_q;
+  logic [4:0]   ki_shift_q;
+  logic         truncated_q;
+  logic [15:0]  tag_q;
+  logic [25:0]  limit_q;
+  logic [11:0]  last_sample_q;
+
+  assign start = replay_request && !active_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      period_q <= rec_chip_period;
+      beats_q <= rec_beats;
+      kp_shift_q <= rec_kp_shift;
+      ki_shift_q <= rec_ki_shift;
+      truncated_q <= rec_truncated;
+      tag_q <= rec_tag;
+    end
+  end
+
+  // An on-time token is inside the pulse while its position plus three eighths of a chip is below 4L
+  // samples. We fold that margin into the limit one cycle after start, well before the
+  // first token needs it. The last sample index is -1 for an empty pulse.
+  always_ff @(posedge clk) begin
+    limit_q <= {1'b0, beats_q, 15'd0} - {6'd0, period_q, 4'd0} - {7'd0, period_q, 3'd0};
+    last_sample_q <= {beats_q, 2'b00} - 12'd1;
+  end
+
+  // NCO
+  logic         go_q;
+  logic         nco_valid_q;
+  logic         ontime_q;
+  logic [5:0]   chip_q;
+  logic [25:0]  nco_q;
+  logic         step_nonpos_q;
+  logic [23:0]  prop_q;
+  logic [23:0]  integ_q;
+  logic [25:0]  step_nom;
+  logic [25:0]  prop_ext;
+  logic [25:0]  integ_ext;
+  logic [25:0]  nco_next;
+  logic [25:0]  step_next;
+  logic [23:0]  pos;
+
+  assign step_nom = {5'd0, period_q, 5'd0};
+  assign prop_ext = {{2{prop_q[23]}}, prop_q};
+  assign integ_ext = {{2{integ_q[23]}}, integ_q};
+  assign pos = nco_q[23:0];
+  assign nco_next = {2'b00, pos} + step_nom + prop_ext + integ_ext;
+  assign step_next = step_nom + prop_ext + integ_ext;
+
+  // The register clears while stopped, so the first advance after start lands on P/2.
+  always_ff @(posedge clk) begin
+    if (go_q) begin
+      nco_q <= nco_next;
+    end else begin
+      nco_q <= '0;
+    end
+  end
+
+  // A non-positive step ends replay. We judge it from the same filter registers the NCO
+  // adds, in a parallel cone, so nothing sits in series with the accumulate.
+  always_ff @(posedge clk) begin
+    step_nonpos_q <= nco_valid_q && (step_next[25] || step_next == '0);
+  end
+
+  // token order
+  always_ff @(posedge clk) begin
+    if (go_q) begin
+      ontime_q <= !ontime_q;
+    end else begin
+      ontime_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!go_q) begin
+      chip_q <= '1;
+    end else if (!ontime_q) begin
+      chip_q <= chip_q + 6'd1;
+    end
+  end
+
+  // end of replay
+  logic         overflow;
+  logic         in_pulse;
+  logic         end_now;
+  logic         live_now;
+  logic [6:0]   chips_now;
+  logic [6:0]   chips_q;
+
+  assign overflow = nco_q[25] || nco_q[24] || step_nonpos_q;
+  assign in_pulse = $signed({2'b00, pos}) < $signed(limit_q);
+  assign end_now = nco_valid_q && (overflow || (ontime_q ? !in_pulse : chip_q == 6'(LAST_CHIP)));
+  assign live_now = nco_valid_q && !end_now;
+  assign chips_now = ontime_q ? {1'b0, chip_q} : {1'b0, chip_q} + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      go_q <= 1'b0;
+      nco_valid_q <= 1'b0;
+    end else begin
+      go_q <= start || (go_q && !end_now);
+      nco_valid_q <= go_q && !end_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_now) begin
+      chips_q <= chips_now;
+    end
+  end
+
+  // replay read address
+  // The window starts at beat B = max(n-1, 0)/4 and needs odd word B/2 and even word (B+1)/2.
+  // Both equal n/8 give or take one, so we form each as one 8-bit step from n[10:3] to keep
+  // this path from the NCO register to the SRAM pins short.
+  logic [10:0]  sample;
+  logic         odd_back;
+  logic         even_ahead;
+
+  assign sample = pos[23:13];
+  assign odd_back = (sample[2:0] == 3'd0) && (sample[10:3] != '0);
+  assign even_ahead = (sample[2:0] >= 3'd5);
+  assign rd_en = nco_valid_q;
+  assign rd_odd_addr = sample[10:3] - {7'd0, odd_back};
+  assign rd_even_addr = sample[10:3] + {7'd0, even_ahead};
+
+  // token pipeline, index = edges after the NCO update
+  logic [6:1]   live_q;
+  logic [9:1]   end_q;
+  logic [6:1]   ontime_pipe_q;
+  logic [6:1]   first_chip_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_q <= '0;
+      end_q <= '0;
+    end else begin
+      live_q <= {live_q[5:1], live_now};
+      end_q <= {end_q[8:1], end_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ontime_pipe_q <= {ontime_pipe_q[5:1], ontime_q};
+    first_chip_q <= {first_chip_q[5:1], chip_q == '0};
+  end
+
+  // edge 1: sample and mu
+  logic [10:0]  sample_q;
+  logic [12:0]  mu1_q;
+
+  always_ff @(posedge clk) begin
+    sample_q <= sample;
+    mu1_q <= pos[12:0];
+  end
+
+  // edge 2: tap slots, clamped to the captured samples
+  // Sample s sits in beat s/4, whose parity is s[2]. The read register holds the even beat
+  // in its upper half, so slot {~s[2], s[1:0]} picks it whichever beat the window starts on.
+  logic signed [12:0] tap_sample [4];
+  logic [10:0]  tap_clamped [4];
+  logic [2:0]   slot_q [4];
+  logic [12:0]  mu2_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      tap_sample[i] = $signed({2'b00, sample_q}) - 13'sd1 + 13'(i);
+      if (tap_sample[i] < 0) begin
+        tap_clamped[i] = '0;
+      end else if (tap_sample[i] > $signed({last_sample_q[11], last_sample_q})) begin
+        tap_clamped[i] = last_sample_q[10:0];
+      end else begin
+        tap_clamped[i] = tap_sample[i][10:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      slot_q[i] <= {!tap_clamped[i][2], tap_clamped[i][1:0]};
+    end
+    mu2_q <= mu1_q;
+  end
+
+  // edge 2: window register
+  // Capture's read registers are overwritten by the next token's reads before edge 3, so the
+  // two beats are copied here and the tap select keeps its edge.
+  logic [255:0] window_q;
+
+  always_ff @(posedge clk) begin
+    window_q <= rd_data;
+  end
+
+  // edge 3: taps from the window register
+  logic [15:0]  tap_i_q [4];
+  logic [15:0]  tap_q_q [4];
+  logic [12:0]  mu3_q;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      tap_i_q[i] <= window_q[32 * slot_q[i] +: 16];
+      tap_q_q[i] <= window_q[32 * slot_q[i] + 16 +: 16];
+    end
+    mu3_q <= mu2_q;
+  end
+
+  // edges 4 to 6: interpolant
+  logic signed [17:0] y_i;
+  logic signed [17:0] y_q;
+
+  pcd_farrow u_farrow_i (
+    .clk (clk),
+    .xm1 (tap_i_q[0]),
+    .x0  (tap_i_q[1]),
+    .x1  (tap_i_q[2]),
+    .x2  (tap_i_q[3]),
+    .mu  (mu3_q),
+    .y   (y_i)
+  );
+
+  pcd_farrow u_farrow_q (
+    .clk (clk),
+    .xm1 (tap_q_q[0]),
+    .x0  (tap_q_q[1]),
+    .x1  (tap_q_q[2]),
+    .x2  (tap_q_q[3]),
+    .mu  (mu3_q),
+    .y   (y_q)
+  );
+
+  // edge 7: Gardner differences
+  // Tokens leave the NCO back to back, so the two interpolants before an on-time one are its
+  // midpoint and the previous chip's on-time point.
+  logic signed [17:0] mid_i_q;
+  logic signed [17:0] mid_q_q;
+  logic signed [17:0] prev_i_q;
+  logic signed [17:0] prev_q_q;
+  logic signed [18:0] diff_i;
+  logic signed [18:0] diff_q;
+  logic signed [12:0] det_d_i_q;
+  logic signed [12:0] det_d_q_q;
+  logic signed [11:0] det_m_i_q;
+  logic signed [11:0] det_m_q_q;
+  logic         det_valid_q;
+  logic         error_valid_q;
+
+  always_ff @(posedge clk) begin
+    mid_i_q <= y_i;
+    mid_q_q <= y_q;
+    prev_i_q <= mid_i_q;
+    prev_q_q <= mid_q_q;
+  end
+
+  assign diff_i = prev_i_q - y_i;
+  assign diff_q = prev_q_q - y_q;
+
+  always_ff @(posedge clk) begin
+    det_d_i_q <= diff_i[18:6];
+    det_d_q_q <= diff_q[18:6];
+    det_m_i_q <= mid_i_q[17:6];
+    det_m_q_q <= mid_q_q[17:6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      det_valid_q <= 1'b0;
+      error_valid_q <= 1'b0;
+    end else begin
+      det_valid_q <= live_q[6] && ontime_pipe_q[6] && !first_chip_q[6];
+      error_valid_q <= det_valid_q;
+    end
+  end
+
+  // edge 8: timing error
+  logic signed [25:0] error_next;
+  logic signed [25:0] error_q;
+
+  assign error_next = det_m_i_q * det_d_i_q + det_m_q_q * det_d_q_q;
+
+  always_ff @(posedge clk) begin
+    error_q <= error_next;
+  end
+
+  // edge 9: PI filter, used by the NCO at edge 10
+  logic signed [25:0] error_prop;
+  logic signed [25:0] error_integ;
+  logic         filter_load;
+
+  assign error_prop = error_q >>> kp_shift_q;
+  assign error_integ = error_q >>> ki_shift_q;
+  assign filter_load = error_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      prop_q <= '0;
+      integ_q <= '0;
+    end else if (filter_load) begin
+      prop_q <= error_prop[23:0];
+      integ_q <= integ_q + error_integ[23:0];
+    end
+  end
+
+  // slicer tokens
+  // On-time tokens leave at edge 7. END leaves at edge 10, after the last error has reached
+  // the integrator, so the measured period includes it. Nothing follows END, so the two never
+  // meet in the output register.
+  logic         tok_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tok_valid_q <= 1'b0;
+      tok_ontime <= 1'b0;
+      tok_end <= 1'b0;
+    end else begin
+      tok_valid_q <= (live_q[6] && ontime_pipe_q[6]) || end_q[9];
+      tok_ontime <= live_q[6] && ontime_pipe_q[6];
+      tok_end <= end_q[9];
+    end
+  end
+
+  // The slicer runs at full rate and would see each token twice, so it gets the token in the
+  // cycle after the edge that loaded it, while the trec enable is low.
+  assign tok_valid = tok_valid_q && !trec_enable;
+
+  always_ff @(posedge clk) begin
+    tok_yi <= y_i;
+    tok_yq <= y_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_q[9]) begin
+      tok_chips <= chips_q;
+      tok_period <= period_q + integ_q[20:5];
+      tok_truncated <= truncated_q;
+      tok_tag <= tag_q;
+    end
+  end
+
+  // active from start until END has been taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+    end else if (start) begin
+      active_q <= 1'b1;
+    end else if (tok_valid_q && tok_end) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  assign trec_active = active_q;
+
+  // loop latency
+  // The error of an on-time token issued by NCO update c must load the filter at edge c+9,
+  // and the filter registers feed the NCO adder with no register between them (edge c+10).
+  // The check is armed when the first reset ends, since flops that start at 1 hold a loop
+  // state that no reset has set. Only the assertion reads the flag, so synthesis drops it.
+  logic         error_issue;
+  logic         reset_seen_q;
+
+  initial reset_seen_q = 1'b0;
+
+  assign error_issue = live_now && ontime_q && chip_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  loop_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen_q)
+    filter_load == $past(error_issue, 8));
+
+endmodule
