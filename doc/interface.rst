@@ -179,7 +179,10 @@ Releases and strips
 -------------------
 
 Release 3.0 is the compact derivative. It has release 2.0's function and clock, and it fits the
-shorter strip of the analyzer's derivative floorplan, between the same neighbours.
+shorter strip of the analyzer's derivative floorplan, between the same neighbours. Release 4.0, the
+wide-memory derivative, is release 3.0 with three 256x256 SRAMs in place of the ten narrower ones,
+in the same strip with the same pins. Its reports are bit for bit release 3.0's, but its replay
+takes two cycles a token, so some cycle counts change (section Release 4.0 timing below).
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +204,10 @@ shorter strip of the analyzer's derivative floorplan, between the same neighbour
      - 1.0 GHz
      - derivative strip, 292.032 x 88.560
      - release 1.0's sides, layers and order, places below
+   * - 4.0
+     - 1.0 GHz
+     - derivative strip, 292.032 x 88.560
+     - release 3.0's places
 
 In release 3.0 the east edge lies 62.208 um further west. The north pins (``s_axis_*`` and
 ``pulse_present``) keep their places, because the capture columns below them keep theirs. The
@@ -208,6 +215,41 @@ report pins (``rpt_*``) on the south edge keep their distance from the east edge
 62.208 um west with it, and the east pins move with the edge and keep their heights. ``clk_smp``
 stays at the south midpoint, which is now at x = 146.016 um (pin centre at 146.028 um). The
 Conchos-PCD integration notes give the pin ranges of both strips.
+
+Release 4.0 timing
+------------------
+
+Release 4.0 reads each pulse back from one SRAM row at a time, so timing recovery takes two
+clk_smp cycles for each of its tokens, where every earlier release takes one. Everything that a
+pulse's replay decides (the interpolants, the loop, the chip count and period, and the report word)
+is unchanged, and only the cycles after a replay starts move. A replay that ends with its END token
+at index E (E = 127 for a pulse of 64 chips) presents END to the slicer 11 + E cycles later than in
+release 3.0, and frees its slot 12 + E cycles later. Everything that follows END, the correlation
+and the report, moves with it.
+
+.. list-table:: Release 4.0 against release 3.0, pulse of 64 chips
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 3.0
+     - Release 4.0
+   * - cycles from the last beat to ``rpt_valid`` (testbench count)
+     - 671
+     - 809
+   * - cycles from the last beat until the slot is free again
+     - 144
+     - 283
+   * - mean report interval at one pulse per microsecond (cycles)
+     - 937
+     - 937
+
+The 850-cycle limit and the rule that no pulse is dropped at one pulse per microsecond hold for
+release 4.0 as well. A stream denser than that fills the slots sooner, because each slot is
+occupied longer, so release 4.0 can drop a pulse that release 3.0 keeps, and its reports come
+later. For example, in the testbench's burst of sixteen short pulses with ``rpt_ready`` mostly low,
+release 4.0 drops ten pulses where release 3.0 drops seven. The Gardner loop's delay of ten NCO
+updates is now 20 clk_smp cycles, which the reports do not show.
 
 
 Sample stream

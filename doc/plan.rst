@@ -1782,7 +1782,16 @@ release 3.0's. Counted in cycles, a replay of E tokens takes 2E cycles, and each
 the slicer, which runs at full rate, exactly once. Each SRAM output still goes straight into a read
 register that loads only in the cycle after a read of its SRAM. Both rows of a token arrive within
 two cycles, and the next token's reads follow at once, so the window must be held for timing
-recovery's tap select, which comes two of its edges (four cycles) after the reads.
+recovery's tap select, which comes two of its edges (four cycles) after the reads. A 256-bit window
+register in timing recovery takes the two beats at its edge 2 and holds them for the tap select at
+edge 3. Capture reads the odd row while the trec enable register is low and the even row while it
+is high, and keeps the odd beat and the even beat in registers of their own for each slot.
+
+The trec enable register becomes ``rst | (trec_want & ~trec_enable_q)``, so while a replay runs it
+is high in every other cycle, and timing recovery no longer gets the spare edge after its want
+falls, which none of its registers needs. Timing recovery's token registers hold each token for two
+cycles, and ``tok_valid`` is gated with the low phase of the enable, so the slicer, which runs at
+full rate, takes each token exactly once.
 
 This is a deviation from the specification. The Gardner recursion stays at ten NCO updates, but
 those are now 20 clk_smp cycles, against the specification's limit of 10 cycles. The loop's
