@@ -94,11 +94,13 @@ class Schedule:
     """Pulses at fixed edges and a fixed rpt_ready pattern, with the drops and report edges that
     the model's slot occupancy predicts for them.
 
-    Edges count from the section's origin, the edge 0 of model.occupancy.
+    Edges count from the section's origin, the edge 0 of model.occupancy, and timing is the
+    release's replay timing.
     """
 
-    def __init__(self, case):
+    def __init__(self, case, timing):
         self.case = case
+        self.timing = timing
         self.sends = []
         self.pulses = []
         self.junk = []
@@ -131,7 +133,7 @@ class Schedule:
 
     def predict(self):
         self.ready = sorted(dict(self.ready).items())
-        model.occupancy(self.sends, self.ready)
+        model.occupancy(self.sends, self.ready, timing=self.timing)
 
     def lines(self):
         rows = [(len(self.sends) << 96) | (len(self.ready) << 64)]
@@ -209,7 +211,7 @@ def build_workload():
 
 # codes
 
-def build_codes():
+def build_codes(timing):
     case = CaseSet("codes")
     rng = random.Random(1002)
     barker_fast = case.add_config(model.make_config(10, 2))
@@ -275,7 +277,7 @@ def build_codes():
     beats = model.synthesize_pulse(hex_code, 16, period_q7(20), 3, AMPLITUDE, carrier=-2.4)
     case.add_pulse(beats, hex_levels, want=(230, 39 * 127, 40, False), label="sixteen levels")
     case.add_config(model.Config())
-    case.schedule = burst_schedule(case)
+    case.schedule = burst_schedule(case, timing)
     return case
 
 
@@ -315,7 +317,7 @@ def build_config():
 
 # random codes
 
-def build_random():
+def build_random(timing):
     case = CaseSet("random")
     rng = random.Random(1004)
     taken = set()
@@ -342,7 +344,7 @@ def build_random():
                                        noise=amplitude / 40, rng=rng)
         case.add_pulse(beats, config, want=(index, None, len(code), False),
                        label=f"code {index} M {levels} chips {len(code)} period {period / 128}")
-    case.schedule = random_schedule(case)
+    case.schedule = random_schedule(case, timing)
     return case
 
 
@@ -354,7 +356,7 @@ CONFIG_GAP = 4000
 READY_PHASES = [None, (6, 4), (2, 8), (1, 32)]
 
 
-def random_schedule(case):
+def random_schedule(case, timing):
     """The random set twice, at the gaps, stalls and rpt_ready phases of the random test.
 
     Every six pulses draw a phase of rpt_ready (always high, about 60%, 20% or 3%) and a chance of
@@ -362,7 +364,7 @@ def random_schedule(case):
     after tlast, with junk on the stream between pulses.
     """
     rng = random.Random(2004)
-    schedule = Schedule(case)
+    schedule = Schedule(case, timing)
     start = 20
     config = case.pulses[0]["config"]
     phases = []
@@ -397,7 +399,7 @@ def random_schedule(case):
     return schedule
 
 
-def burst_schedule(case):
+def burst_schedule(case, timing):
     """Sixteen copies of one short pulse, 1 to 20 idle cycles apart, with rpt_ready high about one
     cycle in 60, so that slots run out while replay falls behind.
 
@@ -413,7 +415,7 @@ def burst_schedule(case):
                                         case.library, case.library.lengths)
         if not report["no_match"] and (chosen is None or len(entry["beats"]) < len(case.pulses[chosen]["beats"])):
             chosen = pulse
-    schedule = Schedule(case)
+    schedule = Schedule(case, timing)
     start = 20
     for _ in range(16):
         send = schedule.add(chosen, start)
@@ -535,6 +537,8 @@ def build_knife():
     return case
 
 
+SCHEDULED = {"codes", "random"}
+
 BUILDERS = {
     "workload": build_workload,
     "codes": build_codes,
@@ -552,15 +556,24 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
     parser.add_argument("--list", action="store_true", help="print every expected report")
+    parser.add_argument("--wide", action="store_true",
+                        help="schedules with release 4.0's replay timing, into a folder other than tests/cases")
     arguments = parser.parse_args()
     for name in arguments.sets:
         if name not in BUILDERS:
             parser.error(f"unknown case set {name}")
 
+    # The committed sets hold release 3.0's schedules, which the release 1.0 to 3.0 benches read.
+    timing = model.NARROW_TIMING
+    if arguments.wide:
+        if os.path.realpath(arguments.out) == os.path.realpath(CASES):
+            parser.error("--wide needs --out with a folder other than tests/cases")
+        timing = model.WIDE_TIMING
+
     failed = False
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.sets or list(BUILDERS):
-        case = BUILDERS[name]()
+        case = BUILDERS[name](timing) if name in SCHEDULED else BUILDERS[name]()
         files, problems, reports = case.files()
         for problem in problems:
             print("FAIL", problem)
@@ -586,9 +599,13 @@ def main():
                       f"code {report['code']} peak {report['peak']} N {report['chip_count']} "
                       f"period {report['period'] / 128:.4f} trunc {int(report['truncated'])} "
                       f"no match {int(report['no_match'])}")
+        schedule = ""
+        if case.schedule is not None:
+            schedule = (f", schedule of {len(case.schedule.sends)} pulses with "
+                        f"{sum(send.dropped for send in case.schedule.sends)} drops")
         print(f"{name}: {len(case.pulses)} pulses, {len(case.configs)} configurations, "
               f"{sum(len(pulse['beats']) for pulse in case.pulses)} beats, "
-              f"{len(problems)} unexpected reports")
+              f"{len(problems)} unexpected reports{schedule}")
     return 1 if failed else 0
 
 

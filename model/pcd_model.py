@@ -429,6 +429,38 @@ class Send:
     transfer_edge: int = None
 
 
+@dataclass(frozen=True)
+class ReplayTiming:
+    """Edges of one replay that starts at edge s, for a pulse whose END token has index E.
+
+    END reaches the slicer at s + end_present + token_edges * E and trec_active falls at
+    s + active_end + token_edges * E. The slicer hands its chip buffer over SLICER_DRAIN edges after
+    END has reached it.
+    """
+    token_edges: int
+    end_present: int
+    active_end: int
+
+    def end_edge(self, start, end_token):
+        return start + self.end_present + self.token_edges * end_token
+
+    def idle_edge(self, start, end_token):
+        return start + self.active_end + self.token_edges * end_token
+
+    def handover_edge(self, start, end_token):
+        return self.end_edge(start, end_token) + SLICER_DRAIN
+
+
+SLICER_DRAIN = 13
+
+# Releases 1.0 to 3.0 read both beat parities of a slot in one cycle and make a token every cycle.
+NARROW_TIMING = ReplayTiming(token_edges=1, end_present=11, active_end=12)
+
+# Release 4.0 keeps a slot in one 256x256 SRAM, so a token's two rows take two reads and timing
+# recovery runs at half rate while it replays.
+WIDE_TIMING = ReplayTiming(token_edges=2, end_present=22, active_end=24)
+
+
 def replay_shape(beats, config):
     """Index of the END token and the chip count of one pulse's replay."""
     stored, _ = capture(beats)
@@ -436,7 +468,7 @@ def replay_shape(beats, config):
     return loop.tokens[-1].edge, loop.chip_count
 
 
-def occupancy(sends, ready, lanes=32):
+def occupancy(sends, ready, lanes=32, timing=NARROW_TIMING):
     """Which pulses are dropped, and when each report shows and leaves, cycle by cycle.
 
     The section starts at edge 0 with every slot, chip buffer and FIFO entry empty and every
@@ -444,11 +476,11 @@ def occupancy(sends, ready, lanes=32):
     bench drives as sorted (cycle, level) changes, with 0 before the first. A region's registers
     load at edge k+1 only if its gate enable register, set from its want term in cycle k-1, is 1,
     or for capture if pulse_present is high in cycle k. The control registers follow pcd_clk,
-    pcd_cap, pcd_trec, pcd_slc, pcd_cor and pcd_rpt. A replay that starts at edge s presents END to
-    the slicer at edge s+11+E, where E is the END token's index, drops trec_active at s+12+E, and
-    the slicer hands its buffer over at s+24+E. The correlator makes 256/lanes passes of N-1 rows,
-    one row a cycle, and knows its result 8 edges after the last row. Each send gets dropped,
-    valid_edge (the edge after which rpt_valid first shows its report) and transfer_edge.
+    pcd_cap, pcd_trec, pcd_slc, pcd_cor and pcd_rpt. timing gives the edges of a replay from its
+    start edge and the END token's index (NARROW_TIMING for releases 1.0 to 3.0, WIDE_TIMING for
+    release 4.0). The correlator makes 256/lanes passes of N-1 rows, one row a cycle, and knows its
+    result 8 edges after the last row. Each send gets dropped, valid_edge (the edge after which
+    rpt_valid first shows its report) and transfer_edge.
     """
     free, filling, full, playing = range(4)
     passes = LIBRARY_CODES // lanes
@@ -546,7 +578,7 @@ def occupancy(sends, ready, lanes=32):
                 active = 1
                 replay_start = edge
                 replay_send = slot_send[replay_slot]
-            elif active and edge == replay_start + 12 + sends[replay_send].replay_edges:
+            elif active and edge == timing.idle_edge(replay_start, sends[replay_send].replay_edges):
                 active = 0
 
         # slicer
@@ -559,7 +591,7 @@ def occupancy(sends, ready, lanes=32):
             elif was_active and not loaded:
                 loaded = 1
                 buffer_send[wr_sel] = replay_send
-                close_edge = replay_start + 24 + sends[replay_send].replay_edges
+                close_edge = timing.handover_edge(replay_start, sends[replay_send].replay_edges)
 
         # correlator and report FIFO
         if enable_cor:
@@ -701,6 +733,15 @@ def selftest():
                                report["no_match"], report["truncated"]), (77, 63 * 127, 64, False, False))
     narrow = demodulate_pulse(beats, True, frank_config, library, library.lengths, lanes=32)
     expect("32 lanes equal 64 lanes", narrow["word"], report["word"])
+
+    # identification latency as the workload run measures it, from the edge of the last beat
+    end_token, chips = replay_shape(beats, frank_config)
+    for name, timing, latency in (("releases 1.0 to 3.0", NARROW_TIMING, 671),
+                                  ("release 4.0", WIDE_TIMING, 809)):
+        send = Send(start=20, beats=len(beats), replay_edges=end_token, chips=chips)
+        occupancy([send], [(0, 1)], timing=timing)
+        last_beat = send.start + send.beats - 1
+        expect(f"latency of a 64-chip pulse, {name}", send.valid_edge + 1 - last_beat, latency)
 
     print("selftest:", "FAIL " + ", ".join(failures) if failures else "PASS")
     return not failures
