@@ -26,10 +26,13 @@ endif
 ifeq ($(GRADE),compact)
 include compact/config.mk
 endif
+ifeq ($(GRADE),wide)
+include wide/config.mk
+endif
 include tools/flow.mk
 include tools/synth.mk
 
-export DESIGN NETLIST SDC RTL_DIR FLOORPLAN_DIR PLACE_DIR SAMPLE_PERIOD
+export DESIGN NETLIST SDC RTL_DIR FLOORPLAN_DIR PLACE_DIR SAMPLE_PERIOD SRAM_MACROS
 export $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) THREADS
 export CTS_DIR SHIFT_SDC $(CTS_SETTINGS)
 
@@ -432,3 +435,5 @@ include eco/release11.mk
 endif
 include grade1g/grade.mk
 include compact/compact.mk
+include wide/wide.mk
+include wide/verif.mk

@@ -13,6 +13,10 @@ THREADS = 8
 # Sample clock period of the speed grade (ps), read by the constraints of both modes
 SAMPLE_PERIOD = 1066.67
 
+# SRAM macros of the pulse buffer and code library, and how many of them the netlist holds
+SRAM_MACROS = fakeram_256x64 fakeram_256x128
+SRAM_COUNT = 10
+
 # Synthesis
 # Threshold flavours that synthesis maps to, the first of them for the flops
 SYNTH_VT = LVT RVT
@@ -30,12 +34,18 @@ DIE_WIDTH =
 # Region edges (um) on a 351 um core: capture, timing recovery, slicer, correlator, report.
 # The capture region's east edge comes from the SRAM columns instead.
 REGION_EDGES = 0 120 180 205 330 351
+# SRAM columns: pairs (four capture columns in two face-to-face pairs, the library pair back to
+# back at the correlator's centre) or wide (one capture SRAM a slot around one pin channel, the
+# library at the correlator's west end)
+SRAM_PLAN = pairs
 PIN_CHANNEL = 20
 MACRO_HALO = 2.16
 MACRO_STRIP_MIN = 14
 MACRO_ABUT_MAX = 0.5
 CAPTURE_STRIP = 15.68
 TAP_DISTANCE = 25
+# A pair of M5 straps at every rail end, and a grid that must make every via; empty leaves both out
+RAIL_END_STRAPS =
 # DEF whose signal pins the floorplan copies; empty places them from the plan's regions
 PIN_DEF =
 
@@ -56,6 +66,12 @@ SPARE_CELLS = INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x2_ASAP7_75t_L NOR2x2_ASA
 SPARE_TIE = TIELOx1_ASAP7_75t_L
 SPARE_GROUP_PITCH = 25
 SPARE_SEARCH = 6
+# Units that global placement holds inside their regions; empty leaves placement free
+PLACE_FENCES =
+# Ports whose nearest cell stands further from the pin than this (um) get a buffer there; empty
+# leaves them as buffer_ports does
+PORT_BUFFER_REACH =
+PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # Clock tree
 # The trunk, the gates and the root muxes are SLVT, and from here on so may be the repairs.
@@ -94,9 +110,10 @@ SYNC_STAGES = stage1_q stage2_q
 
 FLOORPLAN_SETTINGS = PLATFORM_DIR CORNER CORE_UTILIZATION DIE_ASPECT CORE_HEIGHT_MIN \
   CORE_MARGIN_MIN DIE_HEIGHT CORE_MARGIN DIE_WIDTH REGION_EDGES PIN_CHANNEL MACRO_HALO MACRO_STRIP_MIN \
-  MACRO_ABUT_MAX CAPTURE_STRIP TAP_DISTANCE PIN_DEF
+  MACRO_ABUT_MAX CAPTURE_STRIP TAP_DISTANCE PIN_DEF SRAM_MACROS SRAM_COUNT SRAM_PLAN \
+  RAIL_END_STRAPS
 PLACE_SETTINGS = SAMPLE_PERIOD PLACE_DENSITY DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SYNC_MODULES \
-  SYNC_STAGES SPARE_CELLS SPARE_TIE SPARE_GROUP_PITCH SPARE_SEARCH
+  SYNC_STAGES SPARE_CELLS SPARE_TIE SPARE_GROUP_PITCH SPARE_SEARCH PLACE_FENCES PORT_BUFFER_REACH PORT_BUFFER
 
 # Routing
 # One session times both modes at both corners, so that no repair breaks another scene's paths.
@@ -131,7 +148,7 @@ FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2
 # GDS
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Hand-off views

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from def_netlist import sram_macros
+
 UTILIZATION_TOLERANCE = 1.0
 CORE_HEIGHT_MIN = 84.24
 TOP_LAYER = "M7"
@@ -25,6 +27,18 @@ SOUTH = [r"clk_smp", r"rpt_valid", r"rpt_ready", r"rpt_data\[\d+\]"]
 EAST = [r"clk_reg", r"rst_reg_n", r"rst_smp_n", r"reg_\w+(\[\d+\])?", r"scan_clk", r"scan_mode",
         r"scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]"]
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Macro plans by the build's SRAM masters: the ten narrow SRAMs of releases 1.0 to 3.0 in capture
+# columns and a library pair, or release 4.0's three 256x256, one per slot and one for the library
+PLANS = {
+    ("fakeram_256x128", "fakeram_256x64"): {
+        "name": "columns", "count": 10, "capture": r"u_buf_s[01]_p[01]_h[01]",
+        "settings": ("REGION_EDGES", "PIN_CHANNEL", "MACRO_HALO", "MACRO_STRIP_MIN")},
+    ("fakeram7_256x256",): {
+        "name": "wide", "count": 3, "capture": r"u_buf_s[01][./]u_ram$",
+        "settings": ("REGION_EDGES", "PIN_CHANNEL", "MACRO_HALO")},
+}
+PLAN = PLANS[("fakeram_256x128", "fakeram_256x64")]
 
 
 class Unreadable(Exception):
@@ -54,12 +68,12 @@ def read_config(paths):
     return settings
 
 
-def read_lef_sizes(platform):
+def read_lef_sizes(platform, macros):
     sizes = {}
     classes = {}
     pin_centre = {}
     files = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-    files += [os.path.join(platform, "lef", f"{m}.lef") for m in ("fakeram_256x64", "fakeram_256x128")]
+    files += [os.path.join(platform, "lef", f"{m}.lef") for m in macros]
     for path in files:
         if not os.path.exists(path):
             raise Unreadable(f"LEF {path} not found")
@@ -75,7 +89,7 @@ def read_lef_sizes(platform):
                 classes[macro] = " ".join(words[1:]).rstrip(" ;")
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro and macro.startswith("fakeram"):
+            elif words[0] == "PIN" and macro and macro in macros:
                 pin = words[1]
             elif words[0] == "RECT" and pin and macro not in pin_centre:
                 pin_centre[macro] = (float(words[2]) + float(words[4])) / 2
@@ -251,7 +265,7 @@ def check_macros(layout, sizes, classes, pin_centre, config, label):
     dbu = layout["dbu"]
     cx0, cy0, cx1, cy1 = core_of(layout)
     macros = macros_of(layout, sizes, classes)
-    item(f"{label} macro count", len(macros) == 10, f"{len(macros)} SRAMs, target 10")
+    item(f"{label} macro count", len(macros) == PLAN["count"], f"{len(macros)} SRAMs, target {PLAN['count']}")
     track = layout["tracks"].get(("Y", "M4"))
     if track is None:
         raise Unreadable("no M4 tracks in the DEF")
@@ -281,6 +295,9 @@ def check_macros(layout, sizes, classes, pin_centre, config, label):
                 if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
                 and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
     item(f"{label} macro overlap", not overlaps, f"{len(overlaps)} overlapping pairs")
+    if PLAN["name"] == "wide":
+        check_wide_macros(layout, macros, boxes, config, label)
+        return boxes
 
     # Capture pairs face each other across the pin channel, with a placeable strip between the
     # pairs and every capture SRAM west of the timing recovery region
@@ -319,6 +336,53 @@ def check_macros(layout, sizes, classes, pin_centre, config, label):
          "u_lib_lo R0 west of u_lib_hi MY, back to back inside the correlator region" if back_to_back
          else "not a back-to-back R0 (u_lib_lo), MY (u_lib_hi) pair inside the correlator region")
     return boxes
+
+
+def check_wide_macros(layout, macros, boxes, config, label):
+    dbu = layout["dbu"]
+    cx0, cy0, cx1, cy1 = core_of(layout)
+    edges = [float(v) for v in config["REGION_EDGES"].split()]
+    scale = (cx1 - cx0) / dbu / edges[-1]
+    site = round(0.054 * dbu)
+
+    def orientation(name):
+        orient = macros[name][4]
+        return "R0" if orient == "N" else "MY" if orient == "FN" else orient
+
+    def find(pattern):
+        found = [n for n in boxes if re.search(pattern, n)]
+        return found[0] if len(found) == 1 else None
+
+    # Slot 0 against the west edge and slot 1 facing it across the pin channel, both west of
+    # the timing recovery region's east edge
+    first = find(r"u_buf_s0[./]u_ram$")
+    second = find(r"u_buf_s1[./]u_ram$")
+    channel = round(float(config["PIN_CHANNEL"]) * dbu)
+    trec_end = cx0 + edges[2] * scale * dbu
+    if first and second:
+        gap = boxes[second][0] - boxes[first][2]
+        east_end = max(boxes[first][2], boxes[second][2])
+        paired = (orientation(first) == "MY" and boxes[first][0] == cx0 and orientation(second) == "R0"
+                  and abs(gap - channel) < site and east_end <= trec_end)
+        item(f"{label} capture pair", paired,
+             f"u_buf_s0 {orientation(first)} {(boxes[first][0] - cx0) / dbu:.3f} um from the west edge, u_buf_s1 "
+             f"{orientation(second)} across a {gap / dbu:.3f} um channel, east end {east_end / dbu:.3f} um; target "
+             f"MY flush west, R0 across PIN_CHANNEL {channel / dbu:g} um, west of {trec_end / dbu:.3f} um")
+    else:
+        item(f"{label} capture pair", False, "no single u_buf_s0 and u_buf_s1 SRAM")
+
+    # The library faces east toward the lanes from the correlator region's west end
+    library = find(r"u_lib[./]u_ram$")
+    cor_start = cx0 + edges[3] * scale * dbu
+    cor_end = cx0 + edges[4] * scale * dbu
+    if library:
+        box = boxes[library]
+        west_end = cor_start <= box[0] and box[2] <= cor_end and box[0] - cor_start <= cor_end - box[2]
+        item(f"{label} code library", orientation(library) == "MY" and west_end,
+             f"u_lib {orientation(library)} at {box[0] / dbu:.3f} to {box[2] / dbu:.3f} um, correlator region "
+             f"{cor_start / dbu:.3f} to {cor_end / dbu:.3f} um; target MY at the region's west end")
+    else:
+        item(f"{label} code library", False, "no single u_lib SRAM")
 
 
 def check_keepouts(layout, boxes, sizes, classes, config):
@@ -380,7 +444,7 @@ def check_pins(layout, config, sizes):
     cx0, cy0, cx1, cy1 = core_of(layout)
     edges = [float(v) for v in config["REGION_EDGES"].split()]
     scale = (cx1 - cx0) / dbu / edges[-1]
-    capture_rams = [c for n, c in layout["components"].items() if re.search(r"u_buf_s[01]_p[01]_h[01]", n)]
+    capture_rams = [c for n, c in layout["components"].items() if re.search(PLAN["capture"], n)]
     if not capture_rams:
         raise Unreadable("no capture SRAMs in the placed DEF")
     capture_end = max(box_of(c, sizes, dbu)[2] for c in capture_rams)
@@ -401,7 +465,10 @@ def check_pins(layout, config, sizes):
             wrong.append(f"{name} on the {side} side, not {wanted}")
         else:
             counts[side] += 1
-            if side == "north" and name != "pulse_present" and not (cx0 <= x <= capture_end):
+            # Release 4.0 keeps release 3.0's pins, and its narrower capture region leaves the
+            # upper data pins to the east. The sign-off holds them to release 3.0's places instead.
+            if side == "north" and name != "pulse_present" and PLAN["name"] != "wide" \
+                    and not (cx0 <= x <= capture_end):
                 wrong.append(f"{name} not over the capture region")
             layer = "M4" if side == "east" else "M5"
             if pin["layer"] != layer:
@@ -501,16 +568,21 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
     parser.add_argument("--chains", required=True, help="scan chain list of the placement stage")
+    parser.add_argument("--macros", help="SRAM masters, by default SRAM_MACROS")
     args = parser.parse_args()
 
-    global STRIP
+    global STRIP, PLAN
     STRIP = STRIPS[args.strip]
     try:
+        macros = sram_macros(args.macros)
+        if tuple(sorted(macros)) not in PLANS:
+            raise Unreadable(f"no macro plan for SRAMs {' '.join(macros)}")
+        PLAN = PLANS[tuple(sorted(macros))]
         config = read_config(args.config)
-        for key in ("REGION_EDGES", "PIN_CHANNEL", "MACRO_HALO", "MACRO_STRIP_MIN"):
+        for key in PLAN["settings"]:
             if key not in config:
                 raise Unreadable(f"{args.config} has no {key}")
-        sizes, classes, pin_centre = read_lef_sizes(args.platform)
+        sizes, classes, pin_centre = read_lef_sizes(args.platform, macros)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         for layout in (floorplan, placed):

@@ -64,6 +64,18 @@ step compact-floorplan-check make --no-print-directory compact-check-floorplan
 step compact-equivalence make --no-print-directory compact-equivalence
 signoff_step compact-early conchos_pcd_compact --early build/compact/place/conchos_pcd.def --out build/ci/compact-early
 
+# Release 4.0, the wide-memory derivative: the same on its own floorplan, then the capture write
+# unit bench, its control, and the testbench on case sets with the derivative's schedules
+step wide-design make --no-print-directory wide-design
+signoff_step wide-function conchos_pcd_wide --only lock,design,bench --out build/ci/wide-function
+step wide-place make --no-print-directory wide-place
+step wide-floorplan-check make --no-print-directory wide-check-floorplan
+step wide-equivalence make --no-print-directory wide-equivalence
+signoff_step wide-early conchos_pcd_wide --early build/wide/place/conchos_pcd.def --out build/ci/wide-early
+step units-cap-wide make --no-print-directory units-cap-wide
+step units-cap-wide-control make --no-print-directory units-cap-wide-control
+step wide-schedules make --no-print-directory wide-schedules
+
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

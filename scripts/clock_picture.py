@@ -10,7 +10,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-from def_netlist import read_components, read_directions, read_nets
+from def_netlist import read_components, read_directions, read_nets, sram_macros
 
 REGISTER_PREFIXES = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
 
@@ -37,10 +37,12 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--clock", default="clk_smp")
     parser.add_argument("--width", type=int, default=3600)
+    parser.add_argument("--macros", help="SRAM masters, by default SRAM_MACROS")
     args = parser.parse_args()
 
+    macros = sram_macros(args.macros)
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeram_256x128")]
+    lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in macros]
     sizes = {}
     directions = read_directions(lefs, sizes)
     places = {}
@@ -63,7 +65,7 @@ def main():
         return db.Box(x - grow, y - grow, x + int(width * 1000) + grow, y + int(height * 1000) + grow)
 
     for inst, master in components.items():
-        if master.startswith("fakeram"):
+        if master in macros:
             top.shapes(layers["sram"]).insert(box(inst))
 
     net_of = {}
@@ -89,7 +91,7 @@ def main():
             master = components[inst]
             if directions.get(master, {}).get(pin) != "INPUT":
                 continue
-            if master.startswith(REGISTER_PREFIXES) or master.startswith("fakeram"):
+            if master.startswith(REGISTER_PREFIXES) or master in macros:
                 top.shapes(layers[region]).insert(box(inst, 100))
                 sinks[region] = sinks.get(region, 0) + 1
                 continue

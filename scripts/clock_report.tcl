@@ -23,11 +23,15 @@ proc give_up {text} {
 # Libraries, one scene for each corner
 # One mode a session, because a second mode in the same session gave clock arrivals far off
 # those of a session of its own.
+if {![info exists ::env(SRAM_MACROS)] || [llength $::env(SRAM_MACROS)] == 0} {
+  give_up "no SRAM macros named in SRAM_MACROS"
+}
+set sram_macros $::env(SRAM_MACROS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128} {
+foreach macro $sram_macros {
   read_lef $platform/lef/$macro.lef
 }
 
@@ -39,7 +43,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 foreach corner $corners {
-  foreach macro {fakeram_256x64 fakeram_256x128} {
+  foreach macro $sram_macros {
     dict lappend libraries $corner $platform/lib/NLDM/$macro.lib
   }
 }

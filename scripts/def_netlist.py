@@ -1,6 +1,7 @@
 """Components and net connections of a placed or routed DEF, and pin directions from LEF."""
 
 import gzip
+import os
 import re
 
 
@@ -90,6 +91,14 @@ def read_directions(lef_paths, sizes=None):
                     macro = None
                     pin = None
     return masters
+
+
+def sram_macros(names=None):
+    """SRAM masters of the build: the names given, else make's SRAM_MACROS."""
+    macros = (names or os.environ.get("SRAM_MACROS", "")).split()
+    if not macros:
+        raise ValueError("no SRAM macros named: give --macros or set SRAM_MACROS")
+    return macros
 
 
 def unescape(name):

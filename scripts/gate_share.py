@@ -6,7 +6,7 @@ import glob
 import os
 import sys
 
-from def_netlist import read_components, read_directions, read_nets
+from def_netlist import read_components, read_directions, read_nets, sram_macros
 
 REGISTER_PREFIXES = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
 
@@ -18,11 +18,13 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--clock", default="clk_smp")
     parser.add_argument("--min-share", type=float, default=85.0, help="percent")
+    parser.add_argument("--macros", help="SRAM masters, by default SRAM_MACROS")
     parser.add_argument("--out", help="also write the result here")
     args = parser.parse_args()
 
+    macros = sram_macros(args.macros)
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeram_256x128")]
+    lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in macros]
     directions = read_directions(lefs)
     components = read_components(args.def_file)
     nets = read_nets(args.def_file)
@@ -70,7 +72,7 @@ def main():
                 else:
                     others.append(f"{inst}/{pin}")
                 continue
-            if master.startswith("fakeram"):
+            if master in macros:
                 continue
             below = gate
             if master.startswith("ICG"):

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds release 1.0 to GDS, release 1.1 (the ECO on release 1.0's final
-# database), release 2.0 (the 1.0 GHz grade) and release 3.0 (the compact derivative), runs the
-# sign-off command on the four configurations and the project's own checks on the four layouts,
-# writes and checks every release's views, and ends with one line a check
+# database), release 2.0 (the 1.0 GHz grade), release 3.0 (the compact derivative) and release 4.0
+# (the wide-memory derivative), runs the sign-off command on the five configurations and the
+# project's own checks on the five layouts, writes and checks every release's views, and ends with
+# one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -28,7 +29,7 @@ check() {
   fi
 }
 
-if ! make gds final-picture release11 release11-synth grade1g compact > build/signoff/build.log 2>&1; then
+if ! make gds final-picture release11 release11-synth grade1g compact wide > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"
@@ -38,7 +39,7 @@ record build pass
 
 # Sign-off command
 # OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact; do
+for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide; do
   log=build/signoff/$config.log
   signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
   status=$?
@@ -83,14 +84,27 @@ check compact-scan-shift compact-scan-shift
 check compact-xcheck compact-xcheck
 check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
 
-# Hand-off views of the four releases, each with its models checked against its block in both
+# The same on release 4.0's layout, then its capture write unit bench with the control that must
+# fail, and the testbench on case sets with the derivative's schedules, which stands in for the
+# backpressure and random runs of the sign-off bench
+check wide-clock-checks wide-clock-checks CHECK_STAGE=final
+check wide-check-floorplan wide-check-floorplan
+check wide-scan-shift wide-scan-shift
+check wide-xcheck wide-xcheck
+check wide-equivalence wide-equivalence EQ_NETLIST=build/wide/final/conchos_pcd.v
+check units-cap-wide units-cap-wide
+check units-cap-wide-control units-cap-wide-control
+check wide-schedules wide-schedules
+
+# Hand-off views of the five releases, each with its models checked against its block in both
 # modes at every corner, and the check seen failing on models without the derate step. Then the
-# view trial on all four, and seen failing on a planted fault.
+# view trial on all five, and seen failing on a planted fault.
 check release10-views block-views
 check view-table-control view-table-control
 check release11-views release11-views
 check grade1g-views grade1g-views
 check compact-views compact-views
+check wide-views wide-views
 check view-trial view-trial
 check view-trial-bad view-trial-bad
 

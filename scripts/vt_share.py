@@ -6,19 +6,19 @@ import re
 import sys
 from collections import Counter
 
-from def_netlist import read_components
+from def_netlist import read_components, sram_macros
 
 # Cells without a function (taps, fill, decap) and the SRAMs are not counted
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 
 
-def flavours(def_file):
+def flavours(def_file, macros):
     counts = Counter()
     unknown = []
     skipped = 0
     for master in read_components(def_file).values():
-        if master.startswith("fakeram") or PHYSICAL.match(master):
+        if master in macros or PHYSICAL.match(master):
             skipped += 1
             continue
         match = FLAVOUR.search(master)
@@ -34,10 +34,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--max-share", type=float, default=35.0, help="percent")
     parser.add_argument("--before-tree", help="DEF of the placement, which must hold no SLVT cell")
+    parser.add_argument("--macros", help="SRAM masters, by default SRAM_MACROS")
     parser.add_argument("--out", help="also write the result here")
     args = parser.parse_args()
 
-    counts, unknown, skipped = flavours(args.def_file)
+    macros = sram_macros(args.macros)
+    counts, unknown, skipped = flavours(args.def_file, macros)
     total = sum(counts.values())
     lines = [f"layout {args.def_file}"]
     if total == 0:
@@ -54,7 +56,7 @@ def main():
 
     # SLVT comes only from the tree and the repairs after it, so the placement holds none
     if args.before_tree:
-        placed, placed_unknown, _ = flavours(args.before_tree)
+        placed, placed_unknown, _ = flavours(args.before_tree, macros)
         lines.append(f"placement {args.before_tree}: {sum(placed.values())} cells, {placed['SL']} SLVT")
         if placed["SL"] or placed_unknown or not placed:
             verdict = "FAIL"
