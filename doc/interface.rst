@@ -248,7 +248,7 @@ The 850-cycle limit and the rule that no pulse is dropped at one pulse per micro
 release 4.0 as well. A stream denser than that fills the slots sooner, because each slot is
 occupied longer, so release 4.0 can drop a pulse that release 3.0 keeps, and its reports come
 later. For example, in the testbench's burst of sixteen short pulses with ``rpt_ready`` mostly low,
-release 4.0 drops ten pulses where release 3.0 drops seven. The Gardner loop's delay of ten NCO
+release 4.0 drops nine of the sixteen pulses where release 3.0 drops six. The Gardner loop's delay of ten NCO
 updates is now 20 clk_smp cycles, which the reports do not show.
 
 

@@ -1868,9 +1868,10 @@ registers, the hold register, the write registers, both slots' read registers, t
 and the hold buffers of 532 SRAM inputs, about 1,040 flops and 500 to 600 um2, or 30 to 36% of its
 rows (estimate). The slot records, the configuration shadow and the counters (about 1,400 flops)
 stand east of ``u_buf_s1``, next to the units that read them, as they did in release 3.0. The north pins
-``s_axis_*`` (29.96 to 127.88 um) stand over ``u_buf_s0``'s east part, the channel and ``u_buf_s1``,
-so the input registers take the channel's north end and their wires come down on M5 over the
-macros. Timing recovery follows the pair, and its read register sits at the channel's east side,
+``s_axis_*`` (29.96 to 127.88 um) stand over ``u_buf_s0``'s east part, the channel, ``u_buf_s1``
+and, for ``s_axis_tdata[127:64]`` and ``pulse_present``, east of it. The input registers take the
+channel's north end, and their wires come down on M5 over the macros or run back west from the
+pins east of the pair. Timing recovery follows the pair, and its read register sits at the channel's east side,
 so the 256 read bits after the slot select cross ``u_buf_s1`` on M6. The library's read register
 stands at its pin face, and the lanes and the maximum tree fill the correlator east of it. The
 staging row comes from ``pcd_ctl`` by the east edge to the library's ``wd_in`` pins over the lanes.
