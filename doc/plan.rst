@@ -1764,7 +1764,8 @@ One read a cycle cannot serve one token a cycle. The workload's pulse (512 beats
 chip) steps 16 samples, two rows, per token, and the windows of all its 127 interpolating tokens
 cross a row edge, so they need 254 distinct rows. Keeping the last row read only helps while a step
 is at most one row (chips of 16 samples or less). We ran three read schemes through the reference
-model's token positions for all 124 pulses of the testbench's case sets: keep the last row read and
+model's token positions for all 124 pulses of the testbench's case sets (``model/read_schemes.py``,
+run R24): keep the last row read and
 stall a token whose window needs another, also read ahead for the next token in a cycle that needs
 no new row, and read two rows for every token. The first two cost the same 1,487 extra cycles, up to
 127 on one pulse, and leave 45 pulses without one. They save cycles on short chips, but make a

@@ -201,3 +201,11 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R19, R14 and R10
+   * - `R24 <r24-wide-replay.rst>`_
+     - release 4.0 synthesis and testbench: three row-read schemes modelled, half-rate replay built, 10 of 12 runs pass with release 3.0's reports, the two schedule runs open
+     - -132.2 (synthesis estimate, CORDIC, as release 3.0's -129.5)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 15,037 cells after synthesis, 8,379 macros
