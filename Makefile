@@ -64,7 +64,7 @@ $(FLOORPLAN_DIR)/$(DESIGN).odb: $(FLOORPLAN_DIR)/inputs.sha
 
 # Placement, scan stitching and repair
 # The RTL counts too, since it names the synchronizers that the scan chains keep in pairs.
-PLACE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/inputs.sha flow/setup.tcl flow/place.tcl flow/fences.tcl flow/scan_stitch.tcl flow/spares.tcl \
   $(SDC) $(wildcard $(RTL_DIR)/*.sv)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(DESIGN).odb $(PLACE_INPUTS) FORCE

@@ -20,7 +20,7 @@ foreach corner $::env(CTS_CORNERS) {
       read_liberty $file
     }
   }
-  foreach macro {fakeram_256x64 fakeram_256x128} {
+  foreach macro $::env(SRAM_MACROS) {
     dict lappend libraries $corner $platform/lib/NLDM/$macro.lib
   }
 }

@@ -117,7 +117,7 @@ if {[llength [$block getRows]] != $rows || [$core dx] != $core_width || [$core d
 # Tracks
 # The platform's M4 tracks start from the die corner; we move them onto the SRAM pins.
 source $platform/openRoad/make_tracks.tcl
-set sram_pin [[[ord::get_db] findMaster fakeram_256x64] findMTerm {rd_out[0]}]
+set sram_pin [[[ord::get_db] findMaster [lindex $::env(SRAM_MACROS) 0]] findMTerm {rd_out[0]}]
 set pin_box [lindex [[lindex [$sram_pin getMPins] 0] getGeometry] 0]
 set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set m4_grid [$block findTrackGrid $m4]
@@ -151,37 +151,55 @@ proc up_to_site {x} {
 }
 
 # SRAM columns
-# Capture holds four columns of pulse buffer, one per beat parity and half, slot 0 north and
-# slot 1 south. Each half is a face-to-face pair (MY then R0) around a pin channel that takes
-# that half's write data, so the west pair holds half 0 and the east pair half 1. The east pair
-# stands CAPTURE_STRIP east of the west one, and that placeable strip holds the framing inputs.
-# The code library pair stands back to back at the correlator's centre, each facing its own lanes.
-set ram_width [[[ord::get_db] findMaster fakeram_256x64] getWidth]
+set ram_width [[[ord::get_db] findMaster [lindex $::env(SRAM_MACROS) 0]] getWidth]
 set channel [dbu $::env(PIN_CHANNEL)]
-set pair_width [expr {2 * $ram_width + $channel}]
-set east_pair [up_to_site [expr {[$core xMin] + $pair_width + [dbu $::env(CAPTURE_STRIP)]}]]
-set capture_end [expr {$east_pair + $pair_width}]
-set column_x [dict create \
-  0,0 [list [$core xMin] MY] \
-  1,0 [list [expr {[$core xMin] + $ram_width + $channel}] R0] \
-  0,1 [list $east_pair MY] \
-  1,1 [list [expr {$east_pair + $ram_width + $channel}] R0]]
-foreach {key place} $column_x {
-  if {[on_site [lindex $place 0]] != [lindex $place 0]} {
-    stage_fail "SRAM column $key is off the site grid"
+set halo [dbu $::env(MACRO_HALO)]
+if {$::env(SRAM_PLAN) eq "wide"} {
+  # One SRAM per pulse buffer slot, face to face around the pin channel: slot 0 mirrored against
+  # the west edge, slot 1 at R0. The channel takes the write data of both and their read
+  # registers. The code library stands at the west end of the correlator, mirrored so that its
+  # pins face the lanes.
+  set slot_x [dict create \
+    0 [list [$core xMin] MY] \
+    1 [list [up_to_site [expr {[$core xMin] + $ram_width + $channel}]] R0]]
+  set capture_end [expr {[lindex [dict get $slot_x 1] 0] + $ram_width}]
+  if {$capture_end >= [region_x 2]} {
+    stage_fail "the capture columns reach [microns $capture_end] um, into the timing recovery region"
   }
-}
-if {$capture_end >= [region_x 2]} {
-  stage_fail "the capture columns reach [microns $capture_end] um, into the timing recovery region"
-}
+  set library_west [up_to_site [expr {[region_x 3] + $halo}]]
+  set cor_gate_x [expr {($library_west + $ram_width + $halo + [region_x 4]) / 2}]
+} else {
+  # Capture holds four columns of pulse buffer, one per beat parity and half, slot 0 north and
+  # slot 1 south. Each half is a face-to-face pair (MY then R0) around a pin channel that takes
+  # that half's write data, so the west pair holds half 0 and the east pair half 1. The east pair
+  # stands CAPTURE_STRIP east of the west one, and that placeable strip holds the framing inputs.
+  # The code library pair stands back to back at the correlator's centre, each facing its own lanes.
+  set pair_width [expr {2 * $ram_width + $channel}]
+  set east_pair [up_to_site [expr {[$core xMin] + $pair_width + [dbu $::env(CAPTURE_STRIP)]}]]
+  set capture_end [expr {$east_pair + $pair_width}]
+  set column_x [dict create \
+    0,0 [list [$core xMin] MY] \
+    1,0 [list [expr {[$core xMin] + $ram_width + $channel}] R0] \
+    0,1 [list $east_pair MY] \
+    1,1 [list [expr {$east_pair + $ram_width + $channel}] R0]]
+  foreach {key place} $column_x {
+    if {[on_site [lindex $place 0]] != [lindex $place 0]} {
+      stage_fail "SRAM column $key is off the site grid"
+    }
+  }
+  if {$capture_end >= [region_x 2]} {
+    stage_fail "the capture columns reach [microns $capture_end] um, into the timing recovery region"
+  }
 
-set library_centre [expr {([region_x 3] + [region_x 4]) / 2}]
-set library_west [on_site [expr {$library_centre - $ram_width}]]
+  set library_centre [expr {([region_x 3] + [region_x 4]) / 2}]
+  set library_west [on_site [expr {$library_centre - $ram_width}]]
+  set cor_gate_x $library_centre
 
-# The two library columns stand back to back, but not touching: the west one's M4 supply rails
-# end 0.048 um inside its edge, and wide M4 needs 0.072 um to the east one's obstruction.
-set library_gap [dbu 0.072]
-set library_east [on_site [expr {$library_west + $ram_width + $library_gap + $site_width - 1}]]
+  # The two library columns stand back to back, but not touching: the west one's M4 supply rails
+  # end 0.048 um inside its edge, and wide M4 needs 0.072 um to the east one's obstruction.
+  set library_gap [dbu 0.072]
+  set library_east [on_site [expr {$library_west + $ram_width + $library_gap + $site_width - 1}]]
+}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -190,7 +208,14 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set height [$master getHeight]
-  if {[regexp {u_buf_s([01])_p([01])_h([01])} $name -> slot parity half]} {
+  if {$::env(SRAM_PLAN) eq "wide" && [regexp {u_buf_s([01])\.u_ram$} $name -> slot]} {
+    lassign [dict get $slot_x $slot] x orient
+    set y [expr {[$core yMax] - $height}]
+  } elseif {$::env(SRAM_PLAN) eq "wide" && [regexp {u_lib\.u_ram$} $name]} {
+    set x $library_west
+    set orient MY
+    set y [expr {[$core yMax] - $height}]
+  } elseif {[regexp {u_buf_s([01])_p([01])_h([01])} $name -> slot parity half]} {
     lassign [dict get $column_x $parity,$half] x orient
     set y [expr {$slot == 0 ? [$core yMax] - $height : [$core yMin]}]
   } elseif {[regexp {u_lib_(lo|hi)} $name -> side]} {
@@ -346,8 +371,6 @@ note "Taps: $taps cells, $bare_rows row pieces without a tap removed"
 # East: the register port, resets, the other clocks and scan.
 set pin_layer_ns M5
 set pin_layer_ew M4
-set gap_west [expr {[lindex [dict get $column_x 1,0] 0] + $ram_width + $halo}]
-set gap_east [expr {$east_pair - $halo}]
 
 # Capture gate
 # Its sinks are the capture data path by the SRAMs and the slot records, shadow and counters,
@@ -499,6 +522,8 @@ if {$::env(PIN_DEF) ne ""} {
     -region [span top [$core xMin] [expr {[lindex [dict get $column_x 1,0] 0] + $ram_width}]]
   set_io_pin_constraint -pin_names $half_1 \
     -region [span top $east_pair [expr {$east_pair + $pair_width}]]
+  set gap_west [expr {[lindex [dict get $column_x 1,0] 0] + $ram_width + $halo}]
+  set gap_east [expr {$east_pair - $halo}]
   set_io_pin_constraint -pin_names {s_axis_tvalid s_axis_tlast} -region [span top $gap_west $gap_east]
   set_io_pin_constraint -pin_names [port_names rpt_*] \
     -region [span bottom [region_x 4] [$core xMax]]
@@ -629,11 +654,16 @@ foreach inst [port_cells clk_reg] {
   fix_cell $inst [expr {[$core xMax] - 8 * $site_width}] $pin_y
 }
 
+# In the wide plan the capture columns end well west of pulse_present, and the capture gate keeps
+# its place under that pin, since its enable path is the tightest one.
+if {$::env(SRAM_PLAN) eq "wide"} {
+  set capture_gate_x [lindex [pin_centre pulse_present] 0]
+}
 set gate_places [dict create \
   cap [list $capture_gate_x $capture_gate_y] \
   trec [list [expr {([region_x 1] + [region_x 2]) / 2}] [$core yCenter]] \
   slc [list [expr {([region_x 2] + [region_x 3]) / 2}] [$core yCenter]] \
-  cor [list $library_centre [$core yCenter]]]
+  cor [list $cor_gate_x [$core yCenter]]]
 dict for {region place} $gate_places {
   set gates [lmap inst [$block getInsts] {
     expr {[string match ICG* [[$inst getMaster] getName]]
@@ -647,6 +677,55 @@ dict for {region place} $gate_places {
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
 check_supplies 1
+
+# Rail ends and vias
+# With RAIL_END_STRAPS every M2 rail must end within 0.5 um of a via stack of its own net, and
+# the grid must have made every via it planned.
+if {$::env(RAIL_END_STRAPS) ne ""} {
+  set failed_vias $out_dir/failed_vias.rpt
+  if {[file exists $failed_vias] && [file size $failed_vias] > 0} {
+    stage_fail "the power grid left out vias, see $failed_vias"
+  }
+  set longest 0
+  set ends 0
+  foreach net_name {VDD VSS} {
+    set rails [dict create]
+    set stacks [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend stacks [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+          dict lappend rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+    dict for {y pieces} $rails {
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        set inside [lmap stack [expr {[dict exists $stacks $y] ? [dict get $stacks $y] : {}}] {
+          expr {[lindex $stack 0] >= $x0 && [lindex $stack 1] <= $x1 ? $stack : [continue]}}]
+        if {[llength $inside] == 0} {
+          stage_fail "the $net_name rail at y = [microns $y] from [microns $x0] to [microns $x1] um has no via"
+        }
+        set first [tcl::mathfunc::min {*}[lmap stack $inside {lindex $stack 0}]]
+        set last [tcl::mathfunc::max {*}[lmap stack $inside {lindex $stack 1}]]
+        set longest [expr {max($longest, $first - $x0, $x1 - $last)}]
+        incr ends 2
+      }
+    }
+  }
+  if {$longest > [dbu 0.5]} {
+    stage_fail "a rail runs on [microns $longest] um past its last via"
+  }
+  note [format "Rail ends: all %d within %.3f um of a via stack, no via left out" $ends [microns $longest]]
+}
 
 # The SRAM grid must reach every SRAM, the stacked capture columns across their 0.24 um gap too
 foreach inst $macros {

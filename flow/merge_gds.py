@@ -1,6 +1,7 @@
 # GDS of the routed block, merged from its DEF and the kit's cell layouts by KLayout
 
 import argparse
+import os
 import re
 import sys
 
@@ -13,7 +14,9 @@ parser.add_argument("--gds", action="append", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--allow-empty", default=r"fakeram_.*",
+# The SRAMs have no layout in the kit, so by default the macros of SRAM_MACROS may stay empty
+sram_macros = "|".join(re.escape(name) for name in os.environ.get("SRAM_MACROS", "").split())
+parser.add_argument("--allow-empty", default=sram_macros,
                     help="cells that may stay without a layout (black boxes)")
 args = parser.parse_args()
 

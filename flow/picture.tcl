@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128} {
+foreach macro $::env(SRAM_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 read_def $layout
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-if {![file exists $picture] || [file size $picture] < 10000 || $macros != 10 || $cells == 0} {
+if {![file exists $picture] || [file size $picture] < 10000 || $macros != $::env(SRAM_COUNT) || $cells == 0} {
   puts "Picture $picture failed: $macros macros, $cells placed cells"
   exit 1
 }

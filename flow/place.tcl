@@ -10,6 +10,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Fences
+if {$::env(PLACE_FENCES) ne ""} {
+  source [file join [file dirname [info script]] fences.tcl]
+}
+
 # First placement, for the scan order only
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
@@ -17,11 +22,92 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Timing-driven placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# From fenced places it goes on incrementally without the fences, which thus only guide it. Held
+# in them, the logic between two units must stand outside both fences, and its paths zigzag across
+# them (101 ps short at placement on the derivative's first netlist).
+if {$::env(PLACE_FENCES) ne ""} {
+  lift_fences
+  global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 # Port buffers
 # After placement, since timing-driven placement drops buffers that it did not make.
 buffer_ports
+
+# buffer_ports leaves out a port that one buffer already serves, wherever that buffer stands: the
+# buffers that timing-driven placement puts on long input nets, and the scan_out buffers, which it
+# moves towards their chains. It also leaves out inputs under case analysis. Every such port whose
+# nearest cell stands more than PORT_BUFFER_REACH from its pin gets a buffer at the pin, and the
+# net between them is kept from the repairs.
+proc pin_distance {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [list $nearest $pin_x $pin_y]
+}
+
+# Nearest point to a pin where a cell can stand: inside the core and off the SRAM keep-outs, so a
+# pin over an SRAM is measured from the edge of its keep-out
+proc free_point {pin_x pin_y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [dbu 1])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [dbu 0.27])}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - [dbu 1] : [$box xMax]}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc far_from_pin {bterm} {
+  lassign [pin_distance $bterm] distance pin_x pin_y
+  lassign [free_point $pin_x $pin_y] x y
+  return [expr {$distance > abs($x - $pin_x) + abs($y - $pin_y) + [dbu $::env(PORT_BUFFER_REACH)]}]
+}
+
+if {$::env(PORT_BUFFER_REACH) ne ""} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {![far_from_pin $bterm]} {
+      continue
+    }
+    lassign [pin_distance $bterm] distance pin_x pin_y
+    lassign [free_point $pin_x $pin_y] x y
+    set tag [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$bterm getNet] getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name pin_buffer_$tag -net_name pin_net_$tag
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    note [format "Pin buffer for %-16s %6.1f um from its nearest cell" $name [microns $distance]]
+    incr port_buffers
+  }
+  note "Pin buffers: $port_buffers ports reached their nearest cell over more than $::env(PORT_BUFFER_REACH) um"
+}
 
 # Spare cells
 source [file join [file dirname [info script]] spares.tcl]
@@ -41,6 +127,22 @@ settle_spares
 # Checks
 check_macros
 check_supplies 0
+if {$::env(PORT_BUFFER_REACH) ne ""} {
+  set far {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports && [$bterm getNet] ne "NULL"
+        && [far_from_pin $bterm]} {
+      lappend far [$bterm getName]
+    }
+  }
+  if {[llength $far] > 0} {
+    stage_fail "[llength $far] ports reach their nearest cell over more than $::env(PORT_BUFFER_REACH) um: [lrange $far 0 9]"
+  }
+  note "Ports: every port but the clocks has a cell within $::env(PORT_BUFFER_REACH) um of its pin, or of the keep-out edge under it"
+}
+if {$::env(PLACE_FENCES) ne ""} {
+  report_region_flops
+}
 estimate_parasitics -placement
 check_constraints $out_dir/check_setup.txt
 

@@ -9,7 +9,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram_256x128} {
+foreach macro $::env(SRAM_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 
@@ -36,7 +36,7 @@ foreach corner $timing_corners {
       lappend corner_libraries($corner) $lib
     }
   }
-  foreach macro {fakeram_256x64 fakeram_256x128} {
+  foreach macro $::env(SRAM_MACROS) {
     lappend corner_libraries($corner) $platform/lib/NLDM/$macro.lib
   }
   foreach lib $corner_libraries($corner) {
@@ -153,8 +153,8 @@ proc check_macros {} {
       lappend macros $inst
     }
   }
-  if {[llength $macros] != 10} {
-    stage_fail "expected 10 SRAM macros, found [llength $macros]"
+  if {[llength $macros] != $::env(SRAM_COUNT)} {
+    stage_fail "expected $::env(SRAM_COUNT) SRAM macros, found [llength $macros]"
   }
   set faults 0
   foreach inst $macros {
@@ -196,7 +196,7 @@ proc check_macros {} {
   if {$faults > 0} {
     stage_fail "$faults macro placement faults"
   }
-  puts "Macros: 10 placed, fixed, inside the core, on the site grid, without overlap"
+  puts "Macros: $::env(SRAM_COUNT) placed, fixed, inside the core, on the site grid, without overlap"
 }
 
 # Supply connections
