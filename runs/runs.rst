@@ -209,3 +209,11 @@ grade's area is that of its own cells beside the same macros.
      - not run
      - not run
      - 15,037 cells after synthesis, 8,379 macros
+   * - `R25 <r25-wide-layout.rst>`_
+     - release 4.0: W1 to W3 through the clock stage (channel 20 or 24 um, cap gate), W3 to GDS
+     - +27.7 (W3, flow extraction)
+     - 0
+     - +7.5 (W3)
+     - none, 8 gcell edges over the adjusted capacity (W3)
+     - 0 (router)
+     - 65.41% at the floorplan, 67.0% after legalization (W3)
