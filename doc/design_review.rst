@@ -644,3 +644,104 @@ arcs (derated with them, V-8). The least period of each clock held the 32 ps set
 that the rest of the model leaves to the chip (the models are now written without it). The pulse
 widths lack the clock reconvergence credit and are pessimistic by 10.4 to 31.4 ps, within the
 bound that the notes derive, and stay so (open item).
+
+Release 4.0 cases
+-----------------
+
+Release 4.0 puts three 256x256 SRAMs in place of release 3.0's ten. Its plan (section The
+wide-memory derivative of the plan) was reviewed from the requirements, the plan and the
+derivative's locked limits by a reader who had no part in it, who also read the kit's LEF and
+Liberty views of the new macro and the tech LEF to check figures. Nothing was run for the review.
+It worked the pulses of 1, 2, 511, 512 and 513 beats, a fall of ``pulse_present`` after an even
+beat, a third pulse while both slots are full, a reset in the middle of a half row, scan shift and
+its exit, the IR drop at one macro, pins and tracks per um of macro face, and the cap tree across
+a macro, and then the half-rate replay itself. The findings below were shown with a failing case
+against the plan as it then stood. The last column names the test or run that covers each one now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W-1
+     - A token's odd and even beats reach capture's read registers two and three cycles after its
+       NCO update, and the next token's overwrite them two cycles later, before timing recovery's
+       tap select at its edge 3. Every interpolant of the workload pulse would come from a window
+       four beats too late, and moving the tap select shortens the loop to nine updates.
+     - serious
+     - A 256-bit window register in timing recovery takes both beats at its edge 2. Capture reads
+       the odd row while the trec enable is low.
+     - testbench, ten runs with every report bit-identical to release 3.0's (RTL and synthesized
+       netlist)
+   * - W-2
+     - Timing recovery's token registers hold each token for two cycles while the slicer loads
+       every cycle, so each chip and END would be taken twice (127 symbols into a 64-entry chip
+       buffer, and a phantom report).
+     - serious
+     - ``tok_valid`` is gated with the low phase of the trec enable, so the slicer sees each
+       token once.
+     - testbench, workload and codes runs
+   * - W-3
+     - The plan sized the channel at 24 um and also moved the capture edge by 37 um (a 17 um
+       channel). With all of ``pcd_cap`` guided into a 24 um channel its rows would be 72.9% full.
+     - moderate
+     - The channel is 20 um, chosen in R25 over the plan's 24 um, which only drew timing
+       recovery cells into it. The capture data path fills 53% of its rows at the clock stage, and
+       the slot records, shadow and counters stand east of ``u_buf_s1``.
+     - run R25 (W2 against W3)
+   * - W-4
+     - The Gardner recursion is ten NCO updates, 20 clk_smp cycles, against the specification's
+       limit of 10 cycles.
+     - moderate
+     - None possible with one 256-bit row a read (plan, section Replay reads). The deviation is
+       written into the plan and listed as open. The loop's behaviour and every report are those
+       of ten updates.
+     - open item; testbench reports
+   * - W-5
+     - The backpressure and random runs compare report edges with schedules made for release 3.0,
+       so on release 4.0 they fail, and a make target outside the sign-off command cannot pass
+       them.
+     - moderate
+     - The two runs stay in, listed as open for release 4.0 with their cause. The model's
+       derivative option gives the derivative's schedules, which the same testbench passes in a
+       run folder of its own.
+     - ``make wide-schedules``; the open list
+   * - W-6
+     - A half row closed by a fall of ``pulse_present`` was said to reach the SRAM at the closing
+       edge, one edge too early to be read as written.
+     - none
+     - No fault in the design. The row is written from the data register in the cycle after
+       ``pp_q`` falls, one edge before the slot turns FULL, which is release 3.0's FULL edge. The
+       plan's wording was fixed.
+     - capture-write unit bench (FULL edge against the write edge); FULL edges compared with
+       release 3.0's in every testbench run
+   * - W-7
+     - The plan gave 273 cycles from a 64-chip pulse's last beat until its slot is free. Its own
+       table gives 283.
+     - minor
+     - 283, as the RTL gives (slot free 25 + 2E edges after replay start).
+     - plan and interface specification
+   * - W-8
+     - The IR estimate scaled the drop with the macro's current but not with its area or its via
+       stacks, which gives 12 to 16 mV where about 4 to 5 mV follow.
+     - minor
+     - The estimate is 4 to 5 mV (0.8% on the SS basis), and the macro grid keeps release 3.0's
+       pitch unless the IR check asks for more.
+     - sign-off IR check of release 4.0
+   * - W-9
+     - The cap tree estimate took the capture sinks as farther from the gate, where they are 16 um
+       nearer. What costs insertion is the 37.6 um crossing of ``u_buf_s1`` with no place for a
+       buffer.
+     - minor
+     - One buffer stage budgeted for the crossing, driven from the east halo of ``u_buf_s1``.
+     - clock checks of release 4.0
+   * - W-10
+     - Scan shift writes chain data into all three macros, the library included.
+     - none
+     - No change. Every release does so, and the interface specification's exit procedure
+       rewrites the library after a test (section Scan mode and the handshakes).
+     - testbench scan run

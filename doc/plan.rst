@@ -1864,10 +1864,12 @@ data flows, flush with the core's long edges (84.0 um in a 84.24 um core), never
      - MY
      - at the correlator's west end, pins facing east toward the lanes
 
-The capture channel between the pair is 24 um wide. It holds the capture data path: the input
+The capture channel between the pair is 20 um wide. It holds the capture data path: the input
 registers, the hold register, the write registers, both slots' read registers, the address steering
-and the hold buffers of 532 SRAM inputs, about 1,040 flops and 500 to 600 um2, or 30 to 36% of its
-rows (estimate). The slot records, the configuration shadow and the counters (about 1,400 flops)
+and the hold buffers of 532 SRAM inputs, about 1,040 flops and 500 to 600 um2 (estimate). The plan
+first gave it 24 um, but in run R25 the wider channel only drew timing recovery cells into it (W2
+against W3: 7% more route demand, 24% more nets over ``u_buf_s1``, 16 ps more insertion), and at 20
+um it held 703.9 um2 and 1,131 flops in 15.7 um of rows (53%) at the clock stage. The slot records, the configuration shadow and the counters (about 1,400 flops)
 stand east of ``u_buf_s1``, next to the units that read them, as they did in release 3.0. The north pins
 ``s_axis_*`` (29.96 to 127.88 um) stand over ``u_buf_s0``'s east part, the channel, ``u_buf_s1``
 and, for ``s_axis_tdata[127:64]`` and ``pulse_present``, east of it. The input registers take the
@@ -1886,19 +1888,32 @@ W um gives W/0.048 M5 tracks less the grid's straps. The wires that must run alo
 registers near the ``wd_in`` span, and the address and control nets of both macros, about 300 in
 all. The channel's other nets leave the faces straight on M4 and M2: 256 ``rd_out`` nets from each
 face to its read registers, and 256 write nets, each of which joins ``wd_in[i]`` of both faces at
-the same height, since MY and R0 keep a pin's y. A channel of 24 um (500 M5 tracks, about 458 after
-the straps) therefore holds the nets at about 65% of its M5 tracks, which the congestion map at the
-faces must confirm. Across each macro run the nets that leave the
+the same height, since MY and R0 keep a pin's y. A channel of 20 um (417 M5 tracks, about 375 after
+the straps) holds those nets at about 80% of its M5 tracks. The congestion map of R25 shows its
+hottest gcells at the channel's south end by ``u_buf_s1``'s face, where 6 of the layout's 8 gcell
+edges over the adjusted capacity lie, with no overflow. Across each macro run the nets that leave the
 channel to the east on M6, 1,312 tracks of 0.064 um in 84 um less the straps (about 1,100 free,
 section The compact derivative, Placement density and routing), of which the 256 read bits, the
 write registers' enables and the clock take under 30%.
 
 The regions keep release 3.0's order. The capture region now ends at the east halo of ``u_buf_s1``,
-92.66 um into the core, 29.9 um further west than release 3.0's 122.56 um, and the edges of timing recovery, the slicer
-and the correlator follow from their cell areas at one density, as in section The compact
-derivative. In release 3.0 the regions were not fenced and 682 of timing recovery's 895 flops sat
-west of its edge, in the capture channels. The derivative guides each unit's cells into its region,
-so that the regional trees stay short and the capture channel keeps its tracks for the SRAMs.
+86.55 um into the core, 36.0 um further west than release 3.0's 122.56 um, and the edges of timing
+recovery, the slicer and the correlator follow from their units' cell areas at one density of
+57.5% (``REGION_EDGES = 0 86.55 112.5 141.6 266.8 287.712``). The areas are counted on the units
+themselves, each cell labelled by its module (registers by name, logic by the labels of its
+neighbours), where release 3.0 took them from x bands of release 2.0's placement. In release 3.0 the
+regions were not fenced and 682 of timing recovery's 895 flops sat west of its edge, in the capture
+channels. The placer treats a region as a hard fence and pushes out every cell that a later step
+adds, and fencing timing recovery and the slicer through both global placements left -101.3 ps at
+placement (R25). The derivative therefore fences those two units for the first, scan-order
+placement only and then places timing-driven without fences, which guides them: in R25's layout
+177 of timing recovery's 1,151 flops lie west of its edge.
+
+Every port gets a buffer within 10 um of its pin, or of the keep-out edge under a pin that stands
+over a macro, and placement stops if one does not, because the repairs otherwise leave some
+``scan_in`` and ``reg_*`` inputs with up to 111 um of wire to their first buffer (release 3.0). The
+power grid puts an M5 strap pair just inside every end of the M1 and M2 rails, so every rail ends
+within 0.31 um of a via stack of its own net, and the floorplan stops if pdngen leaves a via out.
 
 Clock
 -----
