@@ -38,25 +38,26 @@ buffer_ports
 
 # buffer_ports leaves out a port that one buffer already serves, wherever that buffer stands: the
 # buffers that timing-driven placement puts on long input nets, and the scan_out buffers, which it
-# moves towards their chains. It also leaves out inputs under case analysis. Every such port whose
-# nearest cell stands more than PORT_BUFFER_REACH from its pin gets a buffer at the pin, and the
-# net between them is kept from the repairs.
+# moves towards their chains. It also leaves out inputs under case analysis, such as scan_mode,
+# whose net runs to the clk_reg root mux and the scan_out gates. Every port whose net reaches a
+# cell more than PORT_BUFFER_REACH from its pin gets a buffer at the pin, and the net between them
+# is kept from the repairs.
 proc pin_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
+  set farthest ""
   foreach iterm [[$bterm getNet] getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
+    if {$farthest eq "" || $distance > $farthest} {
+      set farthest $distance
     }
   }
-  return [list $nearest $pin_x $pin_y]
+  return [list $farthest $pin_x $pin_y]
 }
 
 # Nearest point to a pin where a cell can stand: inside the core and off the SRAM keep-outs, so a
@@ -103,10 +104,10 @@ if {$::env(PORT_BUFFER_REACH) ne ""} {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$bterm getNet] getName] \
       -location [list [microns $x] [microns $y]] -buffer_name pin_buffer_$tag -net_name pin_net_$tag
     set_dont_touch [get_nets [[$bterm getNet] getName]]
-    note [format "Pin buffer for %-16s %6.1f um from its nearest cell" $name [microns $distance]]
+    note [format "Pin buffer for %-16s %6.1f um from its farthest cell" $name [microns $distance]]
     incr port_buffers
   }
-  note "Pin buffers: $port_buffers ports reached their nearest cell over more than $::env(PORT_BUFFER_REACH) um"
+  note "Pin buffers: $port_buffers ports reached a cell over more than $::env(PORT_BUFFER_REACH) um"
 }
 
 # Spare cells
@@ -136,9 +137,9 @@ if {$::env(PORT_BUFFER_REACH) ne ""} {
     }
   }
   if {[llength $far] > 0} {
-    stage_fail "[llength $far] ports reach their nearest cell over more than $::env(PORT_BUFFER_REACH) um: [lrange $far 0 9]"
+    stage_fail "[llength $far] ports reach a cell over more than $::env(PORT_BUFFER_REACH) um: [lrange $far 0 9]"
   }
-  note "Ports: every port but the clocks has a cell within $::env(PORT_BUFFER_REACH) um of its pin, or of the keep-out edge under it"
+  note "Ports: every port but the clocks reaches only cells within $::env(PORT_BUFFER_REACH) um of its pin, or of the keep-out edge under it"
 }
 if {$::env(PLACE_FENCES) ne ""} {
   report_region_flops
