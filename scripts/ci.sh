@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check"
-step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst tests/wide/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
 signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
@@ -65,7 +65,8 @@ step compact-equivalence make --no-print-directory compact-equivalence
 signoff_step compact-early conchos_pcd_compact --early build/compact/place/conchos_pcd.def --out build/ci/compact-early
 
 # Release 4.0, the wide-memory derivative: the same on its own floorplan, then the capture write
-# unit bench, its control, and the testbench on case sets with the derivative's schedules
+# unit bench, its control, the testbench on case sets with the derivative's schedules, and the
+# traffic bench's data against the model. Its mutants run in make signoff (about 8 minutes).
 step wide-design make --no-print-directory wide-design
 signoff_step wide-function conchos_pcd_wide --only lock,design,bench --out build/ci/wide-function
 step wide-place make --no-print-directory wide-place
@@ -75,6 +76,7 @@ signoff_step wide-early conchos_pcd_wide --early build/wide/place/conchos_pcd.de
 step units-cap-wide make --no-print-directory units-cap-wide
 step units-cap-wide-control make --no-print-directory units-cap-wide-control
 step wide-schedules make --no-print-directory wide-schedules
+step wide-traffic-check make --no-print-directory wide-traffic-check
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -85,8 +85,9 @@ check compact-xcheck compact-xcheck
 check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
 
 # The same on release 4.0's layout, then its capture write unit bench with the control that must
-# fail, and the testbench on case sets with the derivative's schedules, which stands in for the
-# backpressure and random runs of the sign-off bench
+# fail, the testbench on case sets with the derivative's schedules, which stands in for the
+# backpressure and random runs of the sign-off bench, with its control on release 3.0's schedules,
+# and coverage and mutants on the runs that pass there
 check wide-clock-checks wide-clock-checks CHECK_STAGE=final
 check wide-check-floorplan wide-check-floorplan
 check wide-scan-shift wide-scan-shift
@@ -95,6 +96,8 @@ check wide-equivalence wide-equivalence EQ_NETLIST=build/wide/final/conchos_pcd.
 check units-cap-wide units-cap-wide
 check units-cap-wide-control units-cap-wide-control
 check wide-schedules wide-schedules
+check wide-schedules-control wide-schedules-control
+check wide-mutation wide-mutation
 
 # Hand-off views of the five releases, each with its models checked against its block in both
 # modes at every corner, and the check seen failing on models without the derate step. Then the

@@ -1,9 +1,17 @@
 # Conchos-PCD release 4.0: the wide-memory derivative, release 3.0's function, clock and strip
 # with three 256x256 SRAMs in place of the ten narrower ones
 include = "signoff/conchos_pcd_wide.limits.toml"
-name = "conchos_pcd_wide"
-design = "build/wide/design.json"
+name = "conchos_pcd_wide-$variant"
+design = "build/wide/$design_file"
 patience = 3
+
+# The full variant is the release's sign-off. The mutation variant (make wide-mutation) takes
+# design_mutation.json, which leaves out the two bench runs whose schedules are release 3.0's, so
+# that coverage and mutants can be judged on the derivative. The open rows of tb/pending name the
+# full variant only.
+[vars]
+variant = "full"
+design_file = "design.json"
 
 [files]
 synth = "build/wide/synth/conchos_pcd.v"
@@ -19,12 +27,41 @@ reason = "the derivative drops into release 3.0's place: pin_order because the n
 
 # Static IR drop at TT, fed only where the chip's M8 straps cross the block's M7 supply pins, as
 # the Conchos-PCD integration notes give them (Power grid and feed). The sources are written by
-# scripts/power_sources.py from the derivative's final DEF (make wide-power-sources), which must
-# run before the derivative's first whole sign-off. Until then both lists are empty.
+# scripts/power_sources.py from the derivative's final DEF (make wide-power-sources).
 [power]
 corner = "TT"
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [
+  ["M7", 5.248, 10.000], ["M7", 16.048, 10.000], ["M7", 26.848, 10.000], ["M7", 37.648, 10.000],
+  ["M7", 48.448, 10.000], ["M7", 59.248, 10.000], ["M7", 70.048, 10.000], ["M7", 80.848, 10.000],
+  ["M7", 91.648, 10.000], ["M7", 102.448, 10.000], ["M7", 113.248, 10.000], ["M7", 124.048, 10.000],
+  ["M7", 134.848, 10.000], ["M7", 145.648, 10.000], ["M7", 156.448, 10.000], ["M7", 167.248, 10.000],
+  ["M7", 178.048, 10.000], ["M7", 188.848, 10.000], ["M7", 199.648, 10.000], ["M7", 210.448, 10.000],
+  ["M7", 221.248, 10.000], ["M7", 232.048, 10.000], ["M7", 242.848, 10.000], ["M7", 253.648, 10.000],
+  ["M7", 264.448, 10.000], ["M7", 275.248, 10.000], ["M7", 286.048, 10.000], ["M7", 5.248, 50.000],
+  ["M7", 16.048, 50.000], ["M7", 26.848, 50.000], ["M7", 37.648, 50.000], ["M7", 48.448, 50.000],
+  ["M7", 59.248, 50.000], ["M7", 70.048, 50.000], ["M7", 80.848, 50.000], ["M7", 91.648, 50.000],
+  ["M7", 102.448, 50.000], ["M7", 113.248, 50.000], ["M7", 124.048, 50.000], ["M7", 134.848, 50.000],
+  ["M7", 145.648, 50.000], ["M7", 156.448, 50.000], ["M7", 167.248, 50.000], ["M7", 178.048, 50.000],
+  ["M7", 188.848, 50.000], ["M7", 199.648, 50.000], ["M7", 210.448, 50.000], ["M7", 221.248, 50.000],
+  ["M7", 232.048, 50.000], ["M7", 242.848, 50.000], ["M7", 253.648, 50.000], ["M7", 264.448, 50.000],
+  ["M7", 275.248, 50.000], ["M7", 286.048, 50.000],
+]
+sources.VSS = [
+  ["M7", 4.160, 30.000], ["M7", 14.960, 30.000], ["M7", 25.760, 30.000], ["M7", 36.560, 30.000],
+  ["M7", 47.360, 30.000], ["M7", 58.160, 30.000], ["M7", 68.960, 30.000], ["M7", 79.760, 30.000],
+  ["M7", 90.560, 30.000], ["M7", 101.360, 30.000], ["M7", 112.160, 30.000], ["M7", 122.960, 30.000],
+  ["M7", 133.760, 30.000], ["M7", 144.560, 30.000], ["M7", 155.360, 30.000], ["M7", 166.160, 30.000],
+  ["M7", 176.960, 30.000], ["M7", 187.760, 30.000], ["M7", 198.560, 30.000], ["M7", 209.360, 30.000],
+  ["M7", 220.160, 30.000], ["M7", 230.960, 30.000], ["M7", 241.760, 30.000], ["M7", 252.560, 30.000],
+  ["M7", 263.360, 30.000], ["M7", 274.160, 30.000], ["M7", 284.960, 30.000], ["M7", 4.160, 70.000],
+  ["M7", 14.960, 70.000], ["M7", 25.760, 70.000], ["M7", 36.560, 70.000], ["M7", 47.360, 70.000],
+  ["M7", 58.160, 70.000], ["M7", 68.960, 70.000], ["M7", 79.760, 70.000], ["M7", 90.560, 70.000],
+  ["M7", 101.360, 70.000], ["M7", 112.160, 70.000], ["M7", 122.960, 70.000], ["M7", 133.760, 70.000],
+  ["M7", 144.560, 70.000], ["M7", 155.360, 70.000], ["M7", 166.160, 70.000], ["M7", 176.960, 70.000],
+  ["M7", 187.760, 70.000], ["M7", 198.560, 70.000], ["M7", 209.360, 70.000], ["M7", 220.160, 70.000],
+  ["M7", 230.960, 70.000], ["M7", 241.760, 70.000], ["M7", 252.560, 70.000], ["M7", 263.360, 70.000],
+  ["M7", 274.160, 70.000], ["M7", 284.960, 70.000],
+]
 
 # The constraints take the speed grade's sample period (ps) from SAMPLE_PERIOD
 [[mode]]
@@ -41,6 +78,13 @@ vars = { SAMPLE_PERIOD = "1000" }
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
+
+# Scheduled traffic at the derivative's own replay timing: report words, report edges and drops
+# against the reference model (tests/wide/gen_traffic.py)
+[[extra_bench]]
+top = "pcd_traffic_tb"
+files = ["tests/wide/pcd_traffic_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 [[inserted]]
 hold = { scan_en = 0 }
