@@ -29,7 +29,7 @@ check() {
   fi
 }
 
-if ! make gds final-picture release11 release11-synth grade1g compact wide > build/signoff/build.log 2>&1; then
+if ! make gds final-picture release11 release11-synth grade1g compact wide wide-frozen-start > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"

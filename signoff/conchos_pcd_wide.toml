@@ -19,11 +19,14 @@ def = "build/wide/final/conchos_pcd.def"
 gds = "build/wide/final/conchos_pcd.gds"
 
 # The derivative takes release 3.0's place between the same neighbours. Cells, wires and macros
-# are its own.
+# are its own. The start is release 3.0's final DEF without its ten SRAMs, whose views this
+# configuration does not load (make wide-frozen-start). The die is held by the limits' die area
+# and by the floorplan check, since the outline that this table compares also takes the rows,
+# which the macros cut in other places.
 [frozen]
-start = "build/compact/final/conchos_pcd.def"
-keep = ["pin_order", "pins", "outline"]
-reason = "the derivative drops into release 3.0's place: pin_order because the neighbours' buses keep their edge and order, pins because the abutting pins of the channelizer, the pulse descriptor processor and the east neighbour stay where release 3.0 put them, and outline because the strip between the two neighbours is release 3.0's die and core"
+start = "build/wide/frozen_start.def"
+keep = ["pin_order", "pins"]
+reason = "the derivative drops into release 3.0's place: pin_order because the neighbours' buses keep their edge and order, and pins because the abutting pins of the channelizer, the pulse descriptor processor and the east neighbour stay where release 3.0 put them"
 
 # Static IR drop at TT, fed only where the chip's M8 straps cross the block's M7 supply pins, as
 # the Conchos-PCD integration notes give them (Power grid and feed). The sources are written by

@@ -12,6 +12,16 @@ wide: wide-design
 wide-design: release11-source
 	$(WIDE_MAKE) wide-source
 
+# Reference of the sign-off's [frozen] table: release 3.0's final DEF without its ten SRAMs,
+# whose views the derivative's sign-off does not load
+WIDE_FROZEN_START = build/wide/frozen_start.def
+
+.PHONY: wide-frozen-start
+wide-frozen-start: compact
+	@mkdir -p $(dir $(WIDE_FROZEN_START))
+	python3 scripts/frozen_start.py --def build/compact/final/$(DESIGN).def --drop-master 'fakeram_.*' \
+	  --out $(WIDE_FROZEN_START) || { rm -f $(WIDE_FROZEN_START); exit 1; }
+
 wide-%: wide-design
 	$(WIDE_MAKE) $*
 endif
