@@ -217,3 +217,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 8 gcell edges over the adjusted capacity (W3)
      - 0 (router)
      - 65.41% at the floorplan, 67.0% after legalization (W3)
+   * - `R26 <r26-wide-signoff.rst>`_
+     - release 4.0 laid out and signed off: every check passed but the two schedule runs and what waits on them (bench, gate simulation, coverage, mutants, listed open) and the frozen table, now held to pins and pin order
+     - +31.4
+     - 0
+     - +7.1
+     - none, 2 gcell edges over the adjusted capacity (11 after repair)
+     - 0 (router and deck, beyond the stock classes)
+     - 8,016 cells, 8,379 macros, 55,472 placed cells
