@@ -731,14 +731,14 @@ against the plan as it then stood. The last column names the test or run that co
      - minor
      - The estimate is 4 to 5 mV (0.8% on the SS basis), and the macro grid keeps release 3.0's
        pitch unless the IR check asks for more.
-     - sign-off IR check of release 4.0
+     - sign-off IR check, run R26: 0.52% (3.64 mV) on VDD at ``u_buf_s0``
    * - W-9
      - The cap tree estimate took the capture sinks as farther from the gate, where they are 16 um
        nearer. What costs insertion is the 37.6 um crossing of ``u_buf_s1`` with no place for a
        buffer.
      - minor
      - One buffer stage budgeted for the crossing, driven from the east halo of ``u_buf_s1``.
-     - clock checks of release 4.0
+     - clock checks, run R26: latest sink 279.7 ps at SS, cap region 267.3 ps
    * - W-10
      - Scan shift writes chain data into all three macros, the library included.
      - none
