@@ -24,6 +24,8 @@ is fixed by ``DIE_HEIGHT`` and ``CORE_MARGIN`` in ``flow/config.mk``.
 Releases 1.0, 1.1 and 2.0 fit this slot. Release 3.0, the compact derivative, has release 2.0's
 function and clock and fits the shorter strip of the analyzer's derivative floorplan, between the
 same neighbours. Section Release 3.0, the compact derivative gives its outline, pins and feed.
+Release 4.0 fits the same strip with three 256x256 SRAMs in place of the ten (section Release 4.0,
+the wide-memory derivative).
 
 .. list-table:: Releases and strips
    :header-rows: 1
@@ -42,6 +44,10 @@ same neighbours. Section Release 3.0, the compact derivative gives its outline, 
      - release 1.0's slot
      - 354.240 x 88.560, core 349.920 x 84.240
    * - 3.0
+     - 1.0 GHz
+     - derivative strip
+     - 292.032 x 88.560, core 287.712 x 84.240
+   * - 4.0
      - 1.0 GHz
      - derivative strip
      - 292.032 x 88.560, core 287.712 x 84.240
@@ -244,6 +250,9 @@ to the block for that driver (section Liberty models). The test inputs ``scan_mo
      - ``scan_in[3]`` 19.6, ``scan_in[8]`` 19.3, ``scan_in[2]`` 18.6, ``scan_in[0]`` 15.6,
        ``scan_in[10]`` 6.4, ``scan_in[15]`` 4.3, ``scan_in[1]`` 3.8, ``scan_in[9]`` 3.4,
        ``scan_mode`` 21.4, ``scan_en`` 10.4
+   * - 4.0
+     - the north pins over the capture SRAMs, ``s_axis_tvalid`` 5.15 at most, and ``clk_smp``
+       2.00 (section Release 4.0, Pins, run R26)
 
 The chip sizes its drivers from these loads. Every other input is below 2 fF.
 
@@ -1546,6 +1555,134 @@ Spare cells
    taken from another release.
 
 
+Release 4.0, the wide-memory derivative
+=======================================
+
+Release 4.0 is release 3.0's function, clock and strip with three ``fakeram7_256x256`` SRAMs in
+place of the ten narrower ones. It drops into release 3.0's place: the die, the core, every pin and
+every supply strap are release 3.0's, and the sign-off configuration freezes the pins and their
+order against release 3.0's final DEF. ``make wide`` builds it in ``build/wide`` and
+``make wide-views`` writes its hand-off views to ``build/wide/views``. The figures of this section
+come from its layout and sign-off, run R26. Its reports are bit for bit release 3.0's, but a replay
+takes two cycles a token, so a report comes up to 138 cycles later and a slot stays occupied longer
+(Conchos-PCD interface specification, section Release 4.0 timing).
+
+.. list-table:: Releases, strips and macros
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Release
+     - Strip
+     - SRAM macros
+   * - 1.0, 1.1, 2.0
+     - release 1.0's slot, 354.240 x 88.560 um
+     - 8 ``fakeram_256x64``, 2 ``fakeram_256x128``
+   * - 3.0
+     - derivative strip, 292.032 x 88.560 um
+     - 8 ``fakeram_256x64``, 2 ``fakeram_256x128``
+   * - 4.0
+     - derivative strip, 292.032 x 88.560 um
+     - 3 ``fakeram7_256x256``
+
+Macros
+------
+
+.. list-table:: Macros of release 4.0
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower-left (um)
+   * - ``u_cap.u_buf_s0.u_ram``
+     - ``fakeram7_256x256``
+     - MY
+     - 2.160, 2.400
+   * - ``u_cap.u_buf_s1.u_ram``
+     - ``fakeram7_256x256``
+     - R0
+     - 55.458, 2.400
+   * - ``u_cor.u_lib.u_ram``
+     - ``fakeram7_256x256``
+     - MY
+     - 145.962, 2.400
+
+Each macro is 33.25 x 84.0 um, with its 523 signal pins on M4 on the west edge at R0 and on the
+east edge at MY, and it blocks M1 to M4 over its whole area. The kit has no layout for
+``fakeram7_256x256``: the merged GDS holds an empty cell of that name, and the chip supplies the
+macro's layout under that name, as for the other releases' SRAMs (section Hand-off views). Its
+timing view is typical only, so its paths are estimates with a 10% derate.
+
+Pins
+----
+
+Every pin stands where release 3.0's does (section Release 3.0, Outline and pins), and R26's
+sign-off holds the pins and their order to release 3.0's final DEF. At placement every port but
+the clocks reaches only cells within 10 um of its pin, or of the keep-out edge under it, where the
+repairs left release 3.0 with up to 21.4 fF on ``scan_mode`` and 19.6 fF on ``scan_in[3]``. The north pins that stand over a capture SRAM
+reach their first cell beside the macro, 12 to 19.5 um away, and they are the only inputs with more
+than 2 fF (run R26, SS, from the Liberty models' pin capacitance):
+
+   ``s_axis_tvalid`` 5.15, ``s_axis_tlast`` 4.81, ``s_axis_tdata[8]`` 2.72, ``s_axis_tdata[44]``
+   2.52, ``s_axis_tdata[59]`` 2.40, ``s_axis_tdata[22]`` 2.29, ``s_axis_tdata[57]`` 2.23,
+   ``s_axis_tdata[46]`` 2.19, ``s_axis_tdata[15]`` 2.19, ``s_axis_tdata[10]`` 2.10,
+   ``s_axis_tdata[51]`` 2.06, ``s_axis_tdata[5]`` 2.05, ``s_axis_tdata[16]`` 2.05,
+   ``s_axis_tdata[33]`` 2.02, ``s_axis_tdata[21]`` 2.01 and ``clk_smp`` 2.00 fF.
+
+Every other input is below 2 fF, ``scan_mode`` and ``scan_en`` included. ``s_axis_tvalid`` and
+``s_axis_tlast`` stand over the middle of ``u_buf_s1`` and reach their first cells 19.5 um away,
+and no cell can stand closer, since the macro fills the core's height under them. The models are
+aligned to the block for the interface's driver at these pins as at every other (section Liberty
+models), and a different chip driver there moves their hold and setup by far less than at release
+3.0's long wires.
+
+Supply pins and feed
+--------------------
+
+The M7 supply straps are release 3.0's (27 a net, VSS at x = 4.160 + 10.8 k and VDD at 5.248 + 10.8
+k, y = 2.151 to 86.409), so the assumed chip M8 straps feed the block at the same 54 points a net
+(section Release 3.0, Supply pins and feed), which ``make wide-power-sources`` writes into the
+sign-off configuration. Each 256x256 gets its macro grid on M5 at release 3.0's 2.16 um pitch. The
+grid puts an M5 strap pair just inside every end of the M1 and M2 rails, so no rail runs more than
+0.31 um past a via stack of its own net, and the grid step reports no via it could not place.
+
+R26's sign-off fed the static IR-drop check at these 54 points a net and loaded each 256x256 with
+the limits' 6.4 mW plus its view's own power on the workload. The block draws 21.91 mW at TT, 20.20
+mW of it in the three SRAMs and 0.45 mW of leakage, against release 3.0's 23.68 mW, since the three
+views add 1.01 mW to the limits' 19.2 mW where the ten added 2.81 mW. The worst drop of both nets
+lies on ``u_cap.u_buf_s0.u_ram`` at (18.785, 44.304), the macro at the west end: 0.52% (3.64 mV) on
+VDD and 0.47% (3.3 mV) on VSS, against 0.58% and 0.37% for release 3.0.
+
+Views and what the chip must change
+-----------------------------------
+
+The views are written with the same rules as the other releases' (section Hand-off views), and
+both modes' models pass the check of section Model against block at every corner, with at most
+0.2 ps of optimism (R26).
+
+Clock latency
+   R26's clock report gives clk_smp in func mode 215.3 to 279.7 ps at SS with 53.1 ps of skew and
+   133.3 to 173.8 ps at FF with 33.7 ps, against release 3.0's 216.0 to 276.5 ps (49.3 ps) and
+   133.9 to 172.9 ps (32.4 ps). clk_reg reaches its sinks in 134.4 to 162.5 ps at SS and 86.7 to
+   104.7 ps at FF. The budgets count from the SDC views' reference pins, which the clock reaches in
+   225.4 to 263.7 ps at SS (clk_smp), 136.6 to 160.1 ps (clk_reg) and 274.4 to 321.0 ps (scan_clk,
+   shift mode).
+
+Scan chains
+   The chains are stitched on the derivative's placement: 15 chains of 581 or 582 flops on the
+   clk_smp trunk (chains 0, 2, 4, 5, 7, 9, 10, 12 and 14 inverting) and the 782-flop clk_reg chain,
+   so the exit procedure's last load needs at least 782 shifts as before. The six flops that it
+   must clear stand at chain 10 places 372 and 373 (``u_ctl.u_rst_smp``), chain 10 place 430
+   (``u_rpt.filled_q[0]``), chain 15 places 128 and 129 (``u_ctl.u_rst_reg``) and chain 15 place
+   512 (``u_ctl.ack_q``). The chip's patterns come from the derivative's own chain list
+   (``conchos_pcd_scan_chains.txt`` in ``build/wide/views``).
+
+Spare cells
+   The derivative has 14 spare groups (98 cells) in its five regions, which a metal-only change picks by query from
+   ``build/wide/place/spares.txt``.
+
+
 Open items
 ==========
 
@@ -1651,3 +1788,28 @@ Open items
   them was not tried.
 * The grade's and release 3.0's scan chains are stitched on their own placements, so the chip's
   patterns and the exit procedure's last load must come from each release's own chain list.
+* Release 4.0 replays each token in two cycles, so its Gardner recursion of ten NCO updates takes
+  20 clk_smp cycles, against the specification's 10. The reports are release 3.0's bit for bit,
+  and the loop counts updates, not cycles, but the figure is a written deviation (plan, section The
+  wide-memory derivative), since one 256-bit row a read cannot give one window a cycle (run R24).
+* Release 4.0's sign-off is open, not passed. The locked testbench's backpressure and random runs
+  compare report edges and drops with schedules in ``tests/cases`` that the model computed for
+  release 3.0's timing, so on release 4.0 they fail there, and with them gate simulation, coverage
+  and mutants, which need every run to pass (``tb/pending``, run R26). The same testbench passes
+  both runs on release 4.0's own case sets (``make wide-schedules``), and the mutation variant
+  measures coverage and mutants without them (``make wide-mutation``). On the locked testbench
+  alone, that variant's second draw of mutants (``--seed 2``) catches 25 of 30, one under the 26
+  that bind at a release, and the traffic bench of ``tests/wide``, which counts only outside a
+  release, brings it to 27.
+* Release 4.0 keeps the register port's library row layout in its one library SRAM (symbol r mod
+  64 of 64 codes a row), not one code per row, since that would change the correlator's passes and
+  turn a row write into 64 read-modify-write cycles, both seen at the ports (plan, section Code
+  library).
+* Release 4.0's guided placement leaves 177 of timing recovery's 1,151 flops west of its region,
+  374 of the slicer's 1,660 in the correlator's and 390 of the correlator's in the report region
+  (R25, R26). Its rails end within 0.31 um of a via stack of their own net, but the inner net of
+  each strap pair still runs about 0.3 um past its strap, since the grid cuts both nets' rails at
+  the same x.
+* Release 4.0's sign-off freezes the pins and their order against release 3.0, not the outline,
+  which the frozen table takes with the rows' extent. The die is held by the limits' die area and
+  the floorplan check.
