@@ -10,11 +10,11 @@ SDC ?= constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
-# Release 1.0 to GDS, release 1.1 from its final database, release 2.0 (the 1.0 GHz grade) and
-# release 3.0 (the compact derivative)
+# Release 1.0 to GDS, release 1.1 from its final database, release 2.0 (the 1.0 GHz grade),
+# release 3.0 (the compact derivative) and release 4.0 (the wide-memory derivative)
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds release11 grade1g compact
+all: gds release11 grade1g compact wide
 
 # GRADE=1g builds the 1.0 GHz grade under build/grade1g and GRADE=compact the derivative under
 # build/compact, each with its own settings. Empty, it builds the 937.5 MHz releases.
