@@ -1946,7 +1946,8 @@ release 3.0's current per um of strip, so we expect 4 to 5 mV, 0.6 to 0.7% of th
 0.8% on the specification's SS basis (estimate). The macro grid keeps release 3.0's pitch, since
 half the pitch would take 44% of the M5 tracks over the macros, unless the first IR run asks for
 more. The feed rows of the chip's M8 straps (section Power grid and feed of the integration notes)
-cross every macro with three M7 straps a net. The IR check of the sign-off settles it.
+cross every macro with three M7 straps a net. The sign-off of R26 read 3.64 mV (0.52%) on VDD and
+3.3 mV (0.47%) on VSS, both at ``u_buf_s0``, the macro at the west end.
 
 Timing at 1,000 ps
 ------------------
@@ -1972,7 +1973,10 @@ testbench passes them in a run folder of its own (``make wide-schedules``). That
 right against the model, but it does not count as the sign-off's bench check, which reads the
 committed case sets of every release from one folder. The two runs therefore stay listed as open
 for the derivative, with their cause, and the derivative cannot reach a sign-off pass while they
-are. The testbench's scan run and the exit procedure of the Conchos-PCD interface specification (section
+are. Coverage and mutants need every run to pass, so a variant of the derivative's configuration
+measures them on the ten other runs (``make wide-mutation``), and a traffic bench of our own at the
+derivative's timing (``tests/wide``) joins them as an extra bench, which catches what the two runs
+caught on release 3.0. The testbench's scan run and the exit procedure of the Conchos-PCD interface specification (section
 Scan mode and the handshakes) hold as in release 3.0. The shifts write chain data into all three
 macros, the library included, which is why the procedure rewrites the library after a test. A unit
 bench of the capture write path sends pulses of 1, 2, 511, 512 and 513 beats, ends
