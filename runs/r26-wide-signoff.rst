@@ -74,8 +74,16 @@ Worst setup by path class (``scripts/path_classes.py`` on the sign-off's func SS
    capture gate enable                   279.1 ps  pulse_present -> u_clk.u_gate_cap.u_icg/ENA
 
 The global route had no overflow and 2 gcell edges over the adjusted capacity, 11 after the
-repair, and 400 nets cross ``u_buf_s1`` and 374 cross ``u_lib`` at routing. The worst drop of both
-nets lies on ``u_buf_s0``, the macro at the west end, which the feed points reach through the
+repair, and 400 nets cross ``u_buf_s1`` and 374 cross ``u_lib`` at routing. The congestion map of
+the clock stage (``runs/congestion_wide_r26.png``) is W3's within the eye: the hottest gcells lie at
+the south end of the channel and of ``u_buf_s1``'s pin face, and in the correlator east of
+``u_lib``.
+
+.. image:: congestion_wide_r26.png
+   :width: 100%
+   :alt: congestion map of R26's layout at the clock stage
+
+The worst drop of both nets lies on ``u_buf_s0``, the macro at the west end, which the feed points reach through the
 fewest straps, at 0.52% against the plan's estimate of 0.6 to 0.7%.
 
 .. image:: layout_wide.png
