@@ -75,7 +75,7 @@ Worst setup by path class (``scripts/path_classes.py`` on the sign-off's func SS
 
 The global route had no overflow and 2 gcell edges over the adjusted capacity, 11 after the
 repair, and 400 nets cross ``u_buf_s1`` and 374 cross ``u_lib`` at routing. The congestion map of
-the clock stage (``runs/congestion_wide_r26.png``) is W3's within the eye: the hottest gcells lie at
+the clock stage (``runs/congestion_wide_r26.png``) looks the same as W3's: the hottest gcells lie at
 the south end of the channel and of ``u_buf_s1``'s pin face, and in the correlator east of
 ``u_lib``.
 
