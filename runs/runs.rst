@@ -225,3 +225,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 2 gcell edges over the adjusted capacity (11 after repair)
      - 0 (router and deck, beyond the stock classes)
      - 8,016 cells, 8,379 macros, 55,472 placed cells
+   * - `R27 <r27-release.rst>`_
+     - release 4.0 with releases 1.0 to 3.0 from a clean checkout, ``--release``: SIGNOFF PASS on 1.0, 1.1, 2.0 and 3.0, release 4.0 failing only its open rows; 43 of 44 entries pass
+     - as R26, R19, R14 and R10
+     - 0
+     - as R26, R19, R14 and R10
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R26, R19, R14 and R10
