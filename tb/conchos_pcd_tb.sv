@@ -186,10 +186,18 @@ module conchos_pcd_tb;
     return 1'b1;
   endfunction
 
+  // Case sets come from tests/cases/ unless +cases= names another folder, with its final slash
+  function automatic string case_folder();
+    string folder;
+    folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", folder));
+    return folder;
+  endfunction
+
   task automatic load_case_set(input string name);
     string prefix;
     string suffix [7];
-    prefix = {"tests/cases/", name, "_"};
+    prefix = {case_folder(), name, "_"};
     suffix = '{"sizes", "beats", "pulses", "config", "expect", "library", "lengths"};
     foreach (suffix[i]) begin
       if (!file_exists({prefix, suffix[i], ".hex"})) begin
@@ -1161,7 +1169,7 @@ module conchos_pcd_tb;
   task automatic load_schedule(input string name);
     string path;
     int lines;
-    path = {"tests/cases/", name, "_schedule.hex"};
+    path = {case_folder(), name, "_schedule.hex"};
     if (!file_exists(path)) begin
       fail($sformatf("schedule %s is missing", path));
       finish_run();
