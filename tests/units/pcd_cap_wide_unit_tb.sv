@@ -22,7 +22,7 @@ module pcd_cap_wide_unit_tb;
   logic         trec_active;
   logic         chipbuf_free_next;
   logic         slc_busy;
-  logic         trec_enable;
+  logic         rd_second;
   logic         rd_en;
   logic [7:0]   rd_even_addr;
   logic [7:0]   rd_odd_addr;
@@ -73,7 +73,7 @@ module pcd_cap_wide_unit_tb;
     .chipbuf_free_next (chipbuf_free_next),
     .slc_busy          (slc_busy),
     .replay_request    (wide.replay_request),
-    .trec_enable       (trec_enable),
+    .rd_second         (rd_second),
     .rd_en             (rd_en),
     .rd_even_addr      (rd_even_addr),
     .rd_odd_addr       (rd_odd_addr),
@@ -407,9 +407,9 @@ module pcd_cap_wide_unit_tb;
                               what, slot, pulse, beats, rows, bad));
   endtask
 
-  // Stands in for timing recovery at half rate
+  // Stands in for timing recovery
   // As soon as a slot is offered, the first token reads its last row, which is the earliest read
-  // that the slot allows. Every token then reads the odd beat of one row while trec_enable is low
+  // that the slot allows. Every token then reads the odd beat of one row while rd_second is low
   // and the even beat of the same or the next row while it is high, back to back, and its two
   // beats are checked in the read registers two cycles after the second read.
   int replays = 0;
@@ -441,9 +441,9 @@ module pcd_cap_wide_unit_tb;
     rd_en = 1'b1;
     rd_odd_addr = 8'(odd_row);
     rd_even_addr = 8'(even_row);
-    trec_enable = 1'b0;
+    rd_second = 1'b0;
     @(negedge clk);
-    trec_enable = 1'b1;
+    rd_second = 1'b1;
     fork
       read_check(even_beat, even_known, odd_beat, odd_known, slot, even_row, odd_row);
     join_none
@@ -483,7 +483,7 @@ module pcd_cap_wide_unit_tb;
 
     // The read registers hold while no read is issued.
     rd_en = 1'b0;
-    trec_enable = 1'b0;
+    rd_second = 1'b0;
     rd_odd_addr = 8'hxx;
     rd_even_addr = 8'hxx;
     repeat (3) @(negedge clk);
@@ -564,7 +564,7 @@ module pcd_cap_wide_unit_tb;
     trec_active = 1'b0;
     chipbuf_free_next = 1'b0;
     slc_busy = 1'b0;
-    trec_enable = 1'b0;
+    rd_second = 1'b0;
     rd_en = 1'b0;
     rd_even_addr = '0;
     rd_odd_addr = '0;

@@ -54,13 +54,13 @@ module conchos_pcd #(
   logic rst_smp;
   logic pp_level;
   logic pp_rise;
-  logic trec_enable;
 
   // Capture and replay
   logic         cap_busy;
   logic         replay_request;
   logic         trec_active;
   logic         rd_en;
+  logic         rd_second;
   logic [7:0]   rd_even_addr;
   logic [7:0]   rd_odd_addr;
   logic [255:0] rd_data;
@@ -146,8 +146,7 @@ module conchos_pcd #(
     .gclk_slc         (gclk_slc),
     .gclk_cor         (gclk_cor),
     .pp_level         (pp_level),
-    .pp_rise          (pp_rise),
-    .trec_enable      (trec_enable)
+    .pp_rise          (pp_rise)
   );
 
   pcd_ctl u_ctl (
@@ -199,8 +198,8 @@ module conchos_pcd #(
     .chipbuf_free_next (chipbuf_free_next),
     .slc_busy          (slc_busy),
     .replay_request    (replay_request),
-    .trec_enable       (trec_enable),
     .rd_en             (rd_en),
+    .rd_second         (rd_second),
     .rd_even_addr      (rd_even_addr),
     .rd_odd_addr       (rd_odd_addr),
     .rd_data           (rd_data),
@@ -219,7 +218,6 @@ module conchos_pcd #(
   pcd_trec u_trec (
     .clk             (gclk_trec),
     .rst             (rst_smp),
-    .trec_enable     (trec_enable),
     .replay_request  (replay_request),
     .rec_beats       (rec_beats),
     .rec_truncated   (rec_truncated),
@@ -229,6 +227,7 @@ module conchos_pcd #(
     .rec_ki_shift    (rec_config[29:25]),
     .trec_active     (trec_active),
     .rd_en           (rd_en),
+    .rd_second       (rd_second),
     .rd_even_addr    (rd_even_addr),
     .rd_odd_addr     (rd_odd_addr),
     .rd_data         (rd_data),

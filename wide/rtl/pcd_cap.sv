@@ -23,8 +23,8 @@ module pcd_cap (
   input  logic         slc_busy,
   output logic         replay_request,
 
-  input  logic         trec_enable,
   input  logic         rd_en,
+  input  logic         rd_second,
   input  logic [7:0]   rd_even_addr,
   input  logic [7:0]   rd_odd_addr,
   output logic [255:0] rd_data,
@@ -298,7 +298,7 @@ module pcd_cap (
 
   // SRAM pins
   // A slot takes the write address while it fills and the replay addresses otherwise. Each
-  // token reads the odd row while the trec enable is low and the even row while it is high.
+  // token reads the odd beat's row in its first cycle and the even beat's row in its second.
   // Reads are steered to the replay slot only, and never to a filling one.
   logic [1:0]   read_enable;
   logic [1:0]   ram_ce;
@@ -313,7 +313,7 @@ module pcd_cap (
       ram_ce[s] = ram_we[s] | read_enable[s];
       if (slot_filling[s]) begin
         ram_addr[s] = write_addr_q;
-      end else if (trec_enable) begin
+      end else if (rd_second) begin
         ram_addr[s] = rd_even_addr;
       end else begin
         ram_addr[s] = rd_odd_addr;
@@ -354,8 +354,8 @@ module pcd_cap (
       odd_done_q <= 2'b00;
       even_done_q <= 2'b00;
     end else begin
-      odd_done_q <= read_enable & {2{~trec_enable}};
-      even_done_q <= read_enable & {2{trec_enable}};
+      odd_done_q <= read_enable & {2{~rd_second}};
+      even_done_q <= read_enable & {2{rd_second}};
     end
   end
 

@@ -1,16 +1,16 @@
 // Timing recovery: replay NCO, tap select, Farrow interpolator, Gardner detector, PI filter
 //
 // The NCO register steps through the captured pulse by half a chip per token, alternating
-// on-time and midpoint tokens, and addresses the replay reads with no register in between.
-// During a replay the region's clock passes every other edge, because capture reads two buffer
-// rows for each token, and every edge count below is one of this clock. The Gardner error of
-// each chip reaches the PI filter at edge 9 after its token and the NCO at edge 10, where the PI
-// sum, step add and accumulate share one cycle, so both gains are shifts.
+// on-time and midpoint tokens, and addresses the replay reads with no register in between. It
+// holds each token for two cycles, since capture reads the token's two buffer rows one after the
+// other, while the pipeline behind it advances every cycle with a token in every other stage.
+// The taps come straight from the read registers into the Farrow coefficients, so the Gardner
+// error of each chip reaches the PI filter at edge 9 after its token and the NCO at edge 10, five
+// updates later, where the PI sum, step add and accumulate share one cycle.
 
 module pcd_trec (
   input  logic         clk,
   input  logic         rst,
-  input  logic         trec_enable,
 
   input  logic         replay_request,
   input  logic [9:0]   rec_beats,
@@ -22,6 +22,7 @@ module pcd_trec (
   output logic         trec_active,
 
   output logic         rd_en,
+  output logic         rd_second,
   output logic [7:0]   rd_even_addr,
   output logic [7:0]   rd_odd_addr,
   input  logic [255:0] rd_data,
@@ -75,6 +76,9 @@ module pcd_trec (
   // NCO
   logic         go_q;
   logic         nco_valid_q;
+  logic         second_q;
+  logic         advance;
+  logic         issue;
   logic         ontime_q;
   logic [5:0]   chip_q;
   logic [25:0]  nco_q;
@@ -95,34 +99,52 @@ module pcd_trec (
   assign nco_next = {2'b00, pos} + step_nom + prop_ext + integ_ext;
   assign step_next = step_nom + prop_ext + integ_ext;
 
+  // Two cycles a token
+  // A token is issued in its first cycle and read in both. The NCO advances at the end of the
+  // second, and at the first edge after start.
+  assign issue = nco_valid_q && !second_q;
+  assign advance = go_q && (second_q || !nco_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_q <= 1'b0;
+    end else begin
+      second_q <= issue;
+    end
+  end
+
   // The register clears while stopped, so the first advance after start lands on P/2.
   always_ff @(posedge clk) begin
-    if (go_q) begin
-      nco_q <= nco_next;
-    end else begin
+    if (!go_q) begin
       nco_q <= '0;
+    end else if (advance) begin
+      nco_q <= nco_next;
     end
   end
 
   // A non-positive step ends replay. We judge it from the same filter registers the NCO
   // adds, in a parallel cone, so nothing sits in series with the accumulate.
   always_ff @(posedge clk) begin
-    step_nonpos_q <= nco_valid_q && (step_next[25] || step_next == '0);
+    if (!go_q) begin
+      step_nonpos_q <= 1'b0;
+    end else if (advance) begin
+      step_nonpos_q <= nco_valid_q && (step_next[25] || step_next == '0);
+    end
   end
 
   // token order
   always_ff @(posedge clk) begin
-    if (go_q) begin
-      ontime_q <= !ontime_q;
-    end else begin
+    if (!go_q) begin
       ontime_q <= 1'b0;
+    end else if (advance) begin
+      ontime_q <= !ontime_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!go_q) begin
       chip_q <= '1;
-    end else if (!ontime_q) begin
+    end else if (advance && !ontime_q) begin
       chip_q <= chip_q + 6'd1;
     end
   end
@@ -137,8 +159,8 @@ module pcd_trec (
 
   assign overflow = nco_q[25] || nco_q[24] || step_nonpos_q;
   assign in_pulse = $signed({2'b00, pos}) < $signed(limit_q);
-  assign end_now = nco_valid_q && (overflow || (ontime_q ? !in_pulse : chip_q == 6'(LAST_CHIP)));
-  assign live_now = nco_valid_q && !end_now;
+  assign end_now = issue && (overflow || (ontime_q ? !in_pulse : chip_q == 6'(LAST_CHIP)));
+  assign live_now = issue && !end_now;
   assign chips_now = ontime_q ? {1'b0, chip_q} : {1'b0, chip_q} + 7'd1;
 
   always_ff @(posedge clk) begin
@@ -157,10 +179,11 @@ module pcd_trec (
     end
   end
 
-  // replay read address
-  // The window starts at beat B = max(n-1, 0)/4 and needs odd word B/2 and even word (B+1)/2.
-  // Both equal n/8 give or take one, so we form each as one 8-bit step from n[10:3] to keep
-  // this path from the NCO register to the SRAM pins short.
+  // replay read addresses
+  // The window starts at beat B = max(n-1, 0)/4 and needs the row of the odd beat, B/2, and of
+  // the even beat, (B+1)/2. Both equal n/8 give or take one, so we form each as one 8-bit step
+  // from n[10:3] to keep this path from the NCO register to the SRAM pins short. Capture reads
+  // the odd beat's row in a token's first cycle and the even beat's row in its second.
   logic [10:0]  sample;
   logic         odd_back;
   logic         even_ahead;
@@ -169,6 +192,7 @@ module pcd_trec (
   assign odd_back = (sample[2:0] == 3'd0) && (sample[10:3] != '0);
   assign even_ahead = (sample[2:0] >= 3'd5);
   assign rd_en = nco_valid_q;
+  assign rd_second = second_q;
   assign rd_odd_addr = sample[10:3] - {7'd0, odd_back};
   assign rd_even_addr = sample[10:3] + {7'd0, even_ahead};
 
@@ -230,26 +254,17 @@ module pcd_trec (
     mu2_q <= mu1_q;
   end
 
-  // edge 2: window register
-  // Capture's read registers are overwritten by the next token's reads before edge 3, so the
-  // two beats are copied here and the tap select keeps its edge.
-  logic [255:0] window_q;
+  // edge 4: taps into the Farrow coefficients
+  // The odd beat's read register loaded at edge 2 and the even beat's at edge 3, and neither
+  // loads again before edge 4, so the taps are picked from them with no register of their own.
+  logic [15:0]  tap_i [4];
+  logic [15:0]  tap_q [4];
 
-  always_ff @(posedge clk) begin
-    window_q <= rd_data;
-  end
-
-  // edge 3: taps from the window register
-  logic [15:0]  tap_i_q [4];
-  logic [15:0]  tap_q_q [4];
-  logic [12:0]  mu3_q;
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      tap_i_q[i] <= window_q[32 * slot_q[i] +: 16];
-      tap_q_q[i] <= window_q[32 * slot_q[i] + 16 +: 16];
+      tap_i[i] = rd_data[32 * slot_q[i] +: 16];
+      tap_q[i] = rd_data[32 * slot_q[i] + 16 +: 16];
     end
-    mu3_q <= mu2_q;
   end
 
   // edges 4 to 6: interpolant
@@ -258,27 +273,28 @@ module pcd_trec (
 
   pcd_farrow u_farrow_i (
     .clk (clk),
-    .xm1 (tap_i_q[0]),
-    .x0  (tap_i_q[1]),
-    .x1  (tap_i_q[2]),
-    .x2  (tap_i_q[3]),
-    .mu  (mu3_q),
+    .xm1 (tap_i[0]),
+    .x0  (tap_i[1]),
+    .x1  (tap_i[2]),
+    .x2  (tap_i[3]),
+    .mu  (mu2_q),
     .y   (y_i)
   );
 
   pcd_farrow u_farrow_q (
     .clk (clk),
-    .xm1 (tap_q_q[0]),
-    .x0  (tap_q_q[1]),
-    .x1  (tap_q_q[2]),
-    .x2  (tap_q_q[3]),
-    .mu  (mu3_q),
+    .xm1 (tap_q[0]),
+    .x0  (tap_q[1]),
+    .x1  (tap_q[2]),
+    .x2  (tap_q[3]),
+    .mu  (mu2_q),
     .y   (y_q)
   );
 
   // edge 7: Gardner differences
-  // Tokens leave the NCO back to back, so the two interpolants before an on-time one are its
-  // midpoint and the previous chip's on-time point.
+  // Every other stage of the pipeline holds a token, so the interpolants are kept only when a
+  // token passes. The two kept before an on-time one are then its midpoint and the previous
+  // chip's on-time point.
   logic signed [17:0] mid_i_q;
   logic signed [17:0] mid_q_q;
   logic signed [17:0] prev_i_q;
@@ -293,10 +309,12 @@ module pcd_trec (
   logic         error_valid_q;
 
   always_ff @(posedge clk) begin
-    mid_i_q <= y_i;
-    mid_q_q <= y_q;
-    prev_i_q <= mid_i_q;
-    prev_q_q <= mid_q_q;
+    if (live_q[6]) begin
+      mid_i_q <= y_i;
+      mid_q_q <= y_q;
+      prev_i_q <= mid_i_q;
+      prev_q_q <= mid_q_q;
+    end
   end
 
   assign diff_i = prev_i_q - y_i;
@@ -352,23 +370,17 @@ module pcd_trec (
   // On-time tokens leave at edge 7. END leaves at edge 10, after the last error has reached
   // the integrator, so the measured period includes it. Nothing follows END, so the two never
   // meet in the output register.
-  logic         tok_valid_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      tok_valid_q <= 1'b0;
+      tok_valid <= 1'b0;
       tok_ontime <= 1'b0;
       tok_end <= 1'b0;
     end else begin
-      tok_valid_q <= (live_q[6] && ontime_pipe_q[6]) || end_q[9];
+      tok_valid <= (live_q[6] && ontime_pipe_q[6]) || end_q[9];
       tok_ontime <= live_q[6] && ontime_pipe_q[6];
       tok_end <= end_q[9];
     end
   end
-
-  // The slicer runs at full rate and would see each token twice, so it gets the token in the
-  // cycle after the edge that loaded it, while the trec enable is low.
-  assign tok_valid = tok_valid_q && !trec_enable;
 
   always_ff @(posedge clk) begin
     tok_yi <= y_i;
@@ -390,7 +402,7 @@ module pcd_trec (
       active_q <= 1'b0;
     end else if (start) begin
       active_q <= 1'b1;
-    end else if (tok_valid_q && tok_end) begin
+    end else if (tok_valid && tok_end) begin
       active_q <= 1'b0;
     end
   end
@@ -398,10 +410,12 @@ module pcd_trec (
   assign trec_active = active_q;
 
   // loop latency
-  // The error of an on-time token issued by NCO update c must load the filter at edge c+9,
-  // and the filter registers feed the NCO adder with no register between them (edge c+10).
-  // The check is armed when the first reset ends, since flops that start at 1 hold a loop
-  // state that no reset has set. Only the assertion reads the flag, so synthesis drops it.
+  // The error of an on-time token issued by NCO update c must load the filter at edge c+9, and
+  // the NCO must advance at edge c+10 unless replay has ended, so the filter registers feed the
+  // accumulate of the update five tokens on. While a replay runs the trec gate passes every
+  // clk_smp edge, so these edges are clk_smp cycles. The check is armed when the first reset
+  // ends, since flops that start at 1 hold a loop state that no reset has set. Only the
+  // assertions read the flag, so synthesis drops it.
   logic         error_issue;
   logic         reset_seen_q;
 
@@ -417,5 +431,13 @@ module pcd_trec (
 
   loop_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen_q)
     filter_load == $past(error_issue, 8));
+
+  loop_update: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen_q)
+    $past(error_issue, 9) |-> advance || !go_q);
+
+  // Update 0 loads at the first edge after start, without issuing a token, whatever phase the
+  // last replay, a reset or a scan shift left behind.
+  replay_start: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen_q)
+    $past(start) |-> advance && !issue);
 
 endmodule
