@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench case sets in tests/cases from the reference model."""
+"""Writes the testbench case sets in tests/cases, and release 4.1's in tests/cases/wide, from the
+reference model."""
 
 import argparse
 import math
@@ -12,12 +13,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pcd_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+WIDE_CASES = os.path.join(CASES, "wide")
 AMPLITUDE = 8000
 
 
 class CaseSet:
-    def __init__(self, name, distinct=False):
+    def __init__(self, name, timing, distinct=False):
         self.name = name
+        self.timing = timing
         self.distinct = distinct
         self.configs = []
         self.library = model.Library()
@@ -42,7 +45,7 @@ class CaseSet:
             row = []
             for config in self.configs:
                 row.append(model.demodulate_pulse(pulse["beats"], pulse["tlast"], config,
-                                                  self.library, self.library.lengths))
+                                                  self.library, self.library.lengths, timing=self.timing))
             reports.append(row)
         return reports
 
@@ -94,13 +97,13 @@ class Schedule:
     """Pulses at fixed edges and a fixed rpt_ready pattern, with the drops and report edges that
     the model's slot occupancy predicts for them.
 
-    Edges count from the section's origin, the edge 0 of model.occupancy, and timing is the
-    release's replay timing.
+    Edges count from the section's origin, the edge 0 of model.occupancy, and the replay timing is
+    the case set's.
     """
 
-    def __init__(self, case, timing):
+    def __init__(self, case):
         self.case = case
-        self.timing = timing
+        self.timing = case.timing
         self.sends = []
         self.pulses = []
         self.junk = []
@@ -109,7 +112,7 @@ class Schedule:
     def add(self, pulse, start, stalls=0, hold=0, junk=False):
         entry = self.case.pulses[pulse]
         config = self.case.configs[entry["config"]]
-        edges, chips = model.replay_shape(entry["beats"], config)
+        edges, chips = model.replay_shape(entry["beats"], config, self.timing)
         send = model.Send(start=start, beats=len(entry["beats"]), stalls=stalls, hold=hold,
                           has_tlast=entry["tlast"], replay_edges=edges, chips=chips)
         self.sends.append(send)
@@ -182,8 +185,8 @@ def period_q7(samples):
 
 # workload
 
-def build_workload():
-    case = CaseSet("workload")
+def build_workload(timing):
+    case = CaseSet("workload", timing)
     rng = random.Random(1001)
     config = case.add_config(model.make_config(32, 8))
     period = case.configs[config].chip_period
@@ -212,7 +215,7 @@ def build_workload():
 # codes
 
 def build_codes(timing):
-    case = CaseSet("codes")
+    case = CaseSet("codes", timing)
     rng = random.Random(1002)
     barker_fast = case.add_config(model.make_config(10, 2))
     barker_slow = case.add_config(model.make_config(16, 2))
@@ -277,14 +280,14 @@ def build_codes(timing):
     beats = model.synthesize_pulse(hex_code, 16, period_q7(20), 3, AMPLITUDE, carrier=-2.4)
     case.add_pulse(beats, hex_levels, want=(230, 39 * 127, 40, False), label="sixteen levels")
     case.add_config(model.Config())
-    case.schedule = burst_schedule(case, timing)
+    case.schedule = burst_schedule(case)
     return case
 
 
 # configuration switching
 
-def build_config():
-    case = CaseSet("config", distinct=True)
+def build_config(timing):
+    case = CaseSet("config", timing, distinct=True)
     rng = random.Random(1003)
     binary = case.add_config(model.make_config(13, 2))
     octal = case.add_config(model.make_config(14, 8))
@@ -318,7 +321,7 @@ def build_config():
 # random codes
 
 def build_random(timing):
-    case = CaseSet("random")
+    case = CaseSet("random", timing)
     rng = random.Random(1004)
     taken = set()
     plans = []
@@ -344,7 +347,7 @@ def build_random(timing):
                                        noise=amplitude / 40, rng=rng)
         case.add_pulse(beats, config, want=(index, None, len(code), False),
                        label=f"code {index} M {levels} chips {len(code)} period {period / 128}")
-    case.schedule = random_schedule(case, timing)
+    case.schedule = random_schedule(case)
     return case
 
 
@@ -356,7 +359,7 @@ CONFIG_GAP = 4000
 READY_PHASES = [None, (6, 4), (2, 8), (1, 32)]
 
 
-def random_schedule(case, timing):
+def random_schedule(case):
     """The random set twice, at the gaps, stalls and rpt_ready phases of the random test.
 
     Every six pulses draw a phase of rpt_ready (always high, about 60%, 20% or 3%) and a chance of
@@ -364,7 +367,7 @@ def random_schedule(case, timing):
     after tlast, with junk on the stream between pulses.
     """
     rng = random.Random(2004)
-    schedule = Schedule(case, timing)
+    schedule = Schedule(case)
     start = 20
     config = case.pulses[0]["config"]
     phases = []
@@ -399,7 +402,7 @@ def random_schedule(case, timing):
     return schedule
 
 
-def burst_schedule(case, timing):
+def burst_schedule(case):
     """Sixteen copies of one short pulse, 1 to 20 idle cycles apart, with rpt_ready high about one
     cycle in 60, so that slots run out while replay falls behind.
 
@@ -412,10 +415,10 @@ def burst_schedule(case, timing):
         if not 8 <= len(entry["beats"]) <= 64 or not entry["tlast"]:
             continue
         report = model.demodulate_pulse(entry["beats"], True, case.configs[entry["config"]],
-                                        case.library, case.library.lengths)
+                                        case.library, case.library.lengths, timing=case.timing)
         if not report["no_match"] and (chosen is None or len(entry["beats"]) < len(case.pulses[chosen]["beats"])):
             chosen = pulse
-    schedule = Schedule(case, timing)
+    schedule = Schedule(case)
     start = 20
     for _ in range(16):
         send = schedule.add(chosen, start)
@@ -428,8 +431,8 @@ def burst_schedule(case, timing):
 
 # capture corner cases
 
-def build_misc():
-    case = CaseSet("misc")
+def build_misc(timing):
+    case = CaseSet("misc", timing)
     rng = random.Random(1005)
     long_chips = case.add_config(model.make_config(37.5, 8))
     barker = case.add_config(model.make_config(16, 2))
@@ -494,7 +497,7 @@ def synthesize_tone(samples, amplitude, turns_per_sample, phase, offset):
     return [model.pack_beat(values[4 * b:4 * b + 4]) for b in range(beats)]
 
 
-def knife_config(beats, samples_per_chip):
+def knife_config(beats, samples_per_chip, timing):
     """M = 16 with a threshold on every phase step of the pulse and one just above each.
 
     A slow tone steps by nearly the same phase every chip, so its steps take only a few values.
@@ -503,7 +506,7 @@ def knife_config(beats, samples_per_chip):
     """
     reference = model.make_config(samples_per_chip, 16)
     empty = model.Library()
-    report = model.demodulate_pulse(beats, True, reference, empty, empty.lengths, detail=True)
+    report = model.demodulate_pulse(beats, True, reference, empty, empty.lengths, detail=True, timing=timing)
     steps = [(after - before) & 0xFFFF for before, after in zip(report["phases"], report["phases"][1:])]
     thresholds = sorted(set(steps) | {step + 1 for step in steps})
     assert len(thresholds) <= 16, f"phase steps need {len(thresholds)} thresholds"
@@ -516,8 +519,8 @@ def knife_config(beats, samples_per_chip):
                         cosines=list(KNIFE_COSINES))
 
 
-def build_knife():
-    case = CaseSet("knife")
+def build_knife(timing):
+    case = CaseSet("knife", timing)
     rng = random.Random(1006)
 
     # At 8695, 9940 and 12420 the CORDIC's x lands just under a multiple of 2048, where an
@@ -527,17 +530,16 @@ def build_knife():
         samples = round(64 * samples_per_chip)
         beats = synthesize_tone(samples, amplitude, turns_per_chip / samples_per_chip,
                                 rng.uniform(-math.pi, math.pi), rng.randrange(4))
-        config = case.add_config(knife_config(beats, samples_per_chip))
+        config = case.add_config(knife_config(beats, samples_per_chip, timing))
         empty = model.Library()
-        report = model.demodulate_pulse(beats, True, case.configs[config], empty, empty.lengths, detail=True)
+        report = model.demodulate_pulse(beats, True, case.configs[config], empty, empty.lengths, detail=True,
+                                        timing=timing)
         index = 16 + 37 * number
         case.library.store(index, report["symbols"])
         case.add_pulse(beats, config, want=(index, 63 * 127, 64, False),
                        label=f"tone {turns_per_chip} turns a chip, amplitude {amplitude}")
     return case
 
-
-SCHEDULED = {"codes", "random"}
 
 BUILDERS = {
     "workload": build_workload,
@@ -557,23 +559,28 @@ def main():
                         help="compare with the files in --out instead of writing them")
     parser.add_argument("--list", action="store_true", help="print every expected report")
     parser.add_argument("--wide", action="store_true",
-                        help="schedules with release 4.0's replay timing, into a folder other than tests/cases")
+                        help="release 4.1's loop and replay timing, for tests/cases/wide or a build folder")
     arguments = parser.parse_args()
     for name in arguments.sets:
         if name not in BUILDERS:
             parser.error(f"unknown case set {name}")
 
-    # The committed sets hold release 3.0's schedules, which the release 1.0 to 3.0 benches read.
+    # tests/cases holds release 3.0's sets, which the release 1.0 to 3.0 benches read, and
+    # tests/cases/wide release 4.1's.
+    out = os.path.realpath(arguments.out)
     timing = model.NARROW_TIMING
     if arguments.wide:
-        if os.path.realpath(arguments.out) == os.path.realpath(CASES):
-            parser.error("--wide needs --out with a folder other than tests/cases")
+        if out == os.path.realpath(CASES):
+            parser.error("--wide writes release 4.1's sets, which do not belong in tests/cases")
         timing = model.WIDE_TIMING
+    elif out == os.path.realpath(WIDE_CASES):
+        parser.error("tests/cases/wide holds release 4.1's sets and needs --wide")
 
     failed = False
-    os.makedirs(arguments.out, exist_ok=True)
+    if not arguments.check:
+        os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.sets or list(BUILDERS):
-        case = BUILDERS[name](timing) if name in SCHEDULED else BUILDERS[name]()
+        case = BUILDERS[name](timing)
         files, problems, reports = case.files()
         for problem in problems:
             print("FAIL", problem)

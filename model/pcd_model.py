@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Bit-accurate reference model of the Conchos-PCD data path.
 
-A pulse is framed as capture frames it, replayed through the Gardner loop cycle by cycle with the
-loop's ten-edge delay, sliced by the CORDIC and quantizer, and correlated against the code library,
-giving the report word that the block sends. Every stage is a plain function on Python integers, so
-the RTL units can be checked against it one at a time.
+A pulse is framed as capture frames it, replayed through the Gardner loop token by token with the
+loop delay of its release, sliced by the CORDIC and quantizer, and correlated against the code
+library, giving the report word that the block sends. Every stage is a plain function on Python
+integers, so the RTL units can be checked against it one at a time.
 """
 
 import argparse
@@ -17,7 +17,6 @@ from dataclasses import dataclass, field
 BUFFER_BEATS = 512
 MAX_CHIPS = 64
 LIBRARY_CODES = 256
-LOOP_DELAY = 10
 POSITION_BITS = 24
 FRACTION_BITS = 13
 DEFAULT_CHIP_PERIOD = 0x1000
@@ -175,6 +174,44 @@ def loop_filter(integ, error, kp_shift, ki_shift):
     return prop, integ
 
 
+# replay timing of each release
+
+SLICER_DRAIN = 13
+
+
+@dataclass(frozen=True)
+class ReplayTiming:
+    """Edges of one replay that starts at edge s, for a pulse whose END token has index E.
+
+    NCO update t loads at s + 1 + token_edges * t. END reaches the slicer at
+    s + end_present + token_edges * E and trec_active falls at s + active_end + token_edges * E. The
+    slicer hands its chip buffer over SLICER_DRAIN edges after END has reached it. The error of an
+    on-time token t is first used by NCO update t + loop_delay.
+    """
+    token_edges: int
+    end_present: int
+    active_end: int
+    loop_delay: int
+
+    def end_edge(self, start, end_token):
+        return start + self.end_present + self.token_edges * end_token
+
+    def idle_edge(self, start, end_token):
+        return start + self.active_end + self.token_edges * end_token
+
+    def handover_edge(self, start, end_token):
+        return self.end_edge(start, end_token) + SLICER_DRAIN
+
+
+# Releases 1.0 to 3.0 read both beat parities of a slot in one cycle and make a token every cycle.
+NARROW_TIMING = ReplayTiming(token_edges=1, end_present=11, active_end=12, loop_delay=10)
+
+# Release 4.1 keeps a slot in one 256x256 SRAM and reads a token's two rows in two cycles. The NCO
+# holds each token for two edges, while the pipeline behind it runs every edge with a token in every
+# other stage, so an error reaches the NCO ten edges but only five updates after its token.
+WIDE_TIMING = ReplayTiming(token_edges=2, end_present=11, active_end=12, loop_delay=5)
+
+
 # replay and timing recovery
 
 @dataclass
@@ -195,11 +232,11 @@ class Replay:
     measured_period: int
 
 
-def replay(buffer, config, error_sign=1):
-    """Token stream of one replay, one NCO update per edge.
+def replay(buffer, config, error_sign=1, timing=NARROW_TIMING):
+    """Token stream of one replay. A token's edge is the number of its NCO update.
 
-    The loop filter registers take the error of the token issued LOOP_DELAY - 1 edges earlier, so
-    the NCO update LOOP_DELAY edges after an on-time token is the first to see its error.
+    The loop filter registers take the error of the token issued loop_delay - 1 updates earlier,
+    so the NCO update loop_delay updates after an on-time token is the first to see its error.
     error_sign = -1 flips the detector and exists only to check the loop's sign.
     """
     step_nominal = config.chip_period << 5
@@ -212,7 +249,7 @@ def replay(buffer, config, error_sign=1):
     chip_count = 0
     last_ontime = None
     last_midpoint = None
-    pending = deque([None] * (LOOP_DELAY - 2))
+    pending = deque([None] * (timing.loop_delay - 2))
 
     while True:
         chip = edge >> 1
@@ -381,10 +418,11 @@ def pack_report(code, peak, period, chip_count, truncated, no_match, tag=0):
     return word
 
 
-def demodulate_pulse(beats, has_tlast, config, library, lengths, tag=0, lanes=64, detail=False):
-    """Report of one pulse as the block would send it."""
+def demodulate_pulse(beats, has_tlast, config, library, lengths, tag=0, lanes=64, detail=False,
+                     timing=NARROW_TIMING):
+    """Report of one pulse as the block of a release with this replay timing would send it."""
     stored, truncated = capture(beats, has_tlast)
-    loop = replay(PulseBuffer(stored), config)
+    loop = replay(PulseBuffer(stored), config, timing=timing)
     ontime_values = [token.y for token in loop.tokens if token.kind == "ontime"]
     phases, symbols = slice_chips(ontime_values, config)
     rows = library.rows if isinstance(library, Library) else library
@@ -429,42 +467,10 @@ class Send:
     transfer_edge: int = None
 
 
-@dataclass(frozen=True)
-class ReplayTiming:
-    """Edges of one replay that starts at edge s, for a pulse whose END token has index E.
-
-    END reaches the slicer at s + end_present + token_edges * E and trec_active falls at
-    s + active_end + token_edges * E. The slicer hands its chip buffer over SLICER_DRAIN edges after
-    END has reached it.
-    """
-    token_edges: int
-    end_present: int
-    active_end: int
-
-    def end_edge(self, start, end_token):
-        return start + self.end_present + self.token_edges * end_token
-
-    def idle_edge(self, start, end_token):
-        return start + self.active_end + self.token_edges * end_token
-
-    def handover_edge(self, start, end_token):
-        return self.end_edge(start, end_token) + SLICER_DRAIN
-
-
-SLICER_DRAIN = 13
-
-# Releases 1.0 to 3.0 read both beat parities of a slot in one cycle and make a token every cycle.
-NARROW_TIMING = ReplayTiming(token_edges=1, end_present=11, active_end=12)
-
-# Release 4.0 keeps a slot in one 256x256 SRAM, so a token's two rows take two reads and timing
-# recovery runs at half rate while it replays.
-WIDE_TIMING = ReplayTiming(token_edges=2, end_present=22, active_end=24)
-
-
-def replay_shape(beats, config):
+def replay_shape(beats, config, timing=NARROW_TIMING):
     """Index of the END token and the chip count of one pulse's replay."""
     stored, _ = capture(beats)
-    loop = replay(PulseBuffer(stored), config)
+    loop = replay(PulseBuffer(stored), config, timing=timing)
     return loop.tokens[-1].edge, loop.chip_count
 
 
@@ -478,7 +484,7 @@ def occupancy(sends, ready, lanes=32, timing=NARROW_TIMING):
     or for capture if pulse_present is high in cycle k. The control registers follow pcd_clk,
     pcd_cap, pcd_trec, pcd_slc, pcd_cor and pcd_rpt. timing gives the edges of a replay from its
     start edge and the END token's index (NARROW_TIMING for releases 1.0 to 3.0, WIDE_TIMING for
-    release 4.0). The correlator makes 256/lanes passes of N-1 rows, one row a cycle, and knows its
+    release 4.1). The correlator makes 256/lanes passes of N-1 rows, one row a cycle, and knows its
     result 8 edges after the last row. Each send gets dropped, valid_edge (the edge after which
     rpt_valid first shows its report) and transfer_edge.
     """
@@ -718,12 +724,13 @@ def selftest():
                                 report["no_match"]), (0, 12 * 127, 13, False))
 
     # loop delay
-    loop = replay(PulseBuffer(synthesize_pulse(barker_phases(13), 2, barker_config.chip_period, 3)),
-                  barker_config)
-    first = next(token.edge for token in loop.tokens if token.error)
+    beats = synthesize_pulse(barker_phases(13), 2, barker_config.chip_period, 3)
     step = barker_config.chip_period << 5
-    moved = next(token.edge for token in loop.tokens if token.position != (token.edge + 1) * step)
-    expect("first error reaches the NCO after", moved - first, LOOP_DELAY)
+    for name, timing, delay in (("releases 1.0 to 3.0", NARROW_TIMING, 10), ("release 4.1", WIDE_TIMING, 5)):
+        loop = replay(PulseBuffer(beats), barker_config, timing=timing)
+        first = next(token.edge for token in loop.tokens if token.error)
+        moved = next(token.edge for token in loop.tokens if token.position != (token.edge + 1) * step)
+        expect(f"first error reaches the NCO after, {name}", moved - first, delay)
 
     frank_config = make_config(32, 8)
     beats = synthesize_pulse(frank, 8, frank_config.chip_period, carrier=-1.1)
@@ -734,10 +741,13 @@ def selftest():
     narrow = demodulate_pulse(beats, True, frank_config, library, library.lengths, lanes=32)
     expect("32 lanes equal 64 lanes", narrow["word"], report["word"])
 
+    wide = demodulate_pulse(beats, True, frank_config, library, library.lengths, timing=WIDE_TIMING)
+    expect("Frank 64 report, release 4.1", (wide["code"], wide["peak"], wide["chip_count"]), (77, 63 * 127, 64))
+
     # identification latency as the workload run measures it, from the edge of the last beat
-    end_token, chips = replay_shape(beats, frank_config)
     for name, timing, latency in (("releases 1.0 to 3.0", NARROW_TIMING, 671),
-                                  ("release 4.0", WIDE_TIMING, 809)):
+                                  ("release 4.1", WIDE_TIMING, 798)):
+        end_token, chips = replay_shape(beats, frank_config, timing)
         send = Send(start=20, beats=len(beats), replay_edges=end_token, chips=chips)
         occupancy([send], [(0, 1)], timing=timing)
         last_beat = send.start + send.beats - 1
@@ -757,7 +767,8 @@ def timing_errors(loop, offset, chip_period):
     return errors
 
 
-def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbose=False):
+def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbose=False,
+               timing=NARROW_TIMING):
     """Right code for every offset 0..3 and chip period 8..256 at the given gains.
 
     mismatch sends the pulses at a chip period that differs from the configured one by this ratio.
@@ -786,7 +797,7 @@ def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbos
                     continue
                 beats = synthesize_pulse(code, levels, sent_period, offset, amplitude, carrier=0.7)
                 stored, _ = capture(beats)
-                loop = replay(PulseBuffer(stored), config, error_sign)
+                loop = replay(PulseBuffer(stored), config, error_sign, timing)
                 ontime = [token.y for token in loop.tokens if token.kind == "ontime"]
                 _, symbols = slice_chips(ontime, config)
                 result = correlate(symbols, loop.chip_count, config, library.rows, library.lengths)
@@ -812,13 +823,17 @@ def main():
     parser.add_argument("--amplitude", type=int, default=8000)
     parser.add_argument("--sign", type=int, default=1, choices=[1, -1])
     parser.add_argument("--mismatch", type=float, default=0.0)
+    parser.add_argument("--wide", action="store_true",
+                        help="loop check with release 4.1's loop delay of 5 NCO updates")
     arguments = parser.parse_args()
     if arguments.selftest:
         return 0 if selftest() else 1
     if arguments.loopcheck:
+        timing = WIDE_TIMING if arguments.wide else NARROW_TIMING
         cases, misses, worst = loop_check(arguments.kp, arguments.ki, arguments.amplitude,
-                                          arguments.sign, arguments.mismatch, verbose=True)
-        print(f"loopcheck kp {arguments.kp} ki {arguments.ki} amplitude {arguments.amplitude} "
+                                          arguments.sign, arguments.mismatch, verbose=True, timing=timing)
+        print(f"loopcheck loop delay {timing.loop_delay} kp {arguments.kp} ki {arguments.ki} "
+              f"amplitude {arguments.amplitude} "
               f"sign {arguments.sign} mismatch {arguments.mismatch}: {cases} pulses, {misses} misses, "
               f"worst timing error over the last quarter of pulses of 32 chips or more {worst:.2f} samples")
         return 0 if misses == 0 else 1

@@ -51,14 +51,14 @@ def read_ahead(rows):
 
 
 def two_reads(rows):
-    """Two reads for every token (the scheme that release 4.0 builds)."""
+    """Two reads for every token (the scheme of releases 4.0 and 4.1)."""
     return len(rows)
 
 
 SCHEMES = [("keep the last row", keep_last_row), ("read ahead", read_ahead), ("two reads a token", two_reads)]
-# The schedules that two of the sets build do not matter here, so any timing serves.
-SETS = [gen_cases.build_workload, lambda: gen_cases.build_codes(model.NARROW_TIMING), gen_cases.build_config,
-        lambda: gen_cases.build_random(model.NARROW_TIMING), gen_cases.build_misc, gen_cases.build_knife]
+# The token positions are those of release 3.0's loop, which release 4.0 shared.
+SETS = [gen_cases.build_workload, gen_cases.build_codes, gen_cases.build_config, gen_cases.build_random,
+        gen_cases.build_misc, gen_cases.build_knife]
 
 
 def main():
@@ -67,7 +67,7 @@ def main():
     pulses = 0
     first_workload = None
     for build in SETS:
-        case = build()
+        case = build(model.NARROW_TIMING)
         for pulse in case.pulses:
             stored, _ = model.capture(pulse["beats"])
             loop = model.replay(model.PulseBuffer(stored), case.configs[pulse["config"]])

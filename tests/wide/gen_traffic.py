@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the scheduled traffic of the release 4.0 traffic testbench from the reference model."""
+"""Writes the scheduled traffic of the release 4.1 traffic testbench from the reference model."""
 
 import argparse
 import math
@@ -48,7 +48,7 @@ class Traffic:
     def __init__(self):
         self.rng = random.Random(4001)
         self.config = model.make_config(SAMPLES_PER_CHIP, LEVELS)
-        self.case = gen_cases.CaseSet("traffic")
+        self.case = gen_cases.CaseSet("traffic", model.WIDE_TIMING)
         self.case.add_config(self.config)
         self.pulses = {}
 
@@ -84,7 +84,7 @@ class Traffic:
 
     # Schedule
     def build_schedule(self):
-        schedule = gen_cases.Schedule(self.case, model.WIDE_TIMING)
+        schedule = gen_cases.Schedule(self.case)
         rng = self.rng
         start = 20
 
@@ -181,7 +181,7 @@ def files(traffic, schedule):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the release 4.0 traffic testbench's data")
+    parser = argparse.ArgumentParser(description="Write the release 4.1 traffic testbench's data")
     parser.add_argument("--out", default=HERE)
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead")
     parser.add_argument("--list", action="store_true", help="print every scheduled pulse")

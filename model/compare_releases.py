@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Case set reports and schedules of release 3.0 (tests/cases) against release 4.1 (tests/cases/wide)."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import pcd_model as model  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+FIELDS = ["code", "peak", "chips", "period", "flags"]
+
+
+def read_hex(folder, name):
+    path = os.path.join(folder, name)
+    with open(path) as handle:
+        values = [int(line, 16) for line in handle if line.strip()]
+    if not values:
+        sys.exit(f"compare_releases: {path} is empty")
+    return values
+
+
+def decode(word):
+    return {
+        "code": word & 0xFF,
+        "peak": (word >> 8) & 0x7FFF,
+        "period": (word >> 23) & 0xFFFF,
+        "chips": (word >> 39) & 0x7F,
+        "flags": (word >> 46) & 0x3,
+    }
+
+
+def flag_text(flags):
+    names = [name for bit, name in ((0, "trunc"), (1, "no match")) if flags >> bit & 1]
+    return "+".join(names) or "-"
+
+
+def read_set(folder, name):
+    """Report words by pulse and configuration, and each pulse's own configuration."""
+    pulses, configs, _ = read_hex(folder, f"{name}_sizes.hex")
+    expect = read_hex(folder, f"{name}_expect.hex")
+    own = [line & 0xFFFFFFFF for line in read_hex(folder, f"{name}_pulses.hex")]
+    if len(own) != pulses or len(expect) != pulses * configs:
+        sys.exit(f"compare_releases: {folder} {name} has {len(own)} pulses and {len(expect)} reports, "
+                 f"its sizes say {pulses} and {pulses * configs}")
+    return [expect[p * configs:(p + 1) * configs] for p in range(pulses)], own
+
+
+def read_schedule(folder, name):
+    lines = read_hex(folder, f"{name}_schedule.hex")
+    count = lines[0] >> 96
+    return [{"pulse": (line >> 2) & 0x3FFF, "dropped": line & 1, "shown": (line >> 64) & 0xFFFFFFFF}
+            for line in lines[1:1 + count]]
+
+
+def schedule_text(narrow, wide, name):
+    before = read_schedule(narrow, name)
+    after = read_schedule(wide, name)
+    if [send["pulse"] for send in before] != [send["pulse"] for send in after]:
+        sys.exit(f"compare_releases: the {name} schedules send different pulses")
+    changed = sum(old["dropped"] != new["dropped"] for old, new in zip(before, after))
+    later = sorted(new["shown"] - old["shown"] for old, new in zip(before, after)
+                   if not old["dropped"] and not new["dropped"])
+    text = (f"drops {sum(send['dropped'] for send in before)} -> {sum(send['dropped'] for send in after)} "
+            f"of {len(before)}, {changed} pulses changed")
+    if later:
+        text += f", shown {later[0]:+} to {later[-1]:+} edges"
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--narrow", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--wide", default=os.path.join(ROOT, "tests", "cases", "wide"))
+    parser.add_argument("--all", action="store_true", help="list every pulse, not only those that differ")
+    arguments = parser.parse_args()
+
+    # Labels only, which both timings share
+    labels = {name: [pulse["label"] for pulse in build(model.NARROW_TIMING).pulses]
+              for name, build in gen_cases.BUILDERS.items()}
+
+    summary = []
+    listed = []
+    notes = []
+    for name in gen_cases.BUILDERS:
+        before, own = read_set(arguments.narrow, name)
+        after, own_wide = read_set(arguments.wide, name)
+        if own != own_wide or len(own) != len(labels[name]):
+            sys.exit(f"compare_releases: {name} does not hold the same pulses in both releases")
+
+        same = dict.fromkeys(FIELDS, 0)
+        others = 0
+        other_changes = 0
+        for number, config in enumerate(own):
+            old = decode(before[number][config])
+            new = decode(after[number][config])
+            for field in FIELDS:
+                same[field] += old[field] == new[field]
+            if arguments.all or old != new:
+                listed.append((name, number, labels[name][number], old, new))
+            for other in range(len(before[number])):
+                if other != config:
+                    others += 1
+                    other_changes += before[number][other] != after[number][other]
+
+        if other_changes:
+            notes.append(f"{name}: {other_changes} of {others} reports under another configuration differ")
+        for kind in ("config", "library", "lengths", "beats"):
+            file_name = f"{name}_{kind}.hex"
+            if read_hex(arguments.narrow, file_name) != read_hex(arguments.wide, file_name):
+                notes.append(f"{name}: the {kind} file differs")
+        schedule = "-"
+        if os.path.exists(os.path.join(arguments.narrow, f"{name}_schedule.hex")):
+            schedule = schedule_text(arguments.narrow, arguments.wide, name)
+        summary.append([name, len(own)] + [same[field] for field in FIELDS] + [schedule])
+
+    # Summary
+    print("Case pulses with the same report field in releases 3.0 and 4.1, under their own configurations")
+    print()
+    print(f"{'set':9} {'pulses':>6} {'code':>6} {'peak':>6} {'chips':>6} {'period':>6} {'flags':>6}  schedule")
+    for row in summary:
+        print(f"{row[0]:9} " + " ".join(f"{value:6}" for value in row[1:7]) + f"  {row[7]}")
+    totals = [sum(row[i] for row in summary) for i in range(1, 7)]
+    print(f"{'all':9} " + " ".join(f"{value:6}" for value in totals))
+
+    # Pulses
+    print()
+    print("Every pulse" if arguments.all else "Pulses whose report differs")
+    print()
+    print(f"{'set':9} {'pulse':>5}  {'label':40} {'code':>8} {'peak':>11} {'chips':>7} "
+          f"{'period (samples)':>18}  flags")
+    for name, number, label, old, new in listed:
+        def pair(field, text=str):
+            if old[field] == new[field]:
+                return text(old[field])
+            return f"{text(old[field])}->{text(new[field])}"
+
+        def samples(value):
+            return f"{value / 128:.4f}"
+
+        print(f"{name:9} {number:5}  {label[:40]:40} {pair('code'):>8} {pair('peak'):>11} {pair('chips'):>7} "
+              f"{pair('period', samples):>18}  {pair('flags', flag_text)}")
+
+    print()
+    for note in notes:
+        print(note)
+    print(f"code identity differs on {totals[0] - totals[1]} of {totals[0]} pulses")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
