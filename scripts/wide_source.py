@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--period-ps", type=float, help="clk_smp period")
     parser.add_argument("--macro", action="append", default=[], help="SRAM macro of the derivative")
     parser.add_argument("--out", help="folder for the derivative's sources")
+    parser.add_argument("--cases", help="case folder that every bench run reads, in place of tests/cases")
     parser.add_argument("--design", required=True, help="design file to write")
     parser.add_argument("--runs-of", metavar="DESIGN",
                         help="design file already written: copy it with fewer bench runs and its sources as they are")
@@ -57,7 +58,7 @@ def main():
                         help="bench run to leave out of the copy, as its plusargs entry")
     args = parser.parse_args()
 
-    full_options = ("base", "base_design", "overlay", "period_ps", "out")
+    full_options = ("base", "base_design", "overlay", "period_ps", "out", "cases")
     if args.runs_of:
         given = [option for option in full_options if getattr(args, option) is not None]
         if given or args.drop or args.macro:
@@ -121,9 +122,19 @@ def main():
     design["files"] = sorted(files)
     design["inc"] = [moved(p) for p in design.get("inc", [])]
     bench = design.get("bench")
-    if bench:
-        bench["files"] = [moved(p) for p in bench["files"]]
-        bench["inc"] = [moved(p) for p in bench.get("inc", [])]
+    if not bench or not bench.get("plusargs"):
+        fail(f"{args.base_design} has no bench runs")
+    bench["files"] = [moved(p) for p in bench["files"]]
+    bench["inc"] = [moved(p) for p in bench.get("inc", [])]
+
+    # Every run reads the derivative's own case sets
+    cases = pathlib.PurePosixPath(args.cases)
+    if cases.is_absolute() or ".." in cases.parts or not (root / cases).is_dir():
+        fail(f"case folder {args.cases} is not a folder below the project root")
+    if any("+cases=" in run for run in bench["plusargs"]):
+        fail(f"{args.base_design} already names a case folder")
+    bench["plusargs"] = [f"{run} +cases={cases.as_posix()}/" for run in bench["plusargs"]]
+    bench["data"] = [cases.as_posix()]
 
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk_smp"]
     if len(clocks) != 1:
@@ -139,7 +150,7 @@ def main():
     for path in sorted((out / "rtl").glob("*.sv")):
         if path.as_posix() not in listed:
             fail(f"{path} is in the copy but not in the design file")
-    for path in design["files"] + (bench["files"] if bench else []) + [design["spec"], design["model"]]:
+    for path in design["files"] + bench["files"] + [design["spec"], design["model"]]:
         if not (root / path).is_file():
             fail(f"the design file names {path}, which is missing")
 
@@ -147,7 +158,7 @@ def main():
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(json.dumps(design, indent=2) + "\n")
     print(f"wide_source: {len(modules)} modules over {base} in {out}, {len(args.drop)} dropped, "
-          f"design file {target}, clk_smp {period_ns} ns, macros {' '.join(args.macro)}")
+          f"design file {target}, clk_smp {period_ns} ns, macros {' '.join(args.macro)}, cases {cases}")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Sources of release 4.0: release 1.1's patched copy with the derivative's modules in place
+# Sources of release 4.1: release 1.1's patched copy with the derivative's modules in place
 
 ifeq ($(GRADE),)
 .PHONY: wide-source
@@ -8,6 +8,7 @@ else ifeq ($(GRADE),wide)
 # Sources and design file
 # The two narrow SRAM wrappers leave the copy, and every module of wide/rtl goes over it.
 WIDE_DROPPED = pcd_sram_256x64.sv pcd_sram_256x128.sv
+WIDE_CASE_FOLDER = tests/cases/wide
 WIDE_SOURCE_INPUTS = scripts/wide_source.py $(R11_SOURCE_DIR)/../design.json \
   $(sort $(wildcard $(R11_SOURCE_DIR)/rtl/*.sv $(R11_SOURCE_DIR)/tb/*.sv wide/rtl/*.sv))
 
@@ -15,12 +16,13 @@ WIDE_SOURCE_INPUTS = scripts/wide_source.py $(R11_SOURCE_DIR)/../design.json \
 wide-source: $(DESIGN_JSON)
 
 $(BUILD)/source.sha: FORCE
-	$(call content_stamp,$(WIDE_SOURCE_INPUTS),SAMPLE_PERIOD SRAM_MACROS WIDE_DROPPED)
+	$(call content_stamp,$(WIDE_SOURCE_INPUTS),SAMPLE_PERIOD SRAM_MACROS WIDE_DROPPED WIDE_CASE_FOLDER)
 
 $(DESIGN_JSON): $(BUILD)/source.sha
 	python3 scripts/wide_source.py --base $(R11_SOURCE_DIR) --base-design $(R11_SOURCE_DIR)/../design.json \
 	  --overlay wide/rtl $(addprefix --drop ,$(WIDE_DROPPED)) --period-ps $(SAMPLE_PERIOD) \
-	  $(addprefix --macro ,$(SRAM_MACROS)) --out $(WIDE_SOURCE_DIR) --design $@ || { rm -f $@; exit 1; }
+	  $(addprefix --macro ,$(SRAM_MACROS)) --cases $(WIDE_CASE_FOLDER) --out $(WIDE_SOURCE_DIR) --design $@ \
+	  || { rm -f $@; exit 1; }
 
 # Testbench runs
 # Every run of the design file, each in its own folder with the bench-run rule of release 1.1: bench
