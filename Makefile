@@ -437,4 +437,3 @@ include grade1g/grade.mk
 include compact/compact.mk
 include wide/wide.mk
 include wide/verif.mk
-include wide/mutation.mk

@@ -33,7 +33,7 @@ signoff_step() {
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed 's/^/   /'
 }
 
-step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check"
+step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check && python3 model/gen_cases.py --wide --check --out tests/cases/wide"
 step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst tests/wide/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
 signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -64,9 +64,9 @@ step compact-floorplan-check make --no-print-directory compact-check-floorplan
 step compact-equivalence make --no-print-directory compact-equivalence
 signoff_step compact-early conchos_pcd_compact --early build/compact/place/conchos_pcd.def --out build/ci/compact-early
 
-# Release 4.0, the wide-memory derivative: the same on its own floorplan, then the capture write
-# unit bench, its control, the testbench on case sets with the derivative's schedules, and the
-# traffic bench's data against the model. Its mutants run in make signoff (about 8 minutes).
+# Release 4.1, the wide-memory derivative: the same on its own floorplan, then the capture write
+# unit bench and its control, each case folder under the other release's RTL, and the traffic
+# bench's data against the model. Its coverage and mutants run in make signoff.
 step wide-design make --no-print-directory wide-design
 signoff_step wide-function conchos_pcd_wide --only lock,design,bench --out build/ci/wide-function
 step wide-place make --no-print-directory wide-place
@@ -75,8 +75,10 @@ step wide-equivalence make --no-print-directory wide-equivalence
 signoff_step wide-early conchos_pcd_wide --early build/wide/place/conchos_pcd.def --out build/ci/wide-early
 step units-cap-wide make --no-print-directory units-cap-wide
 step units-cap-wide-control make --no-print-directory units-cap-wide-control
-step wide-schedules make --no-print-directory wide-schedules
+step wide-case-control make --no-print-directory wide-case-control
+step compact-case-control make --no-print-directory compact-case-control
 step wide-traffic-check make --no-print-directory wide-traffic-check
+step wide-loop-control make --no-print-directory wide-loop-control
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds release 1.0 to GDS, release 1.1 (the ECO on release 1.0's final
-# database), release 2.0 (the 1.0 GHz grade), release 3.0 (the compact derivative) and release 4.0
+# database), release 2.0 (the 1.0 GHz grade), release 3.0 (the compact derivative) and release 4.1
 # (the wide-memory derivative), runs the sign-off command on the five configurations and the
 # project's own checks on the five layouts, writes and checks every release's views, and ends with
 # one line a check
@@ -84,10 +84,9 @@ check compact-scan-shift compact-scan-shift
 check compact-xcheck compact-xcheck
 check compact-equivalence compact-equivalence EQ_NETLIST=build/compact/final/conchos_pcd.v
 
-# The same on release 4.0's layout, then its capture write unit bench with the control that must
-# fail, the testbench on case sets with the derivative's schedules, which stands in for the
-# backpressure and random runs of the sign-off bench, with its control on release 3.0's schedules,
-# and coverage and mutants on the runs that pass there
+# The same on release 4.1's layout, then its capture write unit bench with the control that must
+# fail, the controls that run each case folder under the other release's RTL, and the traffic
+# bench's data against the model
 check wide-clock-checks wide-clock-checks CHECK_STAGE=final
 check wide-check-floorplan wide-check-floorplan
 check wide-scan-shift wide-scan-shift
@@ -95,9 +94,10 @@ check wide-xcheck wide-xcheck
 check wide-equivalence wide-equivalence EQ_NETLIST=build/wide/final/conchos_pcd.v
 check units-cap-wide units-cap-wide
 check units-cap-wide-control units-cap-wide-control
-check wide-schedules wide-schedules
-check wide-schedules-control wide-schedules-control
-check wide-mutation wide-mutation
+check wide-case-control wide-case-control
+check compact-case-control compact-case-control
+check wide-traffic-check wide-traffic-check
+check wide-loop-control wide-loop-control
 
 # Hand-off views of the five releases, each with its models checked against its block in both
 # modes at every corner, and the check seen failing on models without the derate step. Then the

@@ -1,17 +1,9 @@
-# Conchos-PCD release 4.0: the wide-memory derivative, release 3.0's function, clock and strip
+# Conchos-PCD release 4.1: the wide-memory derivative, release 3.0's function, clock and strip
 # with three 256x256 SRAMs in place of the ten narrower ones
 include = "signoff/conchos_pcd_wide.limits.toml"
-name = "conchos_pcd_wide-$variant"
-design = "build/wide/$design_file"
+name = "conchos_pcd_wide"
+design = "build/wide/design.json"
 patience = 3
-
-# The full variant is the release's sign-off. The mutation variant (make wide-mutation) takes
-# design_mutation.json, which leaves out the two bench runs whose schedules are release 3.0's, so
-# that coverage and mutants can be judged on the derivative. The open rows of tb/pending name the
-# full variant only.
-[vars]
-variant = "full"
-design_file = "design.json"
 
 [files]
 synth = "build/wide/synth/conchos_pcd.v"
@@ -82,7 +74,7 @@ vars = { SAMPLE_PERIOD = "1000" }
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
-# Scheduled traffic at the derivative's own replay timing: report words, report edges and drops
+# Scheduled traffic at the derivative's replay timing: report words, report edges and drops
 # against the reference model (tests/wide/gen_traffic.py)
 [[extra_bench]]
 top = "pcd_traffic_tb"

@@ -1,4 +1,4 @@
-# Release 4.0's capture unit bench and the top testbench's scheduled runs on its own case sets
+# Release 4.1's capture unit bench, the case folder controls and the traffic data check
 
 # Unit bench and its control, from the outer make
 ifeq ($(GRADE),)
@@ -14,58 +14,77 @@ units-cap-wide: wide-design units-tools
 units-cap-wide-control: wide-design units-tools
 	$(unit_environment) BUILD=$(UNITS_DIR)/cap_wide_control sh tests/units/run_cap_wide_control.sh $(CAP_WIDE_RTL) \
 	  $(CAP_WIDE_REFERENCE)
+endif
 
-# Scheduled runs, from the derivative's own make (make wide-schedules, make wide-schedules-control)
-else ifeq ($(GRADE),wide)
+# Case folder controls
+# The derivative reads tests/cases/wide and releases 1.0 to 3.0 read tests/cases. Each control runs
+# one release's RTL on the other's folder. Every run must fail, with at least one error of the kind
+# that it is there to show and no error outside the kinds allowed. make wide-case-control and make
+# compact-case-control run them.
+ifneq ($(filter wide compact,$(GRADE)),)
 include tools/wide_sim.mk
 
-# Case sets
-# The same pulses as tests/cases, with schedules from the model's release 4.0 timing. They stay
-# under build, since the committed sets keep release 3.0's schedules.
-WIDE_CASES = $(BUILD)/cases
-WIDE_CASE_INPUTS = model/pcd_model.py model/gen_cases.py
+CASE_CONTROL_DIR = $(BUILD)/case_control
+REPORT_WORD_ERRORS = tag [0-9]+ \(case pulse [0-9]+\): got
+REPORT_EDGE_ERRORS = scheduled pulse [0-9]+ \(tag [0-9]+\): report shown at edge
+DROP_ERRORS = should have been dropped, but was reported|was dropped although|was never reported|reports still missing|pulses unreported|drops (expected|predicted)|DROP_COUNT
 
-$(BUILD)/cases.sha: FORCE
-	$(call content_stamp,$(WIDE_CASE_INPUTS),)
-
-$(BUILD)/cases.done: $(BUILD)/cases.sha
-	@rm -f $@
-	python3 model/gen_cases.py --wide --out $(WIDE_CASES)
-	@touch $@
-
-# Scheduled runs
-# Both runs go ahead whatever the other gives, and the target fails if either does.
-SCHEDULE_TESTS = backpressure random
-
-.PHONY: schedules schedules-control
-schedules: $(DESIGN_JSON) $(BUILD)/cases.done
-	@status=0; for test in $(SCHEDULE_TESTS); do \
-	  $(MAKE) --no-print-directory case-bench-run CASE_BENCH_DIR=$(BUILD)/schedule_runs/$$test \
-	    CASE_BENCH_CASES=$(WIDE_CASES) CASE_BENCH_PLUSARGS=+test=$$test || status=1; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "schedules: PASS"; else echo "schedules: FAIL"; exit 1; fi
-
-# Control: with the committed release 3.0 schedules both runs must fail, on at least one report
-# edge each, and on nothing but report edges and the drops that follow from the later slot release.
-SCHEDULE_CONTROL_DIR = $(BUILD)/schedule_control
-SCHEDULE_ALLOWED = scheduled pulse [0-9]+ \(tag [0-9]+\): report shown at edge|should have been dropped, but was reported|was never reported|reports still missing|pulses unreported|DROP_COUNT
-
-schedules-control: $(DESIGN_JSON)
-	@mkdir -p $(SCHEDULE_CONTROL_DIR)
-	@status=0; for test in $(SCHEDULE_TESTS); do \
-	  log=$(SCHEDULE_CONTROL_DIR)/$$test/sim.log; \
-	  if $(MAKE) --no-print-directory case-bench-run CASE_BENCH_DIR=$(SCHEDULE_CONTROL_DIR)/$$test \
-	    CASE_BENCH_CASES=tests/cases CASE_BENCH_PLUSARGS=+test=$$test > $(SCHEDULE_CONTROL_DIR)/$$test.log 2>&1; then \
-	    echo "schedules-control: $$test passed on release 3.0's schedules"; status=1; \
-	  elif ! grep -qE '^BENCH FAIL: [0-9]+ errors in test' $$log \
-	    || ! grep -qE 'scheduled pulse [0-9]+ \(tag [0-9]+\): report shown at edge' $$log \
-	    || grep -E '^ERROR' $$log | grep -vqE '$(SCHEDULE_ALLOWED)'; then \
-	    grep -E '^ERROR' $$log | grep -vE '$(SCHEDULE_ALLOWED)' | head -5; \
-	    echo "schedules-control: $$test failed for another reason, log $$log"; status=1; \
+# $(1) case folder, $(2) test, $(3) errors that the run must show, $(4) errors allowed
+define case_control_run
+	log=$(CASE_CONTROL_DIR)/$(2)/sim.log; errors=$(CASE_CONTROL_DIR)/$(2).errors; \
+	if $(MAKE) --no-print-directory case-bench-run CASE_BENCH_DIR=$(CASE_CONTROL_DIR)/$(2) CASE_BENCH_CASES=tests/cases \
+	  CASE_BENCH_PLUSARGS="+test=$(2) +cases=$(1)" > $(CASE_CONTROL_DIR)/$(2).log 2>&1; then \
+	  echo "case-control: $(2) passed on $(1)"; status=1; \
+	else \
+	  grep -E '^ERROR' $$log > $$errors; \
+	  if ! grep -qE '^BENCH FAIL: [0-9]+ errors in test' $$log || ! grep -qE '$(3)' $$errors \
+	    || grep -vqE '$(4)' $$errors; then \
+	    grep -vE '$(4)' $$errors | head -5; \
+	    echo "case-control: $(2) failed on $(1) without the expected errors, log $$log"; status=1; \
 	  else \
-	    echo "schedules-control: $$test fails on release 3.0's schedules as expected," \
-	      "$$(grep -cE 'report shown at edge' $$log) report edges and $$(grep -cE '^ERROR' $$log) errors in all"; \
+	    echo "case-control: $(2) fails on $(1) as expected, $$(grep -cE '$(REPORT_WORD_ERRORS)' $$errors) report words," \
+	      "$$(grep -cE '$(REPORT_EDGE_ERRORS)' $$errors) report edges, $$(grep -cE '$(DROP_ERRORS)' $$errors) drops," \
+	      "$$(grep -c . $$errors) errors in all"; \
 	  fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "schedules-control: PASS"; else echo "schedules-control: FAIL"; exit 1; fi
+	fi
+endef
+
+.PHONY: case-control
+endif
+
+# The derivative on release 3.0's schedules. Its reports on these runs are release 3.0's words,
+# but they come later and its slots free later, so only report edges and the drops that follow
+# may differ.
+ifeq ($(GRADE),wide)
+CASE_CONTROL_FOLDER = tests/cases/
+
+case-control: $(DESIGN_JSON)
+	@rm -rf $(CASE_CONTROL_DIR) && mkdir -p $(CASE_CONTROL_DIR)
+	@status=0; \
+	$(call case_control_run,$(CASE_CONTROL_FOLDER),backpressure,$(REPORT_EDGE_ERRORS),$(REPORT_EDGE_ERRORS)|$(DROP_ERRORS)); \
+	$(call case_control_run,$(CASE_CONTROL_FOLDER),random,$(REPORT_EDGE_ERRORS),$(REPORT_EDGE_ERRORS)|$(DROP_ERRORS)); \
+	if [ $$status -eq 0 ]; then echo "case-control: PASS"; else echo "case-control: FAIL"; exit 1; fi
+
+# The traffic bench reads committed data, which must still be what the model gives.
+.PHONY: traffic-check
+traffic-check:
+	python3 tests/wide/gen_traffic.py --check
+
+# Loop-latency control: the workload run must fail on loop_latency when the loop has one more stage
+.PHONY: loop-control
+loop-control: $(DESIGN_JSON)
+	BUILD=$(BUILD)/loop_control sh tests/wide/run_loop_control.sh $(RTL_DIR) $(WIDE_SOURCE_DIR)/tb $(WIDE_CASE_FOLDER)
+endif
+
+# Release 3.0 on the derivative's case sets. The workload must show the derivative's loop in its
+# report words and the backpressure run its replay timing in report edges.
+ifeq ($(GRADE),compact)
+CASE_CONTROL_FOLDER = tests/cases/wide/
+
+case-control: $(DESIGN_JSON)
+	@rm -rf $(CASE_CONTROL_DIR) && mkdir -p $(CASE_CONTROL_DIR)
+	@status=0; \
+	$(call case_control_run,$(CASE_CONTROL_FOLDER),workload,$(REPORT_WORD_ERRORS),$(REPORT_WORD_ERRORS)|$(REPORT_EDGE_ERRORS)|$(DROP_ERRORS)); \
+	$(call case_control_run,$(CASE_CONTROL_FOLDER),backpressure,$(REPORT_EDGE_ERRORS),$(REPORT_WORD_ERRORS)|$(REPORT_EDGE_ERRORS)|$(DROP_ERRORS)); \
+	if [ $$status -eq 0 ]; then echo "case-control: PASS"; else echo "case-control: FAIL"; exit 1; fi
 endif

@@ -1,4 +1,4 @@
-# Release 4.0, the wide-memory derivative. The outer make prepares its sources and design file and
+# Release 4.1, the wide-memory derivative. The outer make prepares its sources and design file and
 # runs its own make with GRADE=wide, which takes every stage and check under build/wide:
 # make wide-place, wide-route, wide-clock-checks and so on.
 

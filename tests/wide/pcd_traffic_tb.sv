@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Release 4.0 scheduled traffic: report words, report edges and drops against the model's timing
+// Release 4.1 scheduled traffic: report words, report edges and drops against the model's timing
 module pcd_traffic_tb;
 
   logic         clk_smp = 1'b0;
