@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write release 4.0's sources and design file: release 1.1's patched copy with the derivative's modules."""
+"""Write release 4.1's sources and design file: release 1.1's patched copy with the derivative's modules."""
 
 import argparse
 import json
@@ -13,34 +13,6 @@ def fail(message):
     sys.exit(1)
 
 
-def fewer_runs(args):
-    source = pathlib.Path(args.runs_of)
-    target = pathlib.Path(args.design)
-    if not source.is_file():
-        fail(f"no design file {source}")
-    if target.resolve() == source.resolve():
-        fail(f"{target} would overwrite the design file that it copies")
-    if not args.skip_run:
-        fail("no run to leave out")
-    design = json.loads(source.read_text())
-    bench = design.get("bench")
-    if not bench:
-        fail(f"{source} has no bench")
-
-    runs = bench["plusargs"]
-    for run in args.skip_run:
-        if run not in runs:
-            fail(f"{run} is not a run of {source}")
-    bench["plusargs"] = [run for run in runs if run not in args.skip_run]
-    if not bench["plusargs"]:
-        fail("no run would be left")
-
-    target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"wide_source: design file {target}, {len(bench['plusargs'])} of the {len(runs)} runs of {source}, "
-          f"without {' '.join(args.skip_run)}")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", help="folder of release 1.1's patched sources")
@@ -52,21 +24,9 @@ def main():
     parser.add_argument("--out", help="folder for the derivative's sources")
     parser.add_argument("--cases", help="case folder that every bench run reads, in place of tests/cases")
     parser.add_argument("--design", required=True, help="design file to write")
-    parser.add_argument("--runs-of", metavar="DESIGN",
-                        help="design file already written: copy it with fewer bench runs and its sources as they are")
-    parser.add_argument("--skip-run", action="append", default=[], metavar="PLUSARGS",
-                        help="bench run to leave out of the copy, as its plusargs entry")
     args = parser.parse_args()
 
     full_options = ("base", "base_design", "overlay", "period_ps", "out", "cases")
-    if args.runs_of:
-        given = [option for option in full_options if getattr(args, option) is not None]
-        if given or args.drop or args.macro:
-            fail("--runs-of copies a design file and takes no source options")
-        fewer_runs(args)
-        return
-    if args.skip_run:
-        fail("--skip-run needs --runs-of")
     for option in full_options:
         if getattr(args, option) is None:
             fail(f"--{option.replace('_', '-')} is required")
