@@ -44,7 +44,8 @@ MACRO_STRIP_MIN = 14
 MACRO_ABUT_MAX = 0.5
 CAPTURE_STRIP = 15.68
 TAP_DISTANCE = 25
-# A pair of M5 straps at every rail end, and a grid that must make every via; empty leaves both out
+# A pair of M5 straps at every rail end, each rail trimmed back to its own strap with the rows kept
+# clear of the trim, and a grid that must make every via; empty leaves all of it out
 RAIL_END_STRAPS =
 # DEF whose signal pins the floorplan copies; empty places them from the plan's regions
 PIN_DEF =

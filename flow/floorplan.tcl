@@ -333,9 +333,17 @@ note [format "Keep-outs: %.2f um halo, strips under %.1f um blocked whole" \
   [microns $halo] [microns $strip_min]]
 
 # Tap cells
+# With RAIL_END_STRAPS the rows stop short of each keep-out by the 0.192 um (strap and spacing)
+# by which the power grid trims the inner net's rails at a strap pair, rounded up to whole sites,
+# so that every cell still stands on both rails.
+set rail_end_inset 0
+if {$::env(RAIL_END_STRAPS) ne ""} {
+  set rail_end_inset [expr {$site_width * int(ceil([dbu 0.192] / double($site_width)))}]
+}
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x [microns $halo] -halo_width_y [microns [expr {max($halo, $widest_strip)}]]
+  -halo_width_x [microns [expr {$halo + $rail_end_inset}]] \
+  -halo_width_y [microns [expr {max($halo, $widest_strip)}]]
 
 set taps 0
 set tap_x [dict create]
@@ -676,56 +684,92 @@ dict for {region place} $gate_places {
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]
-check_supplies 1
 
 # Rail ends and vias
-# With RAIL_END_STRAPS every M2 rail must end within 0.5 um of a via stack of its own net, and
-# the grid must have made every via it planned.
+# With RAIL_END_STRAPS the grid must have made every via it planned, and every M1 and M2 rail
+# must end at most 0.108 um past the strap of its own last via stack (0.168 um from the stack's
+# centre), with its M1 to M2 via array on it. Every row must lie on rails of both nets over its
+# whole length, so that no cell or tap loses a supply.
 if {$::env(RAIL_END_STRAPS) ne ""} {
   set failed_vias $out_dir/failed_vias.rpt
   if {[file exists $failed_vias] && [file size $failed_vias] > 0} {
     stage_fail "the power grid left out vias, see $failed_vias"
   }
+  set strap_reach [dbu [expr {0.06 + 0.108}]]
   set longest 0
   set ends 0
+  set rail_spans [dict create]
   foreach net_name {VDD VSS} {
     set rails [dict create]
+    set arrays [dict create]
     set stacks [dict create]
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
         if {[$sbox isVia]} {
           set via [$sbox getTechVia]
           if {$via eq "NULL"} {
             set via [$sbox getBlockVia]
           }
-          if {[[$via getBottomLayer] getName] eq "M2"} {
-            dict lappend stacks [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+          set bottom [[$via getBottomLayer] getName]
+          if {$bottom eq "M2"} {
+            dict lappend stacks $y [list [$sbox xMin] [$sbox xMax] [lindex [$sbox getViaXY] 0]]
+          } elseif {$bottom eq "M1"} {
+            dict lappend arrays $y [list [$sbox xMin] [$sbox xMax]]
           }
-        } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
-          dict lappend rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+        } elseif {[$sbox getWireShapeType] eq "FOLLOWPIN"} {
+          set layer [[$sbox getTechLayer] getName]
+          dict lappend rails $y [list $layer [$sbox xMin] [$sbox xMax]]
+          dict lappend rail_spans $layer,$y [list $net_name [$sbox xMin] [$sbox xMax]]
         }
       }
     }
     dict for {y pieces} $rails {
       foreach piece $pieces {
-        lassign $piece x0 x1
+        lassign $piece layer x0 x1
+        set where "the $net_name $layer rail at y = [microns $y] from [microns $x0] to [microns $x1] um"
         set inside [lmap stack [expr {[dict exists $stacks $y] ? [dict get $stacks $y] : {}}] {
           expr {[lindex $stack 0] >= $x0 && [lindex $stack 1] <= $x1 ? $stack : [continue]}}]
         if {[llength $inside] == 0} {
-          stage_fail "the $net_name rail at y = [microns $y] from [microns $x0] to [microns $x1] um has no via"
+          stage_fail "$where has no via stack"
         }
-        set first [tcl::mathfunc::min {*}[lmap stack $inside {lindex $stack 0}]]
-        set last [tcl::mathfunc::max {*}[lmap stack $inside {lindex $stack 1}]]
-        set longest [expr {max($longest, $first - $x0, $x1 - $last)}]
+        set first [lindex [lsort -integer -index 2 $inside] 0]
+        set last [lindex [lsort -integer -index 2 $inside] end]
+        if {[lindex $first 2] - $x0 > $strap_reach || $x1 - [lindex $last 2] > $strap_reach} {
+          stage_fail [format "%s runs on %.3f um past its last via stack" $where \
+            [microns [expr {max([lindex $first 0] - $x0, $x1 - [lindex $last 1])}]]]
+        }
+        set longest [expr {max($longest, [lindex $first 0] - $x0, $x1 - [lindex $last 1])}]
         incr ends 2
+        if {$layer eq "M1"} {
+          set arrays_on [lmap array [expr {[dict exists $arrays $y] ? [dict get $arrays $y] : {}}] {
+            expr {[lindex $array 1] > $x0 && [lindex $array 0] < $x1 ? $array : [continue]}}]
+          if {[llength $arrays_on] != 1 || [lindex $arrays_on 0 0] < $x0 || [lindex $arrays_on 0 1] > $x1} {
+            stage_fail "$where does not hold exactly one M1 to M2 via array"
+          }
+        }
       }
     }
   }
-  if {$longest > [dbu 0.5]} {
-    stage_fail "a rail runs on [microns $longest] um past its last via"
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach layer {M1 M2} {
+      set nets {}
+      foreach y [list [$box yMin] [$box yMax]] {
+        set under [lmap span [expr {[dict exists $rail_spans $layer,$y] ? [dict get $rail_spans $layer,$y] : {}}] {
+          expr {[lindex $span 1] <= [$box xMin] && [lindex $span 2] >= [$box xMax] ? [lindex $span 0] : [continue]}}]
+        lappend nets [lindex $under 0]
+      }
+      if {[lsort $nets] ne {VDD VSS}} {
+        stage_fail "row [$row getName] ([microns [$box xMin]] to [microns [$box xMax]] um) is not on $layer rails of both nets"
+      }
+    }
   }
-  note [format "Rail ends: all %d within %.3f um of a via stack, no via left out" $ends [microns $longest]]
+  note [format "Rail ends: all %d within %.3f um of a via stack of their own net, every row on both rails, no via left out" \
+    $ends [microns $longest]]
 }
+
+check_supplies 1
 
 # The SRAM grid must reach every SRAM, the stacked capture columns across their 0.24 um gap too
 foreach inst $macros {
