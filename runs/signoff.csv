@@ -67,20 +67,20 @@ conchos_pcd_eco,setup_slack_ns,0.041719
 conchos_pcd_eco,synth_cells,47220
 conchos_pcd_eco,timed_endpoints,47501
 conchos_pcd_eco,wire_length_um,395864
-conchos_pcd_wide-full,bench_id_latency_cycles,809
-conchos_pcd_wide-full,bench_report_interval_cycles,937
-conchos_pcd_wide-full,bench_traffic_end_ns,139633
-conchos_pcd_wide-full,bench_traffic_start_ns,132611
-conchos_pcd_wide-full,cell_area_um2,8016.35
-conchos_pcd_wide-full,core_area_um2,21252.7
-conchos_pcd_wide-full,die_area_um2,25862.4
-conchos_pcd_wide-full,excepted_endpoints,2036
-conchos_pcd_wide-full,exceptions,9
-conchos_pcd_wide-full,hold_slack_ns,0.007122
-conchos_pcd_wide-full,max_delays_ns,1
-conchos_pcd_wide-full,period_ns,1
-conchos_pcd_wide-full,power_mw,21.9059
-conchos_pcd_wide-full,setup_slack_ns,0.031402
-conchos_pcd_wide-full,synth_cells,48799
-conchos_pcd_wide-full,timed_endpoints,49286
-conchos_pcd_wide-full,wire_length_um,368538
+conchos_pcd_wide,bench_id_latency_cycles,798
+conchos_pcd_wide,bench_report_interval_cycles,937
+conchos_pcd_wide,bench_traffic_end_ns,139622
+conchos_pcd_wide,bench_traffic_start_ns,132611
+conchos_pcd_wide,cell_area_um2,7880.48
+conchos_pcd_wide,core_area_um2,21234.5
+conchos_pcd_wide,die_area_um2,25862.4
+conchos_pcd_wide,excepted_endpoints,2036
+conchos_pcd_wide,exceptions,9
+conchos_pcd_wide,hold_slack_ns,0.007189
+conchos_pcd_wide,max_delays_ns,1
+conchos_pcd_wide,period_ns,1
+conchos_pcd_wide,power_mw,21.9173
+conchos_pcd_wide,setup_slack_ns,0.032663
+conchos_pcd_wide,synth_cells,48712
+conchos_pcd_wide,timed_endpoints,47306
+conchos_pcd_wide,wire_length_um,360083
