@@ -745,3 +745,100 @@ against the plan as it then stood. The last column names the test or run that co
      - No change. Every release does so, and the interface specification's exit procedure
        rewrites the library after a test (section Scan mode and the handshakes).
      - testbench scan run
+
+Release 4.1 cases
+-----------------
+
+Release 4.1 runs timing recovery at full rate with a token every other cycle, so that its Gardner
+recursion is 10 clk_smp cycles (plan, sections Replay reads, Gardner recursion and Loop gains and
+reports). That plan was reviewed from the requirements and the plan alone by a reader who had no
+part in it. Nothing was run for the review. It counted the recursion edge by edge, traced windows
+that cross a row edge and windows that do not, END under each end rule, back-to-back replays of both
+slots, ``rst_smp_n`` in either cycle of a token, scan shift and its exit, and the timing of the new
+edge-4 path and of the NCO cycle, and recomputed the latency rows. W-17 to W-20 record what it
+worked through and found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W-11
+     - The plan said only that the end rules act at ``issue``, a token's first cycle. The filter
+       takes token t's error between the two cycles of token t+4, so a carry or step test on the adder's
+       output at ``issue`` could pass a sum that the advance then takes past 2^24 (8 chips of 256
+       samples from sample 0: the NCO wraps and N comes out 16 or more).
+     - serious
+     - The RTL already takes the carry from the NCO's own carry bits and the step test from a flag
+       loaded at the same advance edge, so the verdict rests on the sum that was loaded. The plan
+       now says so.
+     - testbench random run, whose pulses 6 and 28 end on the carry or step rule
+   * - W-12
+     - The plan gave no token phase at the start edge. A phase left at "issue" by a reset in a
+       token's second cycle or by a scan shift would issue the cleared NCO as token 0 and give N
+       one too high.
+     - moderate
+     - ``nco_valid_q`` is 0 while replay is stopped, so the first edge after start always
+       advances without issuing, and ``second_q`` has a reset. The plan now says so, and the
+       assertion ``replay_start`` checks every start.
+     - testbench, all twelve runs with the assertions on (resets in mid-replay and the scan run
+       among them)
+   * - W-13
+     - The edge-4 estimate (tap select plus coefficient adders) did not add up to its one figure,
+       which came from placement with ideal clocks on ``slot_q`` to ``a_q``, and left out the select
+       fan-out across ``u_buf_s1``.
+     - minor
+     - Measured at sign-off instead of one-hot selects: +53.5 ps on ``u_cap.odd_beat_q`` to
+       ``u_farrow_i.a_q`` (func SS), 20 ps above the layout's worst path.
+     - sign-off slack, run R28
+   * - W-14
+     - The address path's margin was taken from release 2.0's sign-off (+99.1 ps). Against release
+       3.0's bound the 2:1 row select could have left it negative.
+     - moderate
+     - Quoted from the derivative's own sign-off: +219.8 ps (``nco_q`` to ``addr_in``, func SS).
+       No fallback was needed.
+     - sign-off slack, run R28
+   * - W-15
+     - Two clock distances came from the 24 um channel: the channel's rows lie 74.6 to 90.3 um from
+       the gate and the SRAM clock pins at 72.5 and 92.5 um, not 70.6 and 68.5.
+     - minor
+     - Figures corrected in the plan.
+     - plan
+   * - W-16
+     - The plan said a window that starts on an odd beat needs two rows. With n = 13 (taps 12 to 15)
+       the window starts on beat 3 and lies in one row.
+     - minor
+     - Reworded: two rows are needed when the first tap lies at position 5, 6 or 7 of a row. Every
+       token reads two rows, so the design is unchanged.
+     - plan
+   * - W-17
+     - The recursion edge by edge: odd row at 1, even row at 2, beat registers at 2 and 3, both held
+       through the cycle before edge 4, then a, b, c at 4 and release 3.0's stages to the filter at 9
+       and update u+5 at 10. Rows for n = 30 (beats 7 and 8 from rows 3 and 4), n = 18 (row 2 twice)
+       and B = 511 (even address wraps, taps clamped).
+     - none
+     - None.
+     - ``loop_latency`` and ``loop_update`` assertions, loop control (run R28)
+   * - W-18
+     - END under each rule reaches the slicer 3 to 5 cycles after the last error has loaded the
+       filter. An empty pulse presents END at S+11.
+     - none
+     - None.
+     - testbench reports (period) against the model
+   * - W-19
+     - A 64-chip pulse: END at the slicer 265 edges after start, report at 797 (798 by the
+       testbench's count), slot free 271 cycles after the last beat. Back-to-back replays start with
+       the NCO cleared.
+     - none
+     - None.
+     - testbench workload run, latency 798 cycles
+   * - W-20
+     - A reset in either cycle of a token, and a scan exit, leave only data registers that are
+       overwritten before a live token uses them, apart from the phase of W-12.
+     - none
+     - None.
+     - testbench reset and scan runs

@@ -179,10 +179,11 @@ Releases and strips
 -------------------
 
 Release 3.0 is the compact derivative. It has release 2.0's function and clock, and it fits the
-shorter strip of the analyzer's derivative floorplan, between the same neighbours. Release 4.0, the
+shorter strip of the analyzer's derivative floorplan, between the same neighbours. Release 4.1, the
 wide-memory derivative, is release 3.0 with three 256x256 SRAMs in place of the ten narrower ones,
-in the same strip with the same pins. Its reports are bit for bit release 3.0's, but its replay
-takes two cycles a token, so some cycle counts change (section Release 4.0 timing below).
+in the same strip with the same pins. Its replay takes two cycles a token and its Gardner loop a
+shorter delay, so some cycle counts change and a few periods differ in their last bit (section
+Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never signed off.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ takes two cycles a token, so some cycle counts change (section Release 4.0 timin
      - 1.0 GHz
      - derivative strip, 292.032 x 88.560
      - release 1.0's sides, layers and order, places below
-   * - 4.0
+   * - 4.1
      - 1.0 GHz
      - derivative strip, 292.032 x 88.560
      - release 3.0's places
@@ -216,40 +217,49 @@ report pins (``rpt_*``) on the south edge keep their distance from the east edge
 stays at the south midpoint, which is now at x = 146.016 um (pin centre at 146.028 um). The
 Conchos-PCD integration notes give the pin ranges of both strips.
 
-Release 4.0 timing
+Release 4.1 timing
 ------------------
 
-Release 4.0 reads each pulse back from one SRAM row at a time, so timing recovery takes two
-clk_smp cycles for each of its tokens, where every earlier release takes one. Everything that a
-pulse's replay decides (the interpolants, the loop, the chip count and period, and the report word)
-is unchanged, and only the cycles after a replay starts move. A replay that ends with its END token
-at index E (E = 127 for a pulse of 64 chips) presents END to the slicer 11 + E cycles later than in
-release 3.0, and frees its slot 12 + E cycles later. Everything that follows END, the correlation
-and the report, moves with it.
+Release 4.1 reads each pulse back from one SRAM row at a time, so timing recovery takes two clk_smp
+cycles for each of its tokens, where every earlier release takes one. A replay that ends with its
+END token at index E (E = 127 for a pulse of 64 chips) presents END to the slicer 11 + 2E cycles
+after its start, against 11 + E, and frees its slot 12 + 2E cycles after it, against 12 + E.
+Everything that follows END, the correlation and the report, moves with it.
 
-.. list-table:: Release 4.0 against release 3.0, pulse of 64 chips
+The Gardner recursion is 10 cycles, as in releases 1.0 to 3.0, but that is now five NCO updates
+instead of ten, so the loop corrects the timing sooner. The code, peak, chip count and flags of a
+pulse are those of release 3.0. The measured period can differ in its last bit (1/128 sample),
+because the integrator ends on a slightly different value. Of the testbench's 124 case pulses, 9
+report a period one step apart and none differs in anything else (plan, section Loop gains and
+reports).
+
+.. list-table:: Release 4.1 against release 3.0, pulse of 64 chips
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
      - Release 3.0
-     - Release 4.0
+     - Release 4.1
    * - cycles from the last beat to ``rpt_valid`` (testbench count)
      - 671
-     - 809
+     - 798
    * - cycles from the last beat until the slot is free again
      - 144
-     - 283
+     - 271
    * - mean report interval at one pulse per microsecond (cycles)
      - 937
      - 937
+   * - Gardner recursion, cycles (NCO updates)
+     - 10 (10)
+     - 10 (5)
 
 The 850-cycle limit and the rule that no pulse is dropped at one pulse per microsecond hold for
-release 4.0 as well. A stream denser than that fills the slots sooner, because each slot is
-occupied longer, so release 4.0 can drop a pulse that release 3.0 keeps, and its reports come
+release 4.1 as well. A stream denser than that fills the slots sooner, because each slot is
+occupied longer, so release 4.1 can drop a pulse that release 3.0 keeps, and its reports come
 later. For example, in the testbench's burst of sixteen short pulses with ``rpt_ready`` mostly low,
-release 4.0 drops nine of the sixteen pulses where release 3.0 drops six. The Gardner loop's delay of ten NCO
-updates is now 20 clk_smp cycles, which the reports do not show.
+release 4.1 drops seven of the sixteen pulses where release 3.0 drops six. The testbench reads the
+derivative's case sets from ``tests/cases/wide``, which the reference model writes with the
+derivative's loop and timing.
 
 
 Sample stream

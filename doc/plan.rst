@@ -1697,7 +1697,7 @@ enable lost 5.2 ps and keeps more than 250 ps. The trunk does not depend on the 
 The wide-memory derivative
 ==========================
 
-Release 4.0 is release 3.0's function and clock (release 1.1's patched sources at 1,000 ps) in
+Release 4.1 is release 3.0's function and clock (release 1.1's patched sources at 1,000 ps) in
 release 3.0's strip, with the pins on the same sides, in the same order and at the same places, so
 that it drops into the same place. What changes is the memory. The ten narrow SRAMs give way to
 three ``fakeram7_256x256`` (256 words of 256 bits, 33.25 x 84.0 um, every signal pin on the west
@@ -1708,7 +1708,7 @@ are release 3.0's with 6.4 mW for each 256x256 in the IR and power figures
 ``wide/config.mk``, and the derivative's modules stand in ``wide/rtl``, which make lays over a copy of
 release 1.1's patched sources. Figures below without a run are budgets or estimates.
 
-.. list-table:: Memories of release 4.0
+.. list-table:: Memories of release 4.1
    :header-rows: 1
    :widths: 26 24 50
 
@@ -1757,8 +1757,9 @@ Replay reads
 Each token of timing recovery reads a window of four samples, which lies in two consecutive beats B
 and B+1, and release 3.0 read both in one cycle, the even beat from one parity's SRAMs at word
 ``rd_even_addr`` and the odd beat from the other's at ``rd_odd_addr``. With one SRAM per slot a row
-read gives beats 2r and 2r+1 only, so a window that starts on an odd beat needs two rows. That
-happens whenever the first tap n-1 falls in the second half of a row, three positions in eight.
+read gives beats 2r and 2r+1 only, so a window needs two rows whenever its first tap n-1 lies at
+position 5, 6 or 7 of a row, three positions in eight. A window that starts on an odd beat at
+position 4 (n = 13, taps 12 to 15, all in beat 3) still lies in one row.
 
 One read a cycle cannot serve one token a cycle. The workload's pulse (512 beats, 32 samples a
 chip) steps 16 samples, two rows, per token, and the windows of all its 127 interpolating tokens
@@ -1771,65 +1772,176 @@ no new row, and read two rows for every token. The first two cost the same 1,487
 127 on one pulse, and leave 45 pulses without one. They save cycles on short chips, but make a
 replay's length depend on the NCO's path through the data. Reading two rows for every token costs
 one cycle a token, also up to 127 on one pulse, and keeps the unit's timing fixed and simple, so
-timing recovery runs at half rate while it replays. Every token takes two
-cycles. In the first, capture reads row ``rd_odd_addr`` of the replay slot and keeps its odd beat,
-in the second it reads row ``rd_even_addr`` and keeps its even beat, and the read register hands
-timing recovery the same 256 bits as in release 3.0, the even beat above the odd beat.
+every token takes two cycles. In the first, capture reads row ``rd_odd_addr`` of the replay slot
+and keeps its odd beat, in the second it reads row ``rd_even_addr`` and keeps its even beat. Each
+beat has a read register of its own for each slot, loaded only in the cycle after the read of its
+SRAM, so no logic sits between a macro and its first flop. Together they hand timing recovery the
+same 256 bits as release 3.0's read register, the even beat above the odd beat.
 
-The trec gate opens every other cycle while a replay runs, so every register of timing recovery
-loads once a token and nothing in its data path gains an enable. Counted in timing recovery's own
-edges, the NCO, the tap window, the loop delay of ten updates, the end rules and every report are
-release 3.0's. Counted in cycles, a replay of E tokens takes 2E cycles, and each token must reach
-the slicer, which runs at full rate, exactly once. Each SRAM output still goes straight into a read
-register that loads only in the cycle after a read of its SRAM. Both rows of a token arrive within
-two cycles, and the next token's reads follow at once, so the window must be held for timing
-recovery's tap select, which comes two of its edges (four cycles) after the reads. A 256-bit window
-register in timing recovery takes the two beats at its edge 2 and holds them for the tap select at
-edge 3. Capture reads the odd row while the trec enable register is low and the even row while it
-is high, and keeps the odd beat and the even beat in registers of their own for each slot.
+Release 4.0 ran timing recovery at half rate for this, with its gate passing every other edge, so
+its recursion took ten NCO updates and 20 clk_smp cycles. Release 4.1 keeps the two reads a token
+but runs timing recovery at full rate, as releases 1.0 to 3.0 do, and brings the recursion back to
+10 cycles (next section). Release 4.0 was never signed off, and release 4.1 replaces it.
 
-The trec enable register becomes ``rst | (trec_want & ~trec_enable_q)``, so while a replay runs it
-is high in every other cycle, and timing recovery no longer gets the spare edge after its want
-falls, which none of its registers needs. Timing recovery's token registers hold each token for two
-cycles, and ``tok_valid`` is gated with the low phase of the enable, so the slicer, which runs at
-full rate, takes each token exactly once.
+Gardner recursion
+-----------------
 
-This is a deviation from the specification. The Gardner recursion stays at ten NCO updates, but
-those are now 20 clk_smp cycles, against the specification's limit of 10 cycles. The loop's
-behaviour depends only on updates, so its gains, its stability and every report are unchanged, and
-the loop-latency assertion counts timing recovery's own edges. The NCO's accumulate and wrap still
-take one of its edges, two clk_smp cycles. A single 256-bit row per slot cannot give one window a
-cycle, as shown above, so the derivative cannot meet the 10-cycle figure with the memories it is
-given, and the deviation is listed among its open items.
+The specification allows 10 clk_smp cycles from an NCO update to the update that its error
+produces, with the 24-bit accumulate and wrap in one cycle. At two cycles a token that is a loop of
+five updates. The NCO register holds each token for two cycles, one for each row read, and the
+pipeline behind it advances every cycle with a token in every other stage. A token is issued in its
+first cycle (``issue``, which the end rules and the token pipeline take), and the NCO advances at
+the end of its second (``advance``). The end rules read only registers that load at the advance
+edge: the NCO's two carry bits hold the sum that it actually loaded, and the non-positive step flag
+is formed from the same filter values at the same edge. A filter load between a token's two cycles
+therefore cannot change the rules' verdict on that token, as in release 3.0, where the NCO and the
+flag load at one edge too.
 
-.. list-table:: Edges after the last beat, pulse of 64 chips, 32 lanes (estimate)
+The token phase is defined at every start. While replay is stopped, ``nco_valid_q`` is 0, so the
+first edge after start advances without issuing, and the first advance still gives ``pos =
+step_nom``. The phase flop ``second_q`` has a reset and follows ``issue``, so a reset in either cycle
+of a token, the end of a replay or a scan shift followed by the exit reset leaves no phase behind.
+The assertion ``replay_start`` checks that update 0 loads at the first edge after every start,
+without an issue.
+
+The cycle that the second read costs is won back at the taps. Release 3.0 registered the four taps
+at edge 3 and formed the Farrow coefficients a, b and c from them at edge 4. Here the odd beat's
+register loads at edge 2 and the even beat's at edge 3, and neither loads again before edge 4,
+because the next token's reads land at edges 4 and 5. The taps are therefore picked straight from
+the two beat registers into the coefficient registers at edge 4, with no register of their own, and
+from edge 4 on every stage is release 3.0's.
+
+.. list-table:: One token through the loop, edges counted in clk_smp cycles from its NCO update
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Work
+   * - 0
+     - NCO register loads ``pos`` (update u); the token is issued in the cycle that follows
+   * - 1
+     - SRAM read of the odd beat's row (``rd_odd_addr``); sample and mu registers
+   * - 2
+     - SRAM read of the even beat's row (``rd_even_addr``); odd beat register; clamped tap slots;
+       NCO update u+1
+   * - 3
+     - even beat register
+   * - 4
+     - tap select from both beat registers and Farrow a, b and c
+   * - 5
+     - Farrow t
+   * - 6
+     - interpolant y
+   * - 7
+     - detector differences; on-time tokens to the slicer
+   * - 8
+     - error product e
+   * - 9
+     - loop filter loads ``prop`` and ``integ``
+   * - 10
+     - NCO update u+5, the first that uses the new ``prop`` and ``integ``
+
+Because tokens now pass every other stage, the detector keeps an interpolant only when a token
+passes (``live_q[6]``), so the two kept before an on-time token are still its midpoint and the
+previous chip's on-time point. The formats, the arithmetic, the end rules and the clamping are
+those of section Timing recovery. What changes is the loop's delay: update u uses the filter values
+after every error of an on-time token t <= u - 5 and none of the later ones, against u - 10 in
+releases 1.0 to 4.0. No path is timed over two cycles, so there is no multicycle exception. The
+NCO adder's inputs from ``pos`` are stable for two cycles, but those from ``prop`` and ``integ``
+load one cycle before the advance, as in release 3.0.
+
+``pcd_trec`` carries two assertions. ``loop_latency`` checks that the error of the on-time token
+issued by update c loads the filter at edge c+9, and ``loop_update`` that the NCO advances at edge
+c+10 unless replay has ended. While a replay runs the trec gate passes every clk_smp edge (its
+enable is held by ``trec_active``), so the edges they count are clk_smp cycles. A copy of the RTL
+with one more register stage between the error product and the filter fails ``loop_latency`` (run
+R28).
+
+Loop gains and reports
+----------------------
+
+The error of a chip now reaches the NCO 2.5 chips after its on-time point instead of 5, with the
+same gains (``kp_shift`` 8, ``ki_shift`` 12). A shorter delay in a loop with the same gains adds
+phase margin, so the loop settles sooner and rings less. The reference model's loop check
+(``pcd_model.py --loopcheck``, with ``--wide`` for the five-update loop) gives the figures in the
+table (run R28). Neither loop misses a pulse at the reset gains, and the shorter loop's timing error
+over the last quarter of long pulses is smaller at every amplitude. With ``kp_shift`` 6, the gain
+that rang in release 1.0, the shorter loop misses 1 pulse at an amplitude of 24000 against 11.
+
+.. list-table:: Loop check at the reset gains, misses and worst timing error (samples)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Pulses sent
+     - Pulses
+     - Ten updates (1.0 to 3.0)
+     - Five updates (4.1)
+   * - amplitude 2000
+     - 192
+     - 0, 2.48
+     - 0, 2.47
+   * - amplitude 8000
+     - 192
+     - 0, 1.71
+     - 0, 1.59
+   * - amplitude 24000
+     - 192
+     - 0, 1.15
+     - 0, 0.20
+   * - amplitude 32767
+     - 192
+     - 0, 2.36
+     - 0, 1.04
+   * - chips 0.1% long, amplitude 8000
+     - 188
+     - 0, 3.21
+     - 0, 3.09
+   * - chips 0.3% long, amplitude 8000
+     - 187
+     - 0, 7.09
+     - 0, 6.97
+
+The measured period is ``step_nom + integ_final`` as before, but ``integ_final`` follows a different
+path, so its low bits differ from release 3.0's on most pulses. The symbols and with them the code
+identity, peak and chip count follow the interpolants, which the shorter delay moves by a fraction of
+a sample. Run R28 compares every case pulse's report with release 3.0's
+(``model/compare_releases.py``). The code identity, peak, chip count and flags are the same on all
+124 case pulses. The period differs on 9 of them by one step of 1/128 sample (the six Frank pulses of
+the workload, one Frank pulse of the codes set and two pulses of the config set), because the final
+integrator value lands on the other side of a rounding step. The knife set's thresholds sit on the
+phase steps that each release's own loop produces, so its files differ by design.
+
+The derivative's reports are therefore not release 3.0's bit for bit, and its testbench reads case
+sets made by the reference model for its own loop and timing (``tests/cases/wide``, section Tests).
+
+.. list-table:: Edges after the last beat, pulse of 64 chips, 32 lanes
    :header-rows: 1
    :widths: 64 18 18
 
    * - Step
      - Release 3.0
-     - Release 4.0
+     - Release 4.1
    * - write, replay request, trec enable and start
      - 4
      - 4
    * - 128 tokens and END through the loop pipeline to the slicer
      - 138
-     - about 276
+     - 265
    * - slicer, chip buffer hand-over, correlator and report
      - 528
      - 528
    * - report, edge reached
      - 670
-     - about 808
+     - 797
 
-Replay end, and with it the end of a slot's occupancy, comes about 139 cycles later for a pulse of
-64 chips, 283 cycles after its last beat, against 144. The latency stays inside the specification's
-850 cycles, and a pulse of 64 chips still takes the correlator (513 cycles) for longer than the
-replay (about 276), so the report interval at one pulse per microsecond does not change. What the
-ports see changes in two ways. Reports of pulses that start close together come later, and a pulse
-that starts while both slots are occupied is dropped, so a stream denser than one pulse per
-microsecond can lose a pulse that release 3.0 kept. The Conchos-PCD interface specification gives
-both, and the reference model follows with an option for the derivative's timing.
+Replay end, and with it the end of a slot's occupancy, comes 127 cycles later for a pulse of 64
+chips than in release 3.0, 271 cycles after its last beat against 144. The latency stays inside the specification's 850 cycles, and a pulse
+of 64 chips still takes the correlator (513 cycles) for longer than the replay, so the report
+interval at one pulse per microsecond does not change. What the ports see changes in two ways.
+Reports of pulses that start close together come later, and a pulse that starts while both slots
+are occupied is dropped, so a stream denser than one pulse per microsecond can lose a pulse that
+release 3.0 kept. The Conchos-PCD interface specification gives both, and the reference model
+follows with an option for the derivative's loop and timing.
 
 Code library
 ------------
@@ -1912,15 +2024,22 @@ placement only and then places timing-driven without fences, which guides them: 
 Every port gets a buffer within 10 um of its pin, or of the keep-out edge under a pin that stands
 over a macro, and placement stops if one does not, because the repairs otherwise leave some
 ``scan_in`` and ``reg_*`` inputs with up to 111 um of wire to their first buffer (release 3.0). The
-power grid puts an M5 strap pair just inside every end of the M1 and M2 rails, so every rail ends
-within 0.31 um of a via stack of its own net, and the floorplan stops if pdngen leaves a via out.
+power grid puts an M5 strap pair just inside every end of the M1 and M2 rails. The grid lays both
+nets' rails to the same end, and the inner strap of a pair stands 0.192 um (a strap and the spacing)
+further in than the outer one, so every rail is then trimmed back to 0.108 um past the strap of its
+own last via stack. The rows stop four sites (0.216 um) short of each keep-out, and the grid is laid
+on rows lengthened by those sites, which keeps every cell and tap on rails of both nets. We shorten
+the rows rather than block the trimmed stretch, because the tap cells stand at the row ends and the
+fill follows the rows. At the core's east edge the rows keep their length and the rails run on up to
+0.216 um past the core instead. The floorplan stops if a rail ends more than 0.108 um past the strap
+of its last via stack, if a row does not lie on rails of both nets, or if pdngen leaves a via out.
 
 Clock
 -----
 
 The trunk, the root muxes and the gates keep release 3.0's plan. The cap gate stays under
 ``pulse_present`` (127.9 um), whose path to the gate's enable is the tightest one (section Regional
-gates). The channel's rows lie 70.6 to 90.3 um west of the gate and the two SRAM clock pins 68.5 and
+gates). The channel's rows lie 74.6 to 90.3 um west of the gate and the two SRAM clock pins 72.5 and
 92.5 um, so the farthest capture sink is about 16 um nearer than release 3.0's west channel (109 um).
 What changes is that the branch must cross ``u_buf_s1`` and its halos, 37.6 um without a place for
 a buffer against 21 um over one 16.72 um column. With the flow's clock wire (51.4 ohm/um, 0.145
@@ -1928,9 +2047,8 @@ fF/um) that span adds about 10 ps of wire and a slow slew, so we budget one buff
 ps at SS) for it, driven from a buffer at the east halo of ``u_buf_s1``, with the channel's first
 buffer at its north end beside both SRAM clock pins. The insertion budget of 350 ps then keeps at
 least about 58 ps of the 73.5 ps that release 3.0 left (estimate). The SRAM clock pins hang on the
-register tree as before, one buffer per macro. The trec gate's enable register alternates while a
-replay runs, and its clock pin sees the trunk's edge every cycle, so insertion and skew are
-unchanged by the half rate.
+register tree as before, one buffer per macro. The trec gate opens as in release 3.0, so timing
+recovery's registers see every edge while a replay runs.
 
 Power grid and feed
 -------------------
@@ -1954,29 +2072,35 @@ Timing at 1,000 ps
 
 The 256x256 Liberty view gives the same figures as the 256x64's (218 ps clock to output, 50 ps
 setup and hold, 10% derate at sign-off), so the SRAM paths change only by their wires and the
-half-rate row select. The address path from the NCO register now passes the 2:1 select between
-``rd_odd_addr`` and ``rd_even_addr`` and crosses ``u_buf_s1`` to the channel, about 60 ps more
-than release 3.0's (estimate), against the +99.1 ps it had. Write data leave the write registers in
-the channel straight for the pins. The read register of the library stands at its pin face as
-before. The classes that bound release 3.0 (Gardner loop, CORDIC, lanes) keep their logic, and
-their wires shorten where the guided regions keep them together.
+row select. The address path from the NCO register now passes the 2:1 select between
+``rd_odd_addr`` and ``rd_even_addr``, driven by ``rd_second`` from timing recovery, and crosses
+``u_buf_s1`` to the channel. The sign-off of run R28 reads +219.8 ps on it (``nco_q`` to
+``u_buf_s0``'s ``addr_in``, func SS), against +170.9 ps in release 4.0 (R26). Write data leave the write registers in the channel straight for the pins. The read
+register of the library stands at its pin face as before.
+
+The one new path is edge 4 of the recursion. It runs from the even beat's register in the channel
+through the slot select and the 8:1 tap select into the Farrow's 18- and 19-bit coefficient adders,
+where release 3.0 had a register after the tap select. The adders are about a third of the Farrow
+t stage's multiply-add, which bounds timing recovery, and the tap select about a quarter, so the
+stage fits the same cycle with the wire across ``u_buf_s1``. The sign-off of run R28 reads
++53.5 ps on it (``u_cap.odd_beat_q`` to ``u_farrow_i.a_q``, func SS, propagated clocks), against
++33.4 ps on the worst path of the layout, the Gardner error product. The classes that bound
+release 3.0 (Gardner loop, CORDIC, lanes) keep their logic.
 
 Tests
 -----
 
-The locked testbench runs on the derivative unchanged with its own SRAM model
-(``tb/models/fakeram7_256x256.sv``, overwriting as the others). Every report must come out
-bit-identical. Its backpressure and random runs compare report edges with schedules that the model
-computed for release 3.0's timing, so on the derivative they fail on those edges. The reference
-model's derivative option writes the same case sets with the derivative's schedules, and the same
-testbench passes them in a run folder of its own (``make wide-schedules``). That run shows the RTL
-right against the model, but it does not count as the sign-off's bench check, which reads the
-committed case sets of every release from one folder. The two runs therefore stay listed as open
-for the derivative, with their cause, and the derivative cannot reach a sign-off pass while they
-are. Coverage and mutants need every run to pass, so a variant of the derivative's configuration
-measures them on the ten other runs (``make wide-mutation``), and a traffic bench of our own at the
-derivative's timing (``tests/wide``) joins them as an extra bench, which catches what the two runs
-caught on release 3.0. The testbench's scan run and the exit procedure of the Conchos-PCD interface specification (section
+The top testbench runs on the derivative with its own SRAM model
+(``tb/models/fakeram7_256x256.sv``, overwriting as the others). It reads its case sets from the
+folder that ``+cases=`` names, ``tests/cases/`` unless set, and the derivative's design file passes
+``tests/cases/wide/`` to all twelve runs. That folder holds every case set of ``tests/cases`` made by
+the reference model with the derivative's loop and replay timing (``model/gen_cases.py --wide``), so
+its reports and schedules are the derivative's own, and the sign-off's bench, gate simulation,
+coverage and mutants all judge the derivative against them. Two controls show that the folders are
+not interchangeable. The derivative's RTL fails the backpressure and random runs on release 3.0's
+folder, and release 3.0's RTL fails on the derivative's. A traffic bench of our own at the
+derivative's timing (``tests/wide``) runs as an extra bench of the sign-off configuration. The
+testbench's scan run and the exit procedure of the Conchos-PCD interface specification (section
 Scan mode and the handshakes) hold as in release 3.0. The shifts write chain data into all three
 macros, the library included, which is why the procedure rewrites the library after a test. A unit
 bench of the capture write path sends pulses of 1, 2, 511, 512 and 513 beats, ends
