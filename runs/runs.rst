@@ -233,3 +233,19 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R26, R19, R14 and R10
+   * - `R28 <r28-wide-recursion.rst>`_
+     - release 4.1: Gardner recursion in 10 cycles, the derivative's case sets, all twelve runs, coverage and mutants pass, first layout through the sign-off's timing checks
+     - +33.4
+     - 0
+     - +8.0
+     - none
+     - 0 (router)
+     - 755 timing recovery flops against 1,151, 8,379 macros
+   * - `R29 <r29-wide-signoff.rst>`_
+     - release 4.1 laid out with rail ends at their straps and signed off: SIGNOFF PASS, every project check passes
+     - +32.7
+     - 0
+     - +7.2
+     - none, 2 gcell edges over the adjusted capacity (2 after repair)
+     - 0 (router and deck, beyond the stock classes)
+     - 7,880 cells, 8,379 macros, 54,755 placed cells
