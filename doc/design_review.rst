@@ -793,15 +793,16 @@ worked through and found right.
        fan-out across ``u_buf_s1``.
      - minor
      - Measured at sign-off instead of one-hot selects: +53.5 ps on ``u_cap.odd_beat_q`` to
-       ``u_farrow_i.a_q`` (func SS), 20 ps above the layout's worst path.
-     - sign-off slack, run R28
+       ``u_farrow_i.a_q`` (func SS), 20 ps above the layout's worst path, and +88.4 ps on the
+       signed-off layout.
+     - sign-off slack, runs R28 and R29
    * - W-14
      - The address path's margin was taken from release 2.0's sign-off (+99.1 ps). Against release
        3.0's bound the 2:1 row select could have left it negative.
      - moderate
-     - Quoted from the derivative's own sign-off: +219.8 ps (``nco_q`` to ``addr_in``, func SS).
-       No fallback was needed.
-     - sign-off slack, run R28
+     - Quoted from the derivative's own sign-off: +219.8 ps (``nco_q`` to ``addr_in``, func SS),
+       and +133.9 ps on the signed-off layout. No fallback was needed.
+     - sign-off slack, runs R28 and R29
    * - W-15
      - Two clock distances came from the 24 um channel: the channel's rows lie 74.6 to 90.3 um from
        the gate and the SRAM clock pins at 72.5 and 92.5 um, not 70.6 and 68.5.

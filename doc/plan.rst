@@ -2064,8 +2064,9 @@ release 3.0's current per um of strip, so we expect 4 to 5 mV, 0.6 to 0.7% of th
 0.8% on the specification's SS basis (estimate). The macro grid keeps release 3.0's pitch, since
 half the pitch would take 44% of the M5 tracks over the macros, unless the first IR run asks for
 more. The feed rows of the chip's M8 straps (section Power grid and feed of the integration notes)
-cross every macro with three M7 straps a net. The sign-off of R26 read 3.64 mV (0.52%) on VDD and
-3.3 mV (0.47%) on VSS, both at ``u_buf_s0``, the macro at the west end.
+cross every macro with three M7 straps a net. The sign-off of R29 read 3.64 mV (0.52%) on VDD and
+3.29 mV (0.47%) on VSS, both at ``u_buf_s0``, the macro at the west end, as R26 did for release
+4.0.
 
 Timing at 1,000 ps
 ------------------
@@ -2074,17 +2075,19 @@ The 256x256 Liberty view gives the same figures as the 256x64's (218 ps clock to
 setup and hold, 10% derate at sign-off), so the SRAM paths change only by their wires and the
 row select. The address path from the NCO register now passes the 2:1 select between
 ``rd_odd_addr`` and ``rd_even_addr``, driven by ``rd_second`` from timing recovery, and crosses
-``u_buf_s1`` to the channel. The sign-off of run R28 reads +219.8 ps on it (``nco_q`` to
-``u_buf_s0``'s ``addr_in``, func SS), against +170.9 ps in release 4.0 (R26). Write data leave the write registers in the channel straight for the pins. The read
+``u_buf_s1`` to the channel. The sign-off reads +219.8 ps on it in R28's layout and +133.9 ps in
+R29's, the signed-off one (``nco_q`` to ``addr_in``, func SS), against +170.9 ps in release 4.0
+(R26). Write data leave the write registers in the channel straight for the pins. The read
 register of the library stands at its pin face as before.
 
 The one new path is edge 4 of the recursion. It runs from the even beat's register in the channel
 through the slot select and the 8:1 tap select into the Farrow's 18- and 19-bit coefficient adders,
 where release 3.0 had a register after the tap select. The adders are about a third of the Farrow
 t stage's multiply-add, which bounds timing recovery, and the tap select about a quarter, so the
-stage fits the same cycle with the wire across ``u_buf_s1``. The sign-off of run R28 reads
-+53.5 ps on it (``u_cap.odd_beat_q`` to ``u_farrow_i.a_q``, func SS, propagated clocks), against
-+33.4 ps on the worst path of the layout, the Gardner error product. The classes that bound
+stage fits the same cycle with the wire across ``u_buf_s1``. The sign-off reads +53.5 ps on it in
+R28's layout (``u_cap.odd_beat_q`` to ``u_farrow_i.a_q``, func SS, propagated clocks), against
++33.4 ps on the worst path, and +88.4 ps in R29's (``slot_q`` to ``u_farrow_q.a_q``), against
++32.7 ps. The classes that bound
 release 3.0 (Gardner loop, CORDIC, lanes) keep their logic.
 
 Tests
