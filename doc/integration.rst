@@ -24,7 +24,7 @@ is fixed by ``DIE_HEIGHT`` and ``CORE_MARGIN`` in ``flow/config.mk``.
 Releases 1.0, 1.1 and 2.0 fit this slot. Release 3.0, the compact derivative, has release 2.0's
 function and clock and fits the shorter strip of the analyzer's derivative floorplan, between the
 same neighbours. Section Release 3.0, the compact derivative gives its outline, pins and feed.
-Release 4.0 fits the same strip with three 256x256 SRAMs in place of the ten (section Release 4.0,
+Release 4.1 fits the same strip with three 256x256 SRAMs in place of the ten (section Release 4.1,
 the wide-memory derivative).
 
 .. list-table:: Releases and strips
@@ -47,7 +47,7 @@ the wide-memory derivative).
      - 1.0 GHz
      - derivative strip
      - 292.032 x 88.560, core 287.712 x 84.240
-   * - 4.0
+   * - 4.1
      - 1.0 GHz
      - derivative strip
      - 292.032 x 88.560, core 287.712 x 84.240
@@ -250,9 +250,9 @@ to the block for that driver (section Liberty models). The test inputs ``scan_mo
      - ``scan_in[3]`` 19.6, ``scan_in[8]`` 19.3, ``scan_in[2]`` 18.6, ``scan_in[0]`` 15.6,
        ``scan_in[10]`` 6.4, ``scan_in[15]`` 4.3, ``scan_in[1]`` 3.8, ``scan_in[9]`` 3.4,
        ``scan_mode`` 21.4, ``scan_en`` 10.4
-   * - 4.0
-     - the north pins over the capture SRAMs, ``s_axis_tvalid`` 5.15 at most, and ``clk_smp``
-       2.00 (section Release 4.0, Pins, run R26)
+   * - 4.1
+     - the north pins over the capture SRAMs, ``s_axis_tvalid`` 4.83 at most, and ``clk_smp``
+       2.07 (section Release 4.1, Pins, run R29)
 
 The chip sizes its drivers from these loads. Every other input is below 2 fF.
 
@@ -714,7 +714,8 @@ which the SDC views pin to one register clock pin (``-reference_pin``). A chip w
 adds that pin's arrival to the budgets. The table gives it from the clock edge at the input of
 the ``BUFx4_ASAP7_75t_L`` that the interface puts on the block's clock port, at every corner, for
 the register that each release's SDC view names (run R22, early to late, ps). Release 1.1's clk_smp
-and clk_reg figures differ from release 1.0's by 0.1 ps at most.
+and clk_reg figures differ from release 1.0's by 0.1 ps at most. Release 4.1's figures are in its
+own section (Views and what the chip must change, run R29).
 
 .. list-table:: Arrival at the SDC view's reference pin
    :header-rows: 1
@@ -1555,17 +1556,24 @@ Spare cells
    taken from another release.
 
 
-Release 4.0, the wide-memory derivative
+Release 4.1, the wide-memory derivative
 =======================================
 
-Release 4.0 is release 3.0's function, clock and strip with three ``fakeram7_256x256`` SRAMs in
+Release 4.1 is release 3.0's function, clock and strip with three ``fakeram7_256x256`` SRAMs in
 place of the ten narrower ones. It drops into release 3.0's place: the die, the core, every pin and
 every supply strap are release 3.0's, and the sign-off configuration freezes the pins and their
 order against release 3.0's final DEF. ``make wide`` builds it in ``build/wide`` and
 ``make wide-views`` writes its hand-off views to ``build/wide/views``. The figures of this section
-come from its layout and sign-off, run R26. Its reports are bit for bit release 3.0's, but a replay
-takes two cycles a token, so a report comes up to 138 cycles later and a slot stays occupied longer
-(Conchos-PCD interface specification, section Release 4.0 timing).
+come from its layout and sign-off, run R29, which gave SIGNOFF PASS with +32.7 ps of setup (func
+SS) and +7.2 ps of hold (FF). Release 4.1 replaces release 4.0, which was never signed off.
+
+Each token of a replay takes two cycles. Timing recovery runs at full rate with a token in every
+other stage, so the Gardner recursion is 10 clk_smp cycles as in the other releases, now five NCO
+updates. A report comes later than in release 3.0, 798 cycles after the last beat of a pulse of 64
+chips against 671, and the pulse's slot stays occupied until 271 cycles after that beat against
+144. The shorter loop moves the measured period by one step of 1/128 sample on 9 of the testbench's
+124 case pulses, and every other report field is release 3.0's (Conchos-PCD interface
+specification, section Release 4.1 timing).
 
 .. list-table:: Releases, strips and macros
    :header-rows: 1
@@ -1580,14 +1588,14 @@ takes two cycles a token, so a report comes up to 138 cycles later and a slot st
    * - 3.0
      - derivative strip, 292.032 x 88.560 um
      - 8 ``fakeram_256x64``, 2 ``fakeram_256x128``
-   * - 4.0
+   * - 4.1
      - derivative strip, 292.032 x 88.560 um
      - 3 ``fakeram7_256x256``
 
 Macros
 ------
 
-.. list-table:: Macros of release 4.0
+.. list-table:: Macros of release 4.1
    :header-rows: 1
    :widths: 34 22 14 30
 
@@ -1617,25 +1625,26 @@ timing view is typical only, so its paths are estimates with a 10% derate.
 Pins
 ----
 
-Every pin stands where release 3.0's does (section Release 3.0, Outline and pins), and R26's
+Every pin stands where release 3.0's does (section Release 3.0, Outline and pins), and R29's
 sign-off holds the pins and their order to release 3.0's final DEF. At placement every port but
 the clocks reaches only cells within 10 um of its pin, or of the keep-out edge under it, where the
-repairs left release 3.0 with up to 21.4 fF on ``scan_mode`` and 19.6 fF on ``scan_in[3]``. The north pins that stand over a capture SRAM
-reach their first cell beside the macro, 12 to 19.5 um away, and they are the only inputs with more
-than 2 fF (run R26, SS, from the Liberty models' pin capacitance):
+repairs left release 3.0 with up to 21.4 fF on ``scan_mode`` and 19.6 fF on ``scan_in[3]``. The
+north pins that stand over a capture SRAM reach their first cell beside the macro, over 6 to 19 um
+of wire. Fifteen of them and ``clk_smp`` are the only inputs with more than 2 fF (run R29, SS, from
+the Liberty models' pin capacitance):
 
-   ``s_axis_tvalid`` 5.15, ``s_axis_tlast`` 4.81, ``s_axis_tdata[8]`` 2.72, ``s_axis_tdata[44]``
-   2.52, ``s_axis_tdata[59]`` 2.40, ``s_axis_tdata[22]`` 2.29, ``s_axis_tdata[57]`` 2.23,
-   ``s_axis_tdata[46]`` 2.19, ``s_axis_tdata[15]`` 2.19, ``s_axis_tdata[10]`` 2.10,
-   ``s_axis_tdata[51]`` 2.06, ``s_axis_tdata[5]`` 2.05, ``s_axis_tdata[16]`` 2.05,
-   ``s_axis_tdata[33]`` 2.02, ``s_axis_tdata[21]`` 2.01 and ``clk_smp`` 2.00 fF.
+   ``s_axis_tvalid`` 4.83, ``s_axis_tlast`` 4.33, ``s_axis_tdata[8]`` 2.38, ``s_axis_tdata[42]``
+   2.37, ``s_axis_tdata[27]`` 2.36, ``s_axis_tdata[61]`` 2.36, ``s_axis_tdata[15]`` 2.30,
+   ``s_axis_tdata[38]`` 2.24, ``s_axis_tdata[21]`` 2.20, ``s_axis_tdata[62]`` 2.16,
+   ``s_axis_tdata[44]`` 2.13, ``s_axis_tdata[63]`` 2.13, ``s_axis_tdata[12]`` 2.06,
+   ``s_axis_tdata[10]`` 2.03, ``s_axis_tdata[59]`` 2.02 and ``clk_smp`` 2.07 fF.
 
 Every other input is below 2 fF, ``scan_mode`` and ``scan_en`` included. ``s_axis_tvalid`` and
-``s_axis_tlast`` stand over the middle of ``u_buf_s1`` and reach their first cells 19.5 um away,
-and no cell can stand closer, since the macro fills the core's height under them. The models are
-aligned to the block for the interface's driver at these pins as at every other (section Liberty
-models), and a different chip driver there moves their hold and setup by far less than at release
-3.0's long wires.
+``s_axis_tlast`` stand over the middle of ``u_buf_s1`` and reach their first cells over 19 um of
+wire, and no cell can stand closer, since the macro fills the core's height under them. The models
+are aligned to the block for the interface's driver at these pins as at every other (section
+Liberty models), and a different chip driver there moves their hold and setup by far less than at
+release 3.0's long wires.
 
 Supply pins and feed
 --------------------
@@ -1643,44 +1652,74 @@ Supply pins and feed
 The M7 supply straps are release 3.0's (27 a net, VSS at x = 4.160 + 10.8 k and VDD at 5.248 + 10.8
 k, y = 2.151 to 86.409), so the assumed chip M8 straps feed the block at the same 54 points a net
 (section Release 3.0, Supply pins and feed), which ``make wide-power-sources`` writes into the
-sign-off configuration. Each 256x256 gets its macro grid on M5 at release 3.0's 2.16 um pitch. The
-grid puts an M5 strap pair just inside every end of the M1 and M2 rails, so no rail runs more than
-0.31 um past a via stack of its own net, and the grid step reports no via it could not place.
+sign-off configuration. Each 256x256 gets its macro grid on M5 at release 3.0's 2.16 um pitch.
 
-R26's sign-off fed the static IR-drop check at these 54 points a net and loaded each 256x256 with
-the limits' 6.4 mW plus its view's own power on the workload. The block draws 21.91 mW at TT, 20.20
-mW of it in the three SRAMs and 0.45 mW of leakage, against release 3.0's 23.68 mW, since the three
-views add 1.01 mW to the limits' 19.2 mW where the ten added 2.81 mW. The worst drop of both nets
+The grid puts an M5 strap pair just inside every end of the M1 and M2 rails. The rows stop four
+sites (0.216 um) short of each keep-out, and every rail of either net is then trimmed to 0.108 um
+past the strap of its own last via stack, the inner net's rails included. At the core's east edge
+the rows keep their length, and the rails there run up to 0.216 um past the core, inside its
+2.16 um margin. R29's floorplan step reports all 3,756 rail ends within 0.118 um of a via stack of
+their own net, every row on rails of both nets and no via left out.
+
+R29's sign-off fed the static IR-drop check at these 54 points a net and loaded each 256x256 with
+the limits' 6.4 mW plus its view's own power on the workload. The block draws 21.92 mW at TT, 20.20
+mW of it in the three SRAMs and 0.44 mW of leakage, against release 3.0's 23.68 mW, since the three
+views add 1.00 mW to the limits' 19.2 mW where the ten added 2.81 mW. The worst drop of both nets
 lies on ``u_cap.u_buf_s0.u_ram`` at (18.785, 44.304), the macro at the west end: 0.52% (3.64 mV) on
-VDD and 0.47% (3.3 mV) on VSS, against 0.58% and 0.37% for release 3.0.
+VDD and 0.47% (3.29 mV) on VSS, against 0.58% and 0.37% for release 3.0.
 
 Views and what the chip must change
 -----------------------------------
 
 The views are written with the same rules as the other releases' (section Hand-off views), and
 both modes' models pass the check of section Model against block at every corner, with at most
-0.2 ps of optimism (R26).
+0.2 ps of optimism (R29).
 
 Clock latency
-   R26's clock report gives clk_smp in func mode 215.3 to 279.7 ps at SS with 53.1 ps of skew and
-   133.3 to 173.8 ps at FF with 33.7 ps, against release 3.0's 216.0 to 276.5 ps (49.3 ps) and
-   133.9 to 172.9 ps (32.4 ps). clk_reg reaches its sinks in 134.4 to 162.5 ps at SS and 86.7 to
-   104.7 ps at FF. The budgets count from the SDC views' reference pins, which the clock reaches in
-   225.4 to 263.7 ps at SS (clk_smp), 136.6 to 160.1 ps (clk_reg) and 274.4 to 321.0 ps (scan_clk,
-   shift mode).
+   R29's clock report gives clk_smp in func mode 211.2 to 277.2 ps at SS with 54.3 ps of skew and
+   130.5 to 174.0 ps at FF with 36.6 ps, against release 3.0's 216.0 to 276.5 ps (49.3 ps) and
+   133.9 to 172.9 ps (32.4 ps). clk_reg reaches its sinks in 131.7 to 163.2 ps at SS and 85.1 to
+   104.1 ps at FF. The budgets count from the SDC views' reference pins,
+   ``u_cor.length_q[179][3]$_DFFE_PP_/CLK`` (clk_smp), ``u_ctl.threshold_q[5][14]$_DFFE_PP_/CLK``
+   (clk_reg) and ``u_cor.length_q[138][4]$_DFFE_PP_/CLK`` (scan_clk, shift mode). The table gives
+   their arrival from the clock edge at the input of the interface's ``BUFx4_ASAP7_75t_L`` on the
+   clock port, as in section Liberty models. Sign-off puts every clk_smp port register within
+   10.4 ps of the mean clk_smp arrival at SS (238.2 ps).
+
+   .. list-table:: Arrival at the SDC view's reference pin, release 4.1 (run R29, early to late, ps)
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - Clock
+        - SS
+        - TT
+        - FF
+      * - clk_smp
+        - 218.7 to 256.9
+        - 167.7 to 195.9
+        - 140.6 to 163.6
+      * - clk_reg
+        - 136.3 to 159.9
+        - 104.8 to 122.3
+        - 87.8 to 102.1
+      * - scan_clk
+        - 269.8 to 313.9
+        - 207.0 to 239.8
+        - 173.6 to 200.2
 
 Scan chains
-   The chains are stitched on the derivative's placement: 15 chains of 581 or 582 flops on the
-   clk_smp trunk (chains 0, 2, 4, 5, 7, 9, 10, 12 and 14 inverting) and the 782-flop clk_reg chain,
-   so the exit procedure's last load needs at least 782 shifts as before. The six flops that it
-   must clear stand at chain 10 places 372 and 373 (``u_ctl.u_rst_smp``), chain 10 place 430
-   (``u_rpt.filled_q[0]``), chain 15 places 128 and 129 (``u_ctl.u_rst_reg``) and chain 15 place
-   512 (``u_ctl.ack_q``). The chip's patterns come from the derivative's own chain list
-   (``conchos_pcd_scan_chains.txt`` in ``build/wide/views``).
+   The chains are stitched on the derivative's placement: 15 chains of 555 flops on the clk_smp
+   trunk, all of them inverting, and the 782-flop clk_reg chain, so the exit procedure's last load
+   needs at least 782 shifts as before. The six flops that it must clear stand at chain 9 places
+   146 and 147 (``u_ctl.u_rst_smp``), chain 9 place 222 (``u_rpt.filled_q[0]``), chain 15 places
+   128 and 129 (``u_ctl.u_rst_reg``) and chain 15 place 524 (``u_ctl.ack_q``). The chip's patterns
+   come from the derivative's own chain list (``conchos_pcd_scan_chains.txt`` in
+   ``build/wide/views``). ``make wide-scan-shift`` passed on R29's final netlist, every chain and
+   the exit procedure included.
 
 Spare cells
-   The derivative has 14 spare groups (98 cells) in its five regions, which a metal-only change picks by query from
-   ``build/wide/place/spares.txt``.
+   The derivative has 14 spare groups (98 cells), 5 in cor, 3 in cap and 2 each in trec, slc and
+   rpt, which a metal-only change picks by query from ``build/wide/place/spares.txt``.
 
 
 Open items
@@ -1788,28 +1827,42 @@ Open items
   them was not tried.
 * The grade's and release 3.0's scan chains are stitched on their own placements, so the chip's
   patterns and the exit procedure's last load must come from each release's own chain list.
-* Release 4.0 replays each token in two cycles, so its Gardner recursion of ten NCO updates takes
-  20 clk_smp cycles, against the specification's 10. The reports are release 3.0's bit for bit,
-  and the loop counts updates, not cycles, but the figure is a written deviation (plan, section The
-  wide-memory derivative), since one 256-bit row a read cannot give one window a cycle (run R24).
-* Release 4.0's sign-off is open, not passed. The locked testbench's backpressure and random runs
-  compare report edges and drops with schedules in ``tests/cases`` that the model computed for
-  release 3.0's timing, so on release 4.0 they fail there, and with them gate simulation, coverage
-  and mutants, which need every run to pass (``tb/pending``, run R26). The same testbench passes
-  both runs on release 4.0's own case sets (``make wide-schedules``), and the mutation variant
-  measures coverage and mutants without them (``make wide-mutation``). On the locked testbench
-  alone, that variant's second draw of mutants (``--seed 2``) catches 25 of 30, one under the 26
-  that bind at a release, and the traffic bench of ``tests/wide``, which counts only outside a
-  release, brings it to 27.
-* Release 4.0 keeps the register port's library row layout in its one library SRAM (symbol r mod
+* Release 4.1 keeps the register port's library row layout in its one library SRAM (symbol r mod
   64 of 64 codes a row), not one code per row, since that would change the correlator's passes and
   turn a row write into 64 read-modify-write cycles, both seen at the ports (plan, section Code
   library).
-* Release 4.0's guided placement leaves 177 of timing recovery's 1,151 flops west of its region,
-  374 of the slicer's 1,660 in the correlator's and 390 of the correlator's in the report region
-  (R25, R26). Its rails end within 0.31 um of a via stack of their own net, but the inner net of
-  each strap pair still runs about 0.3 um past its strap, since the grid cuts both nets' rails at
-  the same x.
-* Release 4.0's sign-off freezes the pins and their order against release 3.0, not the outline,
+* Release 4.1's reports are not release 3.0's bit for bit. On 9 of the testbench's 124 case pulses
+  the measured period differs in its last bit (1/128 sample), because the shorter loop ends its
+  integrator on a slightly different value. This is by design, and the code, peak, chip count and
+  flags are the same on all 124 (run R28).
+* On the workload only the ``loop_latency`` assertion sees one more loop stage. A copy of the RTL
+  with one more register between the error product and the filter gives the same workload reports
+  as the design, and ``make wide-loop-control`` passes because the copy fails on that assertion
+  (run R28). The reports alone do not hold the recursion to 10 cycles, so the assertion must stay.
+* Release 4.1's guided placement leaves 15 of timing recovery's 755 flops west of its region and
+  573 of the correlator's 3,245 in the report region (R29). It also leaves 353 of the slicer's 1,660
+  flops in the correlator's region: 246 of the 256 flops of the quantizer table
+  (``u_slc.thresholds_q``) and 102 of the 256 cosine flops of the two chip buffers, which load from
+  the capture unit's slot records (755 of the 828 ``u_cap.record_config_q`` flops stand east of
+  ``u_lib``), and 3 comparator results and 2 bits of the phase step. They stay there. In a trial of
+  R29's flow on release 4.0's netlist that held them in the slicer's region after timing-driven
+  placement, the layout routed clean, but 1,160 nets crossed ``u_lib`` against 390 with the guided
+  placement, and the global route had 8,374 gcell edges over the adjusted capacity against 1
+  (run R29).
+* At the core's east edge the M1 and M2 rails, and the M5 strap pair there with the M6 straps that
+  end on it, run up to 0.216 um past the core, because the rows there keep their length (section
+  Release 4.1, Supply pins and feed). They stay inside the core margin and under the LEF's
+  obstruction of M1 to M7.
+* The derivative's coverage and mutants run in ``make signoff`` only, not in CI, where they would
+  add about 6 minutes. CI runs its lock, design and bench checks, its placement, equivalence and
+  early sign-off, and its own controls. In R29 they gave 99.4% of lines, 99.1% of branches and 29
+  of 30 mutants (20 of 20 in the control logic), and the one survivor is the Farrow product bit of
+  the default draw named above.
+* Release 4.1 has little hold margin at FF. R29's sign-off reads +7.2 ps in both modes, on a scan
+  path between two correlator groups (``u_cor.g_group[0].u_group.symbols_q[1]`` to the scan input
+  of ``u_cor.g_group[1].u_group.symbols_q[14]``), and the flow's own extraction reads +7.3 ps, just
+  over the ECO stage's 7 ps margin, so the ECO stage changed nothing. A later change to the layout
+  can take it under that margin, and the ECO stage then repairs it.
+* Release 4.1's sign-off freezes the pins and their order against release 3.0, not the outline,
   which the frozen table takes with the rows' extent. The die is held by the limits' die area and
   the floorplan check.

@@ -33,7 +33,8 @@ units that read most of them. The table copies feed the 16 comparators, which th
 them, so only ``step_q`` (16 bits) travels east and ``hit_q`` (16 bits) back. The cosine copies feed
 only the correlator's ``u_cor.cosines_q``. In R29's placement 353 slicer flops stand there: 246 table
 copies, 102 cosine copies, 3 ``hit_q`` and 2 ``step_q``. We tried three ways of moving them into the
-slicer's region at placement, on the same floorplan:
+slicer's region at placement, on release 4.0's netlist with the new grid (a worktree of its own,
+where the guided placement left 377 there):
 
 .. code-block:: text
 
@@ -44,8 +45,8 @@ slicer's region at placement, on the same floorplan:
    clamped into the region after placing +13.2   22/1638/0                1,273              50,592 tracks
 
 Taken to GDS, the clamped variant routed clean but with 8,374 gcell edges over the adjusted
-capacity against 1, 1,160 nets across ``u_lib`` against 390, and 1,181 more cells. The flops stay
-where their loads are.
+capacity against 1 for the guided one, 1,160 nets across ``u_lib`` against 390, and 1,181 more
+cells. The flops stay where their loads are.
 
 Sign-off
 --------
