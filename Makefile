@@ -11,7 +11,7 @@ SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
 # Release 1.0 to GDS, release 1.1 from its final database, release 2.0 (the 1.0 GHz grade),
-# release 3.0 (the compact derivative) and release 4.0 (the wide-memory derivative)
+# release 3.0 (the compact derivative) and release 4.1 (the wide-memory derivative)
 .DEFAULT_GOAL := all
 .PHONY: all
 all: gds release11 grade1g compact wide

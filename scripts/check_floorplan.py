@@ -29,7 +29,7 @@ EAST = [r"clk_reg", r"rst_reg_n", r"rst_smp_n", r"reg_\w+(\[\d+\])?", r"scan_clk
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Macro plans by the build's SRAM masters: the ten narrow SRAMs of releases 1.0 to 3.0 in capture
-# columns and a library pair, or release 4.0's three 256x256, one per slot and one for the library
+# columns and a library pair, or release 4.1's three 256x256, one per slot and one for the library
 PLANS = {
     ("fakeram_256x128", "fakeram_256x64"): {
         "name": "columns", "count": 10, "capture": r"u_buf_s[01]_p[01]_h[01]",
@@ -465,7 +465,7 @@ def check_pins(layout, config, sizes):
             wrong.append(f"{name} on the {side} side, not {wanted}")
         else:
             counts[side] += 1
-            # Release 4.0 keeps release 3.0's pins, and its narrower capture region leaves the
+            # Release 4.1 keeps release 3.0's pins, and its narrower capture region leaves the
             # upper data pins to the east. The sign-off holds them to release 3.0's places instead.
             if side == "north" and name != "pulse_present" and PLAN["name"] != "wide" \
                     and not (cx0 <= x <= capture_end):

@@ -1,4 +1,4 @@
-# Release 4.0, the wide-memory derivative: release 3.0 with three 256x256 SRAMs in place of the
+# Release 4.1, the wide-memory derivative: release 3.0 with three 256x256 SRAMs in place of the
 # ten narrower ones. It takes release 3.0's settings and changes only these.
 
 include compact/config.mk

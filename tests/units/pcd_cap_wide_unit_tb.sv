@@ -1,4 +1,4 @@
-// Unit test of release 4.0's pcd_cap, run in step with release 3.0's
+// Unit test of release 4.1's pcd_cap, run in step with release 3.0's
 
 module pcd_cap_wide_unit_tb;
 

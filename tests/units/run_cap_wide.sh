@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit test of release 4.0's pcd_cap, in step with release 3.0's
+# Unit test of release 4.1's pcd_cap, in step with release 3.0's
 # Usage, from the repository root: make units-cap-wide, or with UNIT_SIM set,
 # tests/units/run_cap_wide.sh RTL_DIR [REFERENCE_RTL_DIR]
 set -u

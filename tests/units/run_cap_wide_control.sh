@@ -1,5 +1,5 @@
 #!/bin/sh
-# Control of the release 4.0 capture bench: it must fail on each mutant copy of pcd_cap below, with
+# Control of the release 4.1 capture bench: it must fail on each mutant copy of pcd_cap below, with
 # the fault that the mutant is meant to show.
 # Usage, from the repository root: make units-cap-wide-control, or with UNIT_SIM set,
 # tests/units/run_cap_wide_control.sh RTL_DIR [REFERENCE_RTL_DIR]
