@@ -249,3 +249,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 2 gcell edges over the adjusted capacity (2 after repair)
      - 0 (router and deck, beyond the stock classes)
      - 7,880 cells, 8,379 macros, 54,755 placed cells
+   * - `R30 <r30-release.rst>`_
+     - release 4.1 with releases 1.0 to 3.0 from a clean checkout, ``--release``: SIGNOFF PASS on all five configurations, 45 of 45 entries pass, every final DEF as signed off
+     - as R29, R19, R14 and R10
+     - 0
+     - as R29, R19, R14 and R10
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R29, R19, R14 and R10
