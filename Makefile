@@ -11,10 +11,11 @@ SHIFT_SDC = constraints/shift.sdc
 RTL_DIR = rtl
 
 # Release 1.0 to GDS, release 1.1 from its final database, release 2.0 (the 1.0 GHz grade),
-# release 3.0 (the compact derivative) and release 4.1 (the wide-memory derivative)
+# release 3.0 (the compact derivative), release 4.1 (the wide-memory derivative) and release 5.0
+# (the 64-lane derivative)
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds release11 grade1g compact wide
+all: gds release11 grade1g compact wide lanes64
 
 # GRADE=1g builds the 1.0 GHz grade under build/grade1g and GRADE=compact the derivative under
 # build/compact, each with its own settings. Empty, it builds the 937.5 MHz releases.
@@ -28,6 +29,9 @@ include compact/config.mk
 endif
 ifeq ($(GRADE),wide)
 include wide/config.mk
+endif
+ifeq ($(GRADE),lanes64)
+include lanes64/config.mk
 endif
 include tools/flow.mk
 include tools/synth.mk
@@ -437,3 +441,4 @@ include grade1g/grade.mk
 include compact/compact.mk
 include wide/wide.mk
 include wide/verif.mk
+include lanes64/lanes64.mk

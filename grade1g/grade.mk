@@ -21,7 +21,7 @@ grade1g-%: grade1g-design
 ifndef R11_VIEWS_INNER
 views: grade1g-views
 endif
-else ifneq ($(GRADE),wide)
+else ifneq ($(filter 1g compact,$(GRADE)),)
 
 # The grade's design file: release 1.1's, with the grade's clock
 .PHONY: grade-design

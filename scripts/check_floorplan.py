@@ -14,10 +14,11 @@ CORE_HEIGHT_MIN = 84.24
 TOP_LAYER = "M7"
 CHAINS = 16
 
-# Outline targets of the analyzer's two strips: release 1.0's slot (exactly 4:1) and the compact
-# derivative's shorter strip (die in um)
+# Outline targets of the analyzer's two strips: release 1.0's slot (exactly 4:1), the same slot
+# with the 64-lane netlist, and the compact derivative's shorter strip (die in um)
 STRIPS = {
     "slot": {"utilization": 53.0, "aspect": 4, "die": None},
+    "slot64": {"utilization": 58.0, "aspect": 4, "die": None},
     "compact": {"utilization": 65.0, "aspect": None, "die": (292.032, 88.560)},
 }
 STRIP = STRIPS["slot"]

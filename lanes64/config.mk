@@ -1,0 +1,52 @@
+# Release 5.0, the 64-lane derivative: release 1.1's function with the correlator at 64 lanes, at
+# 937.5 MHz in release 1.0's slot with its pins and ten SRAMs. Settings that differ from
+# flow/config.mk.
+
+BUILD = build/lanes64
+SETTINGS_FILES = flow/config.mk lanes64/config.mk
+LANES = 64
+
+# Folders
+# An outer make passes its own folders on the command line to every make below it, so the
+# derivative's stage folders are held here against them.
+override FLOORPLAN_DIR = $(BUILD)/floorplan
+override PLACE_DIR = $(BUILD)/place
+override CTS_DIR = $(BUILD)/cts
+override ROUTE_DIR = $(BUILD)/route
+override ECO_DIR = $(BUILD)/eco
+override FINAL_DIR = $(BUILD)/final
+override VIEWS_DIR = $(BUILD)/views
+
+# Sources
+DESIGN_JSON = $(BUILD)/design.json
+R11_SOURCE_DIR = build/release11/src
+LANES_SOURCE_DIR = $(BUILD)/src
+LANES_CASE_FOLDER = tests/cases/lanes64
+RTL_DIR = $(LANES_SOURCE_DIR)/rtl
+SYNTH_DIR = $(BUILD)/synth
+# The outer make exports release 1.0's netlist, which the derivative's own make must not take
+NETLIST = $(BUILD)/synth/$(DESIGN).v
+
+# Floorplan
+# The slot's pins and pin order are release 1.0's, copied from its floorplan
+PIN_DEF = build/floorplan/$(DESIGN).def
+STRIP = slot64
+# The outline is the slot's, held by DIE_HEIGHT and CORE_MARGIN, and the 64-lane netlist fills
+# 57.7% of its core with the macros. The floorplan check holds the placed design to this figure.
+CORE_UTILIZATION = 58
+# Region edges (um) on the 351 um scale of flow/config.mk. Capture ends at its SRAM columns and the
+# report region keeps release 1.0's edge at the report pins. Timing recovery, slicer and
+# correlator share the rows between them at one density (47.9%), after the library pair's
+# keep-out, by the cell area of each unit's label at the first placement (973, 1,358 and
+# 4,471 um2).
+REGION_EDGES = 0 120 147.1 180.8 330 351
+
+# Checks
+SIGNOFF_CONFIG = signoff/conchos_pcd_lanes64.toml
+README_PICTURE = runs/layout_lanes64.png
+# Both handshakes are watched in the scan shift, as on release 1.1.
+SCAN_PLUSARGS = +handshakes
+
+# Placement
+PLACE_FENCES = trec slc
+PORT_BUFFER_REACH = 10
