@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Case set reports and schedules of release 3.0 (tests/cases) against release 4.1 (tests/cases/wide)."""
+"""Case set reports and schedules of release 3.0 (tests/cases) against release 4.1 (tests/cases/wide), or
+of release 1.1 against release 5.0 (tests/cases/lanes64)."""
 
 import argparse
 import os
@@ -52,7 +53,8 @@ def read_set(folder, name):
 def read_schedule(folder, name):
     lines = read_hex(folder, f"{name}_schedule.hex")
     count = lines[0] >> 96
-    return [{"pulse": (line >> 2) & 0x3FFF, "dropped": line & 1, "shown": (line >> 64) & 0xFFFFFFFF}
+    return [{"start": line >> 96, "pulse": (line >> 2) & 0x3FFF, "dropped": line & 1,
+             "shown": (line >> 64) & 0xFFFFFFFF, "taken": (line >> 32) & 0xFFFFFFFF}
             for line in lines[1:1 + count]]
 
 
@@ -71,12 +73,53 @@ def schedule_text(narrow, wide, name):
     return text
 
 
+def lane_cause(old, new, previous_taken, chips):
+    """Why a scheduled pulse's report moves between 32 and 64 lanes.
+
+    At 64 lanes the correlator makes four passes instead of eight, so a pulse of N chips is known
+    4(N-1) edges sooner. A report that shows exactly when the report ahead of it is taken waited in
+    the FIFO, and one that moves further began sooner because an earlier pulse left sooner.
+    """
+    if old["dropped"] != new["dropped"]:
+        return "dropped at 32 lanes only" if old["dropped"] else "dropped at 64 lanes only"
+    shift = new["shown"] - old["shown"]
+    saved = 4 * (chips - 1)
+    if new["shown"] == previous_taken and shift > -saved:
+        return "waited in the FIFO for the report ahead"
+    if shift == -saved:
+        return "correlation 4(N-1) edges shorter"
+    if shift < -saved:
+        return "correlation shorter and began sooner"
+    return "unexplained"
+
+
+def lane_schedule_rows(narrow, other, name, chips):
+    """Every scheduled pulse whose drop or report edges differ, with its cause."""
+    before = read_schedule(narrow, name)
+    after = read_schedule(other, name)
+    if [send["pulse"] for send in before] != [send["pulse"] for send in after]:
+        sys.exit(f"compare_releases: the {name} schedules send different pulses")
+    rows = []
+    previous_taken = None
+    for number, (old, new) in enumerate(zip(before, after)):
+        if old != new:
+            rows.append((name, number, new["pulse"], chips[new["pulse"]], old, new,
+                         lane_cause(old, new, previous_taken, chips[new["pulse"]])))
+        if not new["dropped"]:
+            previous_taken = new["taken"]
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--narrow", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--wide", default=os.path.join(ROOT, "tests", "cases", "wide"))
+    parser.add_argument("--lanes64", nargs="?", const=os.path.join(ROOT, "tests", "cases", "lanes64"),
+                        help="compare with release 5.0's folder instead of release 4.1's")
     parser.add_argument("--all", action="store_true", help="list every pulse, not only those that differ")
     arguments = parser.parse_args()
+    compared = arguments.lanes64 or arguments.wide
+    releases = ("1.1", "5.0") if arguments.lanes64 else ("3.0", "4.1")
 
     # Labels only, which both timings share
     labels = {name: [pulse["label"] for pulse in build(model.NARROW_TIMING).pulses]
@@ -85,10 +128,12 @@ def main():
     summary = []
     listed = []
     notes = []
+    moved = []
+    differing = 0
     for name in gen_cases.BUILDERS:
         before, own = read_set(arguments.narrow, name)
-        after, own_wide = read_set(arguments.wide, name)
-        if own != own_wide or len(own) != len(labels[name]):
+        after, own_other = read_set(compared, name)
+        if own != own_other or len(own) != len(labels[name]):
             sys.exit(f"compare_releases: {name} does not hold the same pulses in both releases")
 
         same = dict.fromkeys(FIELDS, 0)
@@ -99,6 +144,7 @@ def main():
             new = decode(after[number][config])
             for field in FIELDS:
                 same[field] += old[field] == new[field]
+            differing += old != new
             if arguments.all or old != new:
                 listed.append((name, number, labels[name][number], old, new))
             for other in range(len(before[number])):
@@ -110,15 +156,19 @@ def main():
             notes.append(f"{name}: {other_changes} of {others} reports under another configuration differ")
         for kind in ("config", "library", "lengths", "beats"):
             file_name = f"{name}_{kind}.hex"
-            if read_hex(arguments.narrow, file_name) != read_hex(arguments.wide, file_name):
+            if read_hex(arguments.narrow, file_name) != read_hex(compared, file_name):
                 notes.append(f"{name}: the {kind} file differs")
         schedule = "-"
         if os.path.exists(os.path.join(arguments.narrow, f"{name}_schedule.hex")):
-            schedule = schedule_text(arguments.narrow, arguments.wide, name)
+            schedule = schedule_text(arguments.narrow, compared, name)
+            if arguments.lanes64:
+                chips = [decode(before[number][config])["chips"] for number, config in enumerate(own)]
+                moved += lane_schedule_rows(arguments.narrow, compared, name, chips)
         summary.append([name, len(own)] + [same[field] for field in FIELDS] + [schedule])
 
     # Summary
-    print("Case pulses with the same report field in releases 3.0 and 4.1, under their own configurations")
+    print(f"Case pulses with the same report field in releases {releases[0]} and {releases[1]}, "
+          "under their own configurations")
     print()
     print(f"{'set':9} {'pulses':>6} {'code':>6} {'peak':>6} {'chips':>6} {'period':>6} {'flags':>6}  schedule")
     for row in summary:
@@ -144,10 +194,36 @@ def main():
         print(f"{name:9} {number:5}  {label[:40]:40} {pair('code'):>8} {pair('peak'):>11} {pair('chips'):>7} "
               f"{pair('period', samples):>18}  {pair('flags', flag_text)}")
 
+    # Scheduled pulses
+    if arguments.lanes64:
+        print()
+        print(f"Scheduled pulses whose drop or report edges differ (release {releases[0]} -> {releases[1]})")
+        print()
+        print(f"{'set':9} {'send':>4} {'pulse':>5} {'chips':>5} {'start':>6} {'shown':>13} {'taken':>13} "
+              f"{'shift':>6}  cause")
+
+        def edges(field, old, new):
+            def text(send):
+                return "drop" if send["dropped"] else str(send[field])
+            return text(old) if old == new else f"{text(old)}->{text(new)}"
+
+        for name, number, pulse, chips, old, new, cause in moved:
+            shift = "-" if old["dropped"] or new["dropped"] else f"{new['shown'] - old['shown']:+}"
+            print(f"{name:9} {number:4} {pulse:5} {chips:5} {new['start']:6} {edges('shown', old, new):>13} "
+                  f"{edges('taken', old, new):>13} {shift:>6}  {cause}")
+        print()
+        causes = {}
+        for row in moved:
+            causes[row[-1]] = causes.get(row[-1], 0) + 1
+        print("causes: " + ", ".join(f"{cause} {count}" for cause, count in sorted(causes.items())))
+
     print()
     for note in notes:
         print(note)
     print(f"code identity differs on {totals[0] - totals[1]} of {totals[0]} pulses")
+    if arguments.lanes64:
+        print(f"reports differ in some field on {differing} of {totals[0]} pulses, "
+              f"scheduled pulses differ on {len(moved)}")
     return 0
 
 

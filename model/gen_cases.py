@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench case sets in tests/cases, and release 4.1's in tests/cases/wide, from the
-reference model."""
+"""Writes the testbench case sets in tests/cases, release 4.1's in tests/cases/wide and release 5.0's
+in tests/cases/lanes64, from the reference model."""
 
 import argparse
 import math
@@ -14,13 +14,15 @@ import pcd_model as model  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 WIDE_CASES = os.path.join(CASES, "wide")
+LANES64_CASES = os.path.join(CASES, "lanes64")
 AMPLITUDE = 8000
 
 
 class CaseSet:
-    def __init__(self, name, timing, distinct=False):
+    def __init__(self, name, timing, lanes=32, distinct=False):
         self.name = name
         self.timing = timing
+        self.lanes = lanes
         self.distinct = distinct
         self.configs = []
         self.library = model.Library()
@@ -44,8 +46,8 @@ class CaseSet:
         for pulse in self.pulses:
             row = []
             for config in self.configs:
-                row.append(model.demodulate_pulse(pulse["beats"], pulse["tlast"], config,
-                                                  self.library, self.library.lengths, timing=self.timing))
+                row.append(model.demodulate_pulse(pulse["beats"], pulse["tlast"], config, self.library,
+                                                  self.library.lengths, lanes=self.lanes, timing=self.timing))
             reports.append(row)
         return reports
 
@@ -97,8 +99,8 @@ class Schedule:
     """Pulses at fixed edges and a fixed rpt_ready pattern, with the drops and report edges that
     the model's slot occupancy predicts for them.
 
-    Edges count from the section's origin, the edge 0 of model.occupancy, and the replay timing is
-    the case set's.
+    Edges count from the section's origin, the edge 0 of model.occupancy, and the replay timing and
+    lane count are the case set's.
     """
 
     def __init__(self, case):
@@ -136,7 +138,7 @@ class Schedule:
 
     def predict(self):
         self.ready = sorted(dict(self.ready).items())
-        model.occupancy(self.sends, self.ready, timing=self.timing)
+        model.occupancy(self.sends, self.ready, lanes=self.case.lanes, timing=self.timing)
 
     def lines(self):
         rows = [(len(self.sends) << 96) | (len(self.ready) << 64)]
@@ -185,8 +187,8 @@ def period_q7(samples):
 
 # workload
 
-def build_workload(timing):
-    case = CaseSet("workload", timing)
+def build_workload(timing, lanes=32):
+    case = CaseSet("workload", timing, lanes)
     rng = random.Random(1001)
     config = case.add_config(model.make_config(32, 8))
     period = case.configs[config].chip_period
@@ -214,8 +216,8 @@ def build_workload(timing):
 
 # codes
 
-def build_codes(timing):
-    case = CaseSet("codes", timing)
+def build_codes(timing, lanes=32):
+    case = CaseSet("codes", timing, lanes)
     rng = random.Random(1002)
     barker_fast = case.add_config(model.make_config(10, 2))
     barker_slow = case.add_config(model.make_config(16, 2))
@@ -286,8 +288,8 @@ def build_codes(timing):
 
 # configuration switching
 
-def build_config(timing):
-    case = CaseSet("config", timing, distinct=True)
+def build_config(timing, lanes=32):
+    case = CaseSet("config", timing, lanes, distinct=True)
     rng = random.Random(1003)
     binary = case.add_config(model.make_config(13, 2))
     octal = case.add_config(model.make_config(14, 8))
@@ -320,8 +322,8 @@ def build_config(timing):
 
 # random codes
 
-def build_random(timing):
-    case = CaseSet("random", timing)
+def build_random(timing, lanes=32):
+    case = CaseSet("random", timing, lanes)
     rng = random.Random(1004)
     taken = set()
     plans = []
@@ -414,8 +416,8 @@ def burst_schedule(case):
     for pulse, entry in enumerate(case.pulses):
         if not 8 <= len(entry["beats"]) <= 64 or not entry["tlast"]:
             continue
-        report = model.demodulate_pulse(entry["beats"], True, case.configs[entry["config"]],
-                                        case.library, case.library.lengths, timing=case.timing)
+        report = model.demodulate_pulse(entry["beats"], True, case.configs[entry["config"]], case.library,
+                                        case.library.lengths, lanes=case.lanes, timing=case.timing)
         if not report["no_match"] and (chosen is None or len(entry["beats"]) < len(case.pulses[chosen]["beats"])):
             chosen = pulse
     schedule = Schedule(case)
@@ -431,8 +433,8 @@ def burst_schedule(case):
 
 # capture corner cases
 
-def build_misc(timing):
-    case = CaseSet("misc", timing)
+def build_misc(timing, lanes=32):
+    case = CaseSet("misc", timing, lanes)
     rng = random.Random(1005)
     long_chips = case.add_config(model.make_config(37.5, 8))
     barker = case.add_config(model.make_config(16, 2))
@@ -519,8 +521,8 @@ def knife_config(beats, samples_per_chip, timing):
                         cosines=list(KNIFE_COSINES))
 
 
-def build_knife(timing):
-    case = CaseSet("knife", timing)
+def build_knife(timing, lanes=32):
+    case = CaseSet("knife", timing, lanes)
     rng = random.Random(1006)
 
     # At 8695, 9940 and 12420 the CORDIC's x lands just under a multiple of 2048, where an
@@ -560,28 +562,35 @@ def main():
     parser.add_argument("--list", action="store_true", help="print every expected report")
     parser.add_argument("--wide", action="store_true",
                         help="release 4.1's loop and replay timing, for tests/cases/wide or a build folder")
+    parser.add_argument("--lanes", type=int, default=32, choices=sorted(model.CORRELATOR_DRAIN),
+                        help="correlator lanes; 64 for release 5.0's sets in tests/cases/lanes64 or a build folder")
     arguments = parser.parse_args()
     for name in arguments.sets:
         if name not in BUILDERS:
             parser.error(f"unknown case set {name}")
 
-    # tests/cases holds release 3.0's sets, which the release 1.0 to 3.0 benches read, and
-    # tests/cases/wide release 4.1's.
+    # tests/cases holds release 3.0's sets, which the release 1.0 to 3.0 benches read,
+    # tests/cases/wide release 4.1's and tests/cases/lanes64 release 5.0's. Each takes only its own
+    # release's timing and lane count.
     out = os.path.realpath(arguments.out)
-    timing = model.NARROW_TIMING
-    if arguments.wide:
-        if out == os.path.realpath(CASES):
-            parser.error("--wide writes release 4.1's sets, which do not belong in tests/cases")
-        timing = model.WIDE_TIMING
-    elif out == os.path.realpath(WIDE_CASES):
-        parser.error("tests/cases/wide holds release 4.1's sets and needs --wide")
+    timing = model.WIDE_TIMING if arguments.wide else model.NARROW_TIMING
+    lanes = arguments.lanes
+    if out == os.path.realpath(CASES) and (arguments.wide or lanes != 32):
+        parser.error("tests/cases holds the sets of releases 1.0 to 3.0 (32 lanes), "
+                     "so --wide and --lanes 64 do not belong there")
+    if out == os.path.realpath(WIDE_CASES) and not (arguments.wide and lanes == 32):
+        parser.error("tests/cases/wide holds release 4.1's sets and needs --wide at 32 lanes")
+    if out == os.path.realpath(LANES64_CASES) and (arguments.wide or lanes != 64):
+        parser.error("tests/cases/lanes64 holds release 5.0's sets and needs --lanes 64 without --wide")
 
     failed = False
+    written = set()
     if not arguments.check:
         os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.sets or list(BUILDERS):
-        case = BUILDERS[name](timing)
+        case = BUILDERS[name](timing, lanes)
         files, problems, reports = case.files()
+        written |= set(files)
         for problem in problems:
             print("FAIL", problem)
             failed = True
@@ -613,6 +622,13 @@ def main():
         print(f"{name}: {len(case.pulses)} pulses, {len(case.configs)} configurations, "
               f"{sum(len(pulse['beats']) for pulse in case.pulses)} beats, "
               f"{len(problems)} unexpected reports{schedule}")
+
+    # A hex file that no set writes would be read by nobody, or left over from a hand copy.
+    if arguments.check and not arguments.sets:
+        stray = sorted(name for name in os.listdir(arguments.out) if name.endswith(".hex") and name not in written)
+        for name in stray:
+            print("FAIL", os.path.join(arguments.out, name), "is not written by the generator")
+            failed = True
     return 1 if failed else 0
 
 

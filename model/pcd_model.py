@@ -212,6 +212,20 @@ NARROW_TIMING = ReplayTiming(token_edges=1, end_present=11, active_end=12, loop_
 WIDE_TIMING = ReplayTiming(token_edges=2, end_present=11, active_end=12, loop_delay=5)
 
 
+# correlator timing of each lane count
+
+# Edges from the last row issue of the last pass to the edge at which the correlator holds its
+# result: address, SRAM, read register, group register and lanes, then the max tree's three stages.
+# The tree keeps three stages at either lane count, so both take 8. A register stage added in front
+# of the lane groups moves a lane count's entry by one.
+CORRELATOR_DRAIN = {32: 8, 64: 8}
+
+
+def correlator_edges(chips, lanes):
+    """Edges from the correlator's start to its result, for a pulse of at least two chips."""
+    return (LIBRARY_CODES // lanes) * (chips - 1) + CORRELATOR_DRAIN[lanes]
+
+
 # replay and timing recovery
 
 @dataclass
@@ -485,11 +499,13 @@ def occupancy(sends, ready, lanes=32, timing=NARROW_TIMING):
     pcd_cap, pcd_trec, pcd_slc, pcd_cor and pcd_rpt. timing gives the edges of a replay from its
     start edge and the END token's index (NARROW_TIMING for releases 1.0 to 3.0, WIDE_TIMING for
     release 4.1). The correlator makes 256/lanes passes of N-1 rows, one row a cycle, and knows its
-    result 8 edges after the last row. Each send gets dropped, valid_edge (the edge after which
-    rpt_valid first shows its report) and transfer_edge.
+    result CORRELATOR_DRAIN[lanes] edges after the last row (32 lanes for releases 1.0 to 4.1, 64
+    for release 5.0). Each send gets dropped, valid_edge (the edge after which rpt_valid first shows
+    its report) and transfer_edge.
     """
+    if lanes not in CORRELATOR_DRAIN:
+        raise ValueError(f"occupancy: no correlator timing for {lanes} lanes")
     free, filling, full, playing = range(4)
-    passes = LIBRARY_CODES // lanes
     present = {}
     beat_end = {}
     horizon = 0
@@ -623,7 +639,7 @@ def occupancy(sends, ready, lanes=32, timing=NARROW_TIMING):
                     rd_sel ^= 1
                 else:
                     state = "run"
-                    finish_edge = edge + passes * (sends[cor_send].chips - 1) + 8
+                    finish_edge = edge + correlator_edges(sends[cor_send].chips, lanes)
 
         # ungated registers: the detector and the gate enables
         pp_q, pp_last_q = int(pulse_present), pp_q
@@ -745,11 +761,12 @@ def selftest():
     expect("Frank 64 report, release 4.1", (wide["code"], wide["peak"], wide["chip_count"]), (77, 63 * 127, 64))
 
     # identification latency as the workload run measures it, from the edge of the last beat
-    for name, timing, latency in (("releases 1.0 to 3.0", NARROW_TIMING, 671),
-                                  ("release 4.1", WIDE_TIMING, 798)):
+    for name, timing, lanes, latency in (("releases 1.0 to 3.0", NARROW_TIMING, 32, 671),
+                                         ("release 4.1", WIDE_TIMING, 32, 798),
+                                         ("release 5.0", NARROW_TIMING, 64, 419)):
         end_token, chips = replay_shape(beats, frank_config, timing)
         send = Send(start=20, beats=len(beats), replay_edges=end_token, chips=chips)
-        occupancy([send], [(0, 1)], timing=timing)
+        occupancy([send], [(0, 1)], lanes=lanes, timing=timing)
         last_beat = send.start + send.beats - 1
         expect(f"latency of a 64-chip pulse, {name}", send.valid_edge + 1 - last_beat, latency)
 

@@ -20,8 +20,8 @@ endif
 # The derivative reads tests/cases/wide and releases 1.0 to 3.0 read tests/cases. Each control runs
 # one release's RTL on the other's folder. Every run must fail, with at least one error of the kind
 # that it is there to show and no error outside the kinds allowed. make wide-case-control and make
-# compact-case-control run them.
-ifneq ($(filter wide compact,$(GRADE)),)
+# compact-case-control run them. Release 5.0's controls in lanes64/verif.mk use the same macro.
+ifneq ($(filter wide compact lanes64,$(GRADE)),)
 include tools/wide_sim.mk
 
 CASE_CONTROL_DIR = $(BUILD)/case_control
@@ -29,11 +29,12 @@ REPORT_WORD_ERRORS = tag [0-9]+ \(case pulse [0-9]+\): got
 REPORT_EDGE_ERRORS = scheduled pulse [0-9]+ \(tag [0-9]+\): report shown at edge
 DROP_ERRORS = should have been dropped, but was reported|was dropped although|was never reported|reports still missing|pulses unreported|drops (expected|predicted)|DROP_COUNT
 
-# $(1) case folder, $(2) test, $(3) errors that the run must show, $(4) errors allowed
+# $(1) case folder, $(2) test, $(3) errors that the run must show, $(4) errors allowed, $(5) more
+# variables for the bench run, if any
 define case_control_run
 	log=$(CASE_CONTROL_DIR)/$(2)/sim.log; errors=$(CASE_CONTROL_DIR)/$(2).errors; \
 	if $(MAKE) --no-print-directory case-bench-run CASE_BENCH_DIR=$(CASE_CONTROL_DIR)/$(2) CASE_BENCH_CASES=tests/cases \
-	  CASE_BENCH_PLUSARGS="+test=$(2) +cases=$(1)" > $(CASE_CONTROL_DIR)/$(2).log 2>&1; then \
+	  CASE_BENCH_PLUSARGS="+test=$(2) +cases=$(1)" $(5) > $(CASE_CONTROL_DIR)/$(2).log 2>&1; then \
 	  echo "case-control: $(2) passed on $(1)"; status=1; \
 	else \
 	  grep -E '^ERROR' $$log > $$errors; \
