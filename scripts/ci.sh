@@ -33,7 +33,7 @@ signoff_step() {
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed 's/^/   /'
 }
 
-step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check && python3 model/gen_cases.py --wide --check --out tests/cases/wide"
+step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check && python3 model/gen_cases.py --wide --check --out tests/cases/wide && python3 model/gen_cases.py --lanes 64 --check --out tests/cases/lanes64"
 step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst tests/wide/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
 signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -79,6 +79,18 @@ step wide-case-control make --no-print-directory wide-case-control
 step compact-case-control make --no-print-directory compact-case-control
 step wide-traffic-check make --no-print-directory wide-traffic-check
 step wide-loop-control make --no-print-directory wide-loop-control
+
+# Release 5.0, the 64-lane derivative: its design file and bench, its flow through placement with the
+# same checks, the proof of its placed netlist against its RTL, and each case folder under the
+# other release's RTL
+step lanes64-design make --no-print-directory lanes64-design
+signoff_step lanes64-function conchos_pcd_lanes64 --only lock,design,bench --out build/ci/lanes64-function
+step lanes64-place make --no-print-directory lanes64-place
+step lanes64-floorplan-check make --no-print-directory lanes64-check-floorplan
+step lanes64-equivalence make --no-print-directory lanes64-equivalence
+signoff_step lanes64-early conchos_pcd_lanes64 --early build/lanes64/place/conchos_pcd.def --out build/ci/lanes64-early
+step lanes64-case-control make --no-print-directory lanes64-case-control
+step release11-case-control make --no-print-directory release11-case-control
 
 [ -z "$failures" ] || echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds release 1.0 to GDS, release 1.1 (the ECO on release 1.0's final
 # database), release 2.0 (the 1.0 GHz grade), release 3.0 (the compact derivative) and release 4.1
-# (the wide-memory derivative), runs the sign-off command on the five configurations and the
-# project's own checks on the five layouts, writes and checks every release's views, and ends with
-# one line a check
+# (the wide-memory derivative) and release 5.0 (the 64-lane derivative), runs the sign-off command
+# on the six configurations and the project's own checks on the six layouts, writes and checks
+# every release's views, and ends with one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -29,7 +29,8 @@ check() {
   fi
 }
 
-if ! make gds final-picture release11 release11-synth grade1g compact wide wide-frozen-start > build/signoff/build.log 2>&1; then
+if ! make gds final-picture release11 release11-synth grade1g compact wide wide-frozen-start lanes64 \
+  > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
   echo "build failed, nothing was judged"
@@ -39,7 +40,7 @@ record build pass
 
 # Sign-off command
 # OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide; do
+for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide conchos_pcd_lanes64; do
   log=build/signoff/$config.log
   signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
   status=$?
@@ -99,15 +100,26 @@ check compact-case-control compact-case-control
 check wide-traffic-check wide-traffic-check
 check wide-loop-control wide-loop-control
 
-# Hand-off views of the five releases, each with its models checked against its block in both
+# The same on release 5.0's layout, with both handshakes watched, and each case folder under the
+# other release's RTL
+check lanes64-clock-checks lanes64-clock-checks CHECK_STAGE=final
+check lanes64-check-floorplan lanes64-check-floorplan
+check lanes64-scan-shift lanes64-scan-shift
+check lanes64-xcheck lanes64-xcheck
+check lanes64-equivalence lanes64-equivalence EQ_NETLIST=build/lanes64/final/conchos_pcd.v
+check lanes64-case-control lanes64-case-control
+check release11-case-control release11-case-control
+
+# Hand-off views of the six releases, each with its models checked against its block in both
 # modes at every corner, and the check seen failing on models without the derate step. Then the
-# view trial on all five, and seen failing on a planted fault.
+# view trial on all six, and seen failing on a planted fault.
 check release10-views block-views
 check view-table-control view-table-control
 check release11-views release11-views
 check grade1g-views grade1g-views
 check compact-views compact-views
 check wide-views wide-views
+check lanes64-views lanes64-views
 check view-trial view-trial
 check view-trial-bad view-trial-bad
 
