@@ -697,10 +697,11 @@ against the plan as it then stood. The last column names the test or run that co
      - The Gardner recursion is ten NCO updates, 20 clk_smp cycles, against the specification's
        limit of 10 cycles.
      - moderate
-     - None possible with one 256-bit row a read (plan, section Replay reads). The deviation is
-       written into the plan and listed as open. The loop's behaviour and every report are those
-       of ten updates.
-     - open item; testbench reports
+     - Fixed in release 4.1, which replaced release 4.0. Timing recovery runs at full rate with a
+       token in every other stage, so the recursion is 10 clk_smp cycles (five NCO updates), as
+       W-17 counts it edge by edge (plan, sections Replay reads and Gardner recursion).
+     - ``loop_latency`` and ``loop_update`` assertions, loop control (run R28), release 4.1's
+       sign-off (runs R29 and R30)
    * - W-5
      - The backpressure and random runs compare report edges with schedules made for release 3.0,
        so on release 4.0 they fail, and a make target outside the sign-off command cannot pass
@@ -843,3 +844,138 @@ worked through and found right.
      - none
      - None.
      - testbench reset and scan runs
+
+Release 5.0 cases
+-----------------
+
+Release 5.0 is release 1.1's function with 64 correlator lanes in release 1.0's slot (plan, section
+The 64-lane derivative). That section was reviewed from the requirements and the plan alone by a
+reader who had no part in it, after the first layout (run R31) and before sign-off. Nothing was run
+for the review. It followed a library row to the farthest lane, a 2-chip and a 64-chip pulse through
+four passes, ties across passes, a library access during passes, back-to-back pulses with
+``rpt_ready`` low, ``rst_smp_n`` mid-pass, scan shift and its exit, area against the slot, static IR
+drop and the correlator's clock. L-9 to L-17 record what it worked through and found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - Placement puts all of ``lib_row_q`` east of the pair, although ``u_lib_lo``'s pins face
+       west, so its 128 bits cross both columns and the 64 bits of groups 2 and 3 cross back.
+       About 192 more nets cross each column on M6, and the plan's "about 80 um" to the farthest
+       lane is short.
+     - moderate
+     - Not moved. The route has no overflow with 677 and 825 nets over ``u_lib_lo`` and
+       ``u_lib_hi`` (release 1.0: 487 and 619), and the two hops read +587.4 and +623.6 ps at SS.
+       The plan now gives the layout as it is. Guiding each half of the read register and its four
+       groups to their own macro's side would need fences below the unit level, which the flow
+       does not have, and stays a possible change for a later layout.
+     - route crossing report and sign-off slack, runs R31 and R32
+   * - L-2
+     - The starting utilization is 57.72% against the specification's 53%, and the floorplan
+       check's 58 +- 1% window is a change of the limits with no written reason.
+     - moderate
+     - The slot fixes the outline, and 53% would need a core 31 um longer, so the plan lists it as a
+       deviation with that reason. The floorplan check holds release 5.0 to 58 +- 1%, and
+       release 1.0's window fails on its layout.
+     - floorplan check, both windows (run R32)
+   * - L-3
+     - What the ports see under dense traffic depends on the lane count (a stream of 64-chip pulses
+       300 cycles apart drops pulse 5 at 32 lanes and none at 64), and the plan did not say which
+       case sets the testbench checks against.
+     - moderate
+     - The derivative's design file passes ``tests/cases/lanes64``, made by the reference model's
+       lanes option, to all twelve runs. Release 1.1's RTL fails on that folder and release 5.0's
+       on ``tests/cases``. The interface specification's section Release 5.0 timing gives the
+       difference at the ports.
+     - ``make lanes64-case-control``, ``make release11-case-control``, bench in sign-off
+   * - L-4
+     - The plan said that no hop needs a second stage and cited the clock checks without a figure.
+     - minor
+     - The plan now quotes the three hops (+587.4, +623.6 and +44.1 ps at SS) and the clock
+       figures of R32 (insertion 318.4 ps, skew 75.4 ps at SS).
+     - sign-off slack and clock checks, run R32
+   * - L-5
+     - The region arithmetic left out the 2.16 um halo east of the capture columns (timing
+       recovery at 52.7%, not 47.9%), counted ``pcd_ctl`` in no label, and gave the correlator's
+       1,317 um2 as the whole rise of 1,359 um2.
+     - minor
+     - The plan gives the corrected figures. The edges of the signed-off layout stand 1.9 and 1.5
+       um west of the corrected ones and were kept, since the fences guide only the first
+       placement.
+     - plan; placement figures of run R31
+   * - L-6
+     - The plan said that the ten macros keep release 1.0's columns, but the library pair moves
+       12.04 um west with the correlator's centre.
+     - minor
+     - Reworded: the capture columns stay, and the pair moves with the centre.
+     - plan; floorplan log of run R31
+   * - L-7
+     - "Every pulse is identified 252 cycles sooner" holds only for 64 chips. A 2-chip pulse gains 4
+       cycles.
+     - minor
+     - Reworded: a pulse of N chips gains 4(N-1) cycles.
+     - plan
+   * - L-8
+     - The group register was called 32 symbols. Eight lanes take eight 4-bit symbols, 32 bits.
+     - minor
+     - Reworded.
+     - plan
+   * - L-9
+     - The first two hops of a library row with the full 80 ps of skew charged: about 575 and 700
+       ps to spare by estimate.
+     - none
+     - None.
+     - sign-off slack, run R32
+   * - L-10
+     - The cycle table for 64 and 2 chips: ``rpt_valid`` at s+261 and s+13, 418 cycles in the
+       budget and 419 measured against 594. Rows 64g to 64g+62 are read, and lengths 1 and 65 to
+       127 never match.
+     - none
+     - None.
+     - testbench workload run, model self-test
+   * - L-11
+     - Ties: equal peaks in codes 5 and 200 give 5, and lanes 3 and 40 of one pass give lane 3,
+       wherever the groups are placed.
+     - none
+     - None.
+     - testbench codes run, model self-test (tie rule)
+   * - L-12
+     - A library or length access waits while passes run, at most about 263 edges, and cannot change
+       a running pass's eligibility.
+     - none
+     - None.
+     - testbench config and regs runs
+   * - L-13
+     - With ``rpt_ready`` low, nine pulses are held (FIFO 4, correlator 1, chip buffers 2, slots
+       2) and the tenth is dropped, as at 32 lanes.
+     - none
+     - None.
+     - testbench backpressure run
+   * - L-14
+     - ``rst_smp_n`` in mid-pass clears the pass, keeps the library and clears the length table.
+     - none
+     - None.
+     - testbench reset_smp and reset_both runs
+   * - L-15
+     - Scan: 9,180 clk_smp flops in 15 chains of 612, and the clk_reg chain of 782 sets the shift
+       length.
+     - none
+     - None.
+     - scan shift simulation with the exit procedure (run R32)
+   * - L-16
+     - Area, utilization and the region widths reproduce as printed, apart from L-2 and L-5.
+     - none
+     - None.
+     - floorplan check
+   * - L-17
+     - Static IR drop with the larger cell power stays under 1% on the SS basis.
+     - none
+     - None.
+     - sign-off IR check, run R32

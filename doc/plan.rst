@@ -2111,3 +2111,211 @@ pulses by a fall of ``pulse_present`` after an even and an odd beat, sends a thi
 slots are full, resets the sample domain with a beat held, and checks every row written and that no
 row is read before its last write. It must fail on a copy of the capture unit that writes the even
 beat alone.
+
+
+The 64-lane derivative
+======================
+
+Release 5.0 is release 1.1's function with the correlator at 64 lanes, at 937.5 MHz in release
+1.0's slot (die 354.24 x 88.56 um) with release 1.0's pins, in the same sides, order and places,
+and its ten SRAMs. A chip that holds release 1.0 or 1.1 takes it in the same place, and a pulse of N
+chips is identified 4(N-1) cycles sooner, because correlation takes four passes of N-1 rows where
+32 lanes take eight (252 cycles for 64 chips, 4 for 2 chips). The specification's limits are release 1.0's with two changes: at most 130,000 cells,
+and an identification latency of at most 594 cycles, 850 less the 256 that one doubling of the
+lanes saves (``signoff/conchos_pcd_lanes64.limits.toml``). ``make lanes64`` builds it in
+``build/lanes64`` with ``lanes64/config.mk``. The derivative has no module of its own. Its sources are
+release 1.1's patched copy with the top's ``LANES`` default set to 64 by ``scripts/lanes_source.py``,
+so that synthesis, the testbench and every check of the sign-off that reads the design file build
+the 64-lane correlator without a parameter override.
+
+Sizes
+-----
+
+The lanes and their group registers are the only logic that doubles. The table compares the first
+synthesis of each release, and each unit's cell area with scan flops as the flow labels it at the
+first placement (registers by name, logic by the labels of its neighbours, section The wide-memory
+derivative).
+
+.. list-table:: Cells and cell area by unit, releases 1.0 and 5.0
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0
+     - Release 5.0
+     - Change
+   * - synthesized cells (flops)
+     - 47,061 (9,118)
+     - 57,319 (9,962)
+     - +21.8%
+   * - cell area with scan flops (um2)
+     - 7,228.0
+     - 8,587.4
+     - +18.8%
+   * - ``pcd_cap`` label (um2)
+     - 1,581.5
+     - 1,595.3
+     - +0.9%
+   * - ``pcd_trec`` label (um2)
+     - 965.8
+     - 972.9
+     - +0.7%
+   * - ``pcd_slc`` label (um2)
+     - 1,344.3
+     - 1,357.5
+     - +1.0%
+   * - ``pcd_cor`` label (um2)
+     - 3,154.2
+     - 4,470.7
+     - +41.7%
+   * - ``pcd_rpt`` label (um2)
+     - 173.3
+     - 173.5
+     - 0
+   * - starting utilization of the slot's core
+     - 53.11%
+     - 57.72%
+     -
+
+The specification's limits estimate 65,000 placed cells at 64 lanes. The netlist has 57,143 cells
+without buffers and ties by the sign-off's count, 44% of the limit of 130,000. The labels count
+``pcd_ctl`` and ``pcd_clk`` with the units their registers feed, since those units have no region.
+The outline is release 1.0's and is not derived from the cells, so the utilization rises by the
+netlist's 1,359 um2 (1,317 of them in the correlator's label) to 57.72% of the 29,477 um2 core
+(cells with scan flops and macros). That is 4.7 points over the specification's starting
+utilization of 53%, which the derivative cannot meet in the fixed slot: 53% would need a core 31 um
+longer. We list it as a deviation, and the floorplan check holds release 5.0 to 58 +- 1% instead of
+release 1.0's 53 +- 1%, because the outline is fixed and the cells are what 64 lanes need.
+
+Regions
+-------
+
+Capture, timing recovery, slicer, correlator and report keep their order along the strip. The
+eight capture SRAMs keep release 1.0's columns, and the library pair stays at the correlator's
+centre, which moves it 12.04 um west. Capture ends at its SRAM columns (124.72 um), and the report
+region keeps release 1.0's edge at the report pins (331.15 um), which the slot fixes. The 206.4 um
+between them take timing recovery, the slicer and the correlator with the library pair's keep-out
+of 37.8 um (two columns of 16.72 um, the 0.072 um gap and a halo of 2.16 um each side). We divided
+the remaining 168.6 um of rows (14,203 um2) among the three units' 6,801 um2 at one density of
+47.9%, which gives timing recovery 24.1 um, the slicer 33.6 um and the correlator 110.8 um of rows
+plus the library. In release 1.0 timing recovery had 56.9 um and the correlator 86.8 um of rows.
+That division left out the 2.16 um halo east of the capture columns, so timing recovery's rows are
+21.9 um and its density 52.7%. Counted right, one density of 48.5% would put the two inner edges at
+150.7 and 183.9 um, 1.9 and 1.5 um east of ours. We kept the edges of the signed-off layout, since
+the fences guide the first placement only (run R31).
+
+.. list-table:: Regions of release 5.0 (um from the die's west edge)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Region
+     - Release 1.0
+     - Release 5.0
+     - Gate at
+   * - cap
+     - 2.16 to 124.72
+     - 2.16 to 124.72
+     - 127.9
+   * - trec
+     - 124.72 to 181.61
+     - 124.72 to 148.81
+     - 136.7
+   * - slc
+     - 181.61 to 206.53
+     - 148.81 to 182.40
+     - 165.6
+   * - cor
+     - 206.53 to 331.15
+     - 182.40 to 331.15
+     - 275.8
+   * - rpt
+     - 331.15 to 352.08
+     - 331.15 to 352.08
+     -
+
+The library pair stands back to back at the correlator's centre as in release 1.0, ``u_lib_lo``
+(R0) at 240.03 um facing west and ``u_lib_hi`` (MY) at 256.82 um facing east. Timing recovery and
+the slicer are fenced for the first placement only, as in release 4.1, which guides them into their
+regions without holding the later steps' cells out. Release 1.0's placement is not fenced. With
+release 1.0's edges and no fence the first placement of the 64-lane netlist left -238.5 ps at SS on
+the Farrow coefficient adders, whose cells the larger correlator pulled apart, against -22.5 ps
+with the fences and -7.1 ps with the fences and the edges above (run R31). Every port gets a buffer
+within 10 um of its pin, as in release 4.1. Release 4.1's rail-end straps are left out, since with
+the stacked capture columns pdngen leaves the M5 to M6 vias at the columns' facing edges out (96 in
+R31), which the floorplan then stops on. Release 5.0 keeps release 1.0's grid, which signed off.
+
+Library row to the lanes
+------------------------
+
+A pass reads one library row a cycle. The row leaves both SRAMs into one read register of 256 flops
+(``lib_row_q``, loaded only in the cycle after a read) and reaches each group of eight lanes through
+the group's own 32-bit register (``symbols_q``, one 4-bit symbol for each of its eight lanes),
+which the lanes read. With 64 lanes every
+group takes a fixed 32-bit slice of the row (groups 0 to 3 from ``u_lib_lo``, groups 4 to 7 from
+``u_lib_hi``), so the select that 32 lanes need between the row's halves drops out. The hops are
+the SRAM to the read register, the read register to a group register, and the group register to
+the lanes' accumulators, one cycle each. Placement is free inside the correlator's region. In
+R31 it put the whole read register in one block east of the pair (x = 275.8 to 294.6 um), the low
+half too, whose pins face west at 240.03 um, and the group registers 2 to 62 um from it, with the
+lanes of groups 2 and 3 west of the pair as far as 203.9 um and the other six groups east of it up
+to 339.6 um. So the read register does not stand at each macro as section Correlator has it for
+release 1.0. The low half's 128 bits cross both columns to the read register, and the 64 bits of
+groups 2 and 3 cross back, on M5 to M7. The route counts 677 and 825 nets over ``u_lib_lo`` and
+``u_lib_hi`` (release 1.0: 487 and 619) with no overflow. The longest run is from a pin of
+``u_lib_lo`` to the read register (about 40 um), on to group 3's register (up to 62 um) and to its
+farthest lane (about 30 um). At SS with 5% derates and 32 ps of uncertainty the hops read +587.4 ps
+(SRAM to read register), +623.6 ps (read register to group register) and +44.1 ps (group register
+to the lanes' accumulators, the lanes' own 15-bit add), run R32. The first two hops have over half a
+cycle to spare, so neither needs a second stage or a copy of the group register, and the third is
+release 1.0's accumulate with its group register beside the lanes.
+
+Cycle table
+-----------
+
+Four passes of 63 rows score a 64-chip pulse, and the result is held 8 edges after the last row's
+address. The counts come from the RTL and the reference model (``model/pcd_model.py``, lanes
+option), and the testbench's workload run gives the measured latency.
+
+.. list-table:: Correlator edges of a 64-chip pulse at 64 lanes (s = start edge)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Event
+     - Pass 0
+     - Pass 3
+     - 32 lanes, last pass
+   * - first row address
+     - s+1
+     - s+190
+     - s+442
+   * - last row address
+     - s+63
+     - s+252
+     - s+504
+   * - SRAM, read register
+     - s+64, s+65
+     - s+253, s+254
+     - s+505, s+506
+   * - group register, lanes, max tree (3)
+     - s+66 to s+70
+     - s+255 to s+259
+     - s+507 to s+511
+   * - running best holds the pass
+     - s+71
+     - s+260
+     - s+512
+
+The workload run of the testbench measures 419 cycles from the last beat to ``rpt_valid`` for the
+64-chip pulses (671 at 32 lanes), against 594, and a report interval of 937.0 cycles. The cycle
+budget above (section Cycle budget) counts 418, one less than the testbench.
+
+Clock
+-----
+
+The correlator's gate stands at its region's centre line by the library pair (275.8 um, legalized
+off the east column), and its tree reaches the lanes from 182 to 340 um, 94 um west and 64 um east.
+The trunk, the root muxes and the balancing are release 1.0's. In R32 the correlator's 4,383 sinks
+arrive from 248.0 to 308.1 ps at SS (32.8 ps of skew inside the region) and the latest clk_smp sink
+at 318.4 ps, against 350. Skew over every clk_smp sink is 75.4 ps at SS and 43.4 ps at FF, against
+80. That is 23.7 ps more than release 1.0 at SS, with its earliest sink in capture (231.3 ps) and
+its latest on the ungated branch (318.4 ps), so little of the window is left.
