@@ -183,7 +183,9 @@ shorter strip of the analyzer's derivative floorplan, between the same neighbour
 wide-memory derivative, is release 3.0 with three 256x256 SRAMs in place of the ten narrower ones,
 in the same strip with the same pins. Its replay takes two cycles a token and its Gardner loop a
 shorter delay, so some cycle counts change and a few periods differ in their last bit (section
-Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never signed off.
+Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never signed off. Release 5.0,
+the 64-lane derivative, is release 1.1 with 64 correlator lanes in release 1.0's slot with release
+1.0's pins, and reports each pulse sooner (section Release 5.0 timing below).
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +211,10 @@ Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never sig
      - 1.0 GHz
      - derivative strip, 292.032 x 88.560
      - release 3.0's places
+   * - 5.0
+     - 937.5 MHz
+     - release 1.0's slot, 354.240 x 88.560
+     - release 1.0's places
 
 In release 3.0 the east edge lies 62.208 um further west. The north pins (``s_axis_*`` and
 ``pulse_present``) keep their places, because the capture columns below them keep theirs. The
@@ -260,6 +266,54 @@ later. For example, in the testbench's burst of sixteen short pulses with ``rpt_
 release 4.1 drops seven of the sixteen pulses where release 3.0 drops six. The testbench reads the
 derivative's case sets from ``tests/cases/wide``, which the reference model writes with the
 derivative's loop and timing.
+
+Release 5.0 timing
+------------------
+
+Release 5.0 has release 1.1's function and clock with 64 correlator lanes, in release 1.0's slot
+with release 1.0's pins, so it drops into the place of release 1.0 or 1.1. Its correlator scores a
+pulse of N chips in four passes of N-1 rows where 32 lanes take eight, so it holds the result
+4(N-1) cycles sooner (252 for 64 chips, 4 for 2 chips). Capture, replay and the slicer keep their
+timing, so a slot frees at the same edge as in release 1.1. Every report word is release 1.1's:
+the code, peak, period, chip count, flags and tag of all 124 case pulses are the same, because the
+lanes add up the same cosines and the running maximum keeps the lower code index on a tie.
+
+.. list-table:: Release 5.0 against release 1.1, pulse of 64 chips
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Release 1.1
+     - Release 5.0
+   * - cycles from the last beat to ``rpt_valid`` (testbench count)
+     - 671
+     - 419
+   * - limit on that figure
+     - 850
+     - 594
+   * - cycles from the last beat until the slot is free again
+     - 144
+     - 144
+   * - mean report interval at one pulse per microsecond (cycles)
+     - 937
+     - 937
+   * - correlator busy with one pulse (cycles)
+     - 513
+     - 261
+   * - longest wait of a library or length access for a correlation (clk_smp cycles)
+     - 513
+     - 261
+
+A library or length table access still waits for the correlation in progress (section Where
+requests meet), but that is now at most 261 clk_smp cycles (278 ns), so with the synchronizers both
+ways every access is acknowledged well within 1 us. Under a stream denser than one pulse per
+microsecond the shorter correlation frees the chip buffers sooner, so release 5.0 reports earlier
+and can keep a pulse that release 1.1 drops. In the testbench's random schedule release 5.0 drops
+one of sixty pulses where release 1.1 drops two. Of the two schedules' other reports, 63 come
+earlier, each by at least 4(N-1) cycles, and the rest at the same edge. With ``rpt_ready`` held low,
+pulses are held and dropped as in release 1.1, since the FIFO, the chip buffers and the slots set
+how many can wait. The testbench reads the derivative's case sets from ``tests/cases/lanes64``, which the
+reference model writes with the 64-lane correlator timing.
 
 
 Sample stream
@@ -412,7 +466,8 @@ LIB_WRITE and LIB_READ, and reads and writes of CODE_LENGTH cross to the clk_smp
 acknowledge takes a few clk_reg cycles more and varies. It waits while the clk_smp side is in
 reset, and a library or length table access also waits for the correlation in progress. With both
 sides out of reset, every access is acknowledged within 1 us, which covers one correlation of
-at most 513 clk_smp cycles (547 ns) with 32 lanes and the synchronizers both ways.
+at most 513 clk_smp cycles (547 ns) with 32 lanes, or 261 (278 ns) with 64, and the synchronizers
+both ways.
 
 .. list-table:: Register map
    :header-rows: 1
