@@ -257,3 +257,19 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R29, R19, R14 and R10
+   * - `R31 <r31-lanes64-layout.rst>`_
+     - release 5.0: three placements (release 1.0's edges, fences, regions from cell areas), the third to GDS; rail-end straps stopped at the floorplan
+     - +31.3 (P3, flow extraction)
+     - 0
+     - +8.0 (P3)
+     - none, 119 gcell edges over the adjusted capacity
+     - 0 (router)
+     - 57.72% at the floorplan, 8,587 cells, 8,427 macros
+   * - `R32 <r32-lanes64-signoff.rst>`_
+     - release 5.0 laid out and signed off: SIGNOFF PASS, every project check passes
+     - +40.4
+     - 0
+     - +1.7 (shift FF)
+     - none, 119 gcell edges over the adjusted capacity
+     - 0 (router and deck, beyond the stock classes)
+     - 9,289 cells, 8,427 macros, 65,706 placed cells

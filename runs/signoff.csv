@@ -67,6 +67,23 @@ conchos_pcd_eco,setup_slack_ns,0.041719
 conchos_pcd_eco,synth_cells,47220
 conchos_pcd_eco,timed_endpoints,47501
 conchos_pcd_eco,wire_length_um,395864
+conchos_pcd_lanes64,bench_id_latency_cycles,419
+conchos_pcd_lanes64,bench_report_interval_cycles,937
+conchos_pcd_lanes64,bench_traffic_end_ns,139652
+conchos_pcd_lanes64,bench_traffic_start_ns,132613
+conchos_pcd_lanes64,cell_area_um2,9288.6
+conchos_pcd_lanes64,core_area_um2,27885.1
+conchos_pcd_lanes64,die_area_um2,31371.5
+conchos_pcd_lanes64,excepted_endpoints,2036
+conchos_pcd_lanes64,exceptions,9
+conchos_pcd_lanes64,hold_slack_ns,0.001726
+conchos_pcd_lanes64,max_delays_ns,1.06667
+conchos_pcd_lanes64,period_ns,1.06667
+conchos_pcd_lanes64,power_mw,22.5747
+conchos_pcd_lanes64,setup_slack_ns,0.040399
+conchos_pcd_lanes64,synth_cells,57309
+conchos_pcd_lanes64,timed_endpoints,51721
+conchos_pcd_lanes64,wire_length_um,591562
 conchos_pcd_wide,bench_id_latency_cycles,798
 conchos_pcd_wide,bench_report_interval_cycles,937
 conchos_pcd_wide,bench_traffic_end_ns,139622
