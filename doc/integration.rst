@@ -5,7 +5,8 @@ Conchos-PCD integration notes
 Conchos-PCD goes to chip integration as one hard block, ``conchos_pcd``, which fills the strip
 between the channelizer and the pulse descriptor processor of one receive channel. The analyzer
 has four channels and places one block in each. The block is a flat ASAP7 layout with ten SRAM
-macros and 32 correlator lanes, and the layout of the signing run R8 holds 53,715 placed cells.
+macros and 32 correlator lanes (64 in release 5.0), and the layout of the signing run R8 holds
+53,715 placed cells.
 Its design and the derivation of its floorplan are in the Conchos-PCD plan and specification, and
 what is seen at its ports and registers is in the Conchos-PCD interface specification.
 Coordinates below are in um from the die's south-west corner, and positions and figures come from
@@ -25,7 +26,8 @@ Releases 1.0, 1.1 and 2.0 fit this slot. Release 3.0, the compact derivative, ha
 function and clock and fits the shorter strip of the analyzer's derivative floorplan, between the
 same neighbours. Section Release 3.0, the compact derivative gives its outline, pins and feed.
 Release 4.1 fits the same strip with three 256x256 SRAMs in place of the ten (section Release 4.1,
-the wide-memory derivative).
+the wide-memory derivative). Release 5.0 goes back to release 1.0's slot and pins with 64
+correlator lanes (section Release 5.0, the 64-lane derivative).
 
 .. list-table:: Releases and strips
    :header-rows: 1
@@ -51,6 +53,10 @@ the wide-memory derivative).
      - 1.0 GHz
      - derivative strip
      - 292.032 x 88.560, core 287.712 x 84.240
+   * - 5.0
+     - 937.5 MHz
+     - release 1.0's slot
+     - 354.240 x 88.560, core 349.920 x 84.240
 
 The north edge abuts the channelizer and the south edge the pulse descriptor processor. The
 register fabric and the test controller connect on the east edge, and nothing connects on the
@@ -253,6 +259,8 @@ to the block for that driver (section Liberty models). The test inputs ``scan_mo
    * - 4.1
      - the north pins over the capture SRAMs, ``s_axis_tvalid`` 4.83 at most, and ``clk_smp``
        2.07 (section Release 4.1, Pins, run R29)
+   * - 5.0
+     - none (section Release 5.0, Pins, run R32)
 
 The chip sizes its drivers from these loads. Every other input is below 2 fF.
 
@@ -617,7 +625,8 @@ Hand-off views
 The views are written from the final layout into ``build/views`` and are never committed.
 ``make views`` builds them, and ``make signoff`` builds them from a checkout together with every
 stage before them. Release 1.1's views go to ``build/release11/views``, those of the 1.0 GHz
-grade to ``build/grade1g/views`` and those of release 3.0 to ``build/compact/views``, with the
+grade to ``build/grade1g/views``, those of release 3.0 to ``build/compact/views``, those of
+release 4.1 to ``build/wide/views`` and those of release 5.0 to ``build/lanes64/views``, with the
 same files. Release 3.1 re-issued the views of all four releases with a Liberty model for each
 mode, the block's derates in every arc and the check of each model against the block, and left
 every layout as it was.
@@ -669,8 +678,8 @@ Each model is one cell, ``conchos_pcd``, in a library named after its mode and c
 functional model holds ``scan_mode`` and ``scan_en`` at 0. The shift model holds ``scan_mode`` at
 1, as the shift constraints do, and leaves ``scan_en`` free: it times ``scan_in`` and ``scan_en``
 against scan_clk at 100 MHz, ``scan_out`` from it, and every other data port against scan_clk as
-the shift constraints give. In shift mode ``rpt_valid`` and ``reg_ack`` of releases 1.1 to 3.0
-are held low and have no arc.
+the shift constraints give. In shift mode ``rpt_valid`` and ``reg_ack`` of every release from
+1.1 on are held low and have no arc.
 
 Every arc of every model carries the block's on-chip variation as the block's own sign-off
 applies it: late derate on late arrivals and early derate on early ones, 5% on cells and wires
@@ -714,8 +723,8 @@ which the SDC views pin to one register clock pin (``-reference_pin``). A chip w
 adds that pin's arrival to the budgets. The table gives it from the clock edge at the input of
 the ``BUFx4_ASAP7_75t_L`` that the interface puts on the block's clock port, at every corner, for
 the register that each release's SDC view names (run R22, early to late, ps). Release 1.1's clk_smp
-and clk_reg figures differ from release 1.0's by 0.1 ps at most. Release 4.1's figures are in its
-own section (Views and what the chip must change, run R29).
+and clk_reg figures differ from release 1.0's by 0.1 ps at most. The figures of releases 4.1 and 5.0
+are in their own sections (Views and what the chip must change, runs R29 and R32).
 
 .. list-table:: Arrival at the SDC view's reference pin
    :header-rows: 1
@@ -1032,9 +1041,9 @@ Rebuilding
 or empty, or whose logs show an error, fails its rule and is removed, so the next run writes it
 again. ``make block-views`` builds the views of the layout in ``FINAL_DIR`` alone, and each
 release has its own target (``make release11-views``, ``make grade1g-views``,
-``make compact-views``). In run R22 the views of all four releases took 5.5 minutes from empty
-folders with three jobs of four threads. Each model session (writer, port timing, port slack)
-takes 5 to 10 s, and each release writes six models.
+``make compact-views``, ``make wide-views``, ``make lanes64-views``). In run R22 the views of all
+four releases took 5.5 minutes from empty folders with three jobs of four threads. Each model
+session (writer, port timing, port slack) takes 5 to 10 s, and each release writes six models.
 
 
 Spare cells
@@ -1591,6 +1600,9 @@ specification, section Release 4.1 timing).
    * - 4.1
      - derivative strip, 292.032 x 88.560 um
      - 3 ``fakeram7_256x256``
+   * - 5.0
+     - release 1.0's slot, 354.240 x 88.560 um
+     - 8 ``fakeram_256x64``, 2 ``fakeram_256x128``
 
 Macros
 ------
@@ -1722,11 +1734,200 @@ Spare cells
    rpt, which a metal-only change picks by query from ``build/wide/place/spares.txt``.
 
 
+Release 5.0, the 64-lane derivative
+===================================
+
+Release 5.0 is release 1.1's function, with ``rpt_valid`` and ``reg_ack`` held low in scan mode,
+and a correlator of 64 lanes where the other releases have 32. It runs clk_smp at 937.5 MHz
+(1066.67 ps) in release 1.0's slot, so a channel that holds release 1.0 or 1.1 takes it without a
+change to the chip's floorplan. The die (354.240 x 88.560 um), the core (349.920 x 84.240 um), the
+pins with their sides, order and places, and the M7 supply straps are all release 1.0's, and the
+sign-off configuration freezes the outline, the pins and their order against release 1.0's final
+DEF. ``make lanes64`` builds it in ``build/lanes64`` and ``make lanes64-views`` writes its hand-off
+views to ``build/lanes64/views``. Run R31 made its first layouts. The figures of this section come
+from its sign-off, run R32, which gave SIGNOFF PASS with +40.4 ps of setup (func SS) and +1.7 ps of
+hold (shift FF, and +8.2 ps in func FF).
+
+Every report word is release 1.1's. The correlator scores a pulse in four passes where 32 lanes
+take eight, so the report of a 64-chip pulse comes 419 cycles after its last beat against 671, and
+the specification's limit for this release is 594. The mean report interval at one pulse per
+microsecond stays 937 cycles (Conchos-PCD interface specification, section Release 5.0 timing).
+
+The worst hold path runs in shift mode from the library staging row (``u_ctl.stage_q[2][7]``) to a
+write data pin of ``u_cor.u_lib_lo.u_ram``. In functional mode the same path crosses between the
+clocks. The flow's ECO stage read +8.0 ps there on its own extraction, over its margin of 7 ps, so
+it changed nothing, and sign-off reads the path 6.3 ps lower. Like every SRAM path the figure is an
+estimate, and a metal-only change has little hold room left.
+
+By the sign-off's count the netlist has 57,309 cells, 57,143 of them without buffers and ties
+against the limit of 130,000, and R32's layout holds 65,706 placed cells with 9,288.6 um2 of cell
+area, where the limits estimate 65,000 cells. Cells and macros fill 57.72% of the core at the
+floorplan, against 53.11% in release 1.0 and the specification's 53%, which the fixed slot cannot
+give (plan, section The 64-lane derivative). Sign-off's placement check reads 64.0%.
+
+Macros
+------
+
+.. list-table:: Macros of release 5.0
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower-left (um)
+   * - the eight ``u_cap.u_buf_*.u_ram``
+     - ``fakeram_256x64``
+     - as release 1.0
+     - as release 1.0 (section Outline)
+   * - ``u_cor.u_lib_lo.u_ram``
+     - ``fakeram_256x128``
+     - R0
+     - 240.030, 2.400
+   * - ``u_cor.u_lib_hi.u_ram``
+     - ``fakeram_256x128``
+     - MY
+     - 256.824, 2.400
+
+The capture SRAMs keep release 1.0's columns. The library pair stands back to back at the
+correlator's centre as in release 1.0. The correlator's region now reaches further west, so the
+pair sits 12.04 um west of release 1.0's.
+
+Pins
+----
+
+Every pin stands where release 1.0's does, on the same side and layer and in the same order (the
+release 1.0 column of the table in section Release 3.0, Outline and pins). The floorplan copies
+them from release 1.0's, R32's sign-off holds them to release 1.0's final DEF, and the neighbours
+keep the pin places of release 1.0's LEF. As in release 4.1, every port but the clocks reaches
+only cells within 10 um of its pin. No input has more than 2 fF at SS (run R32, from the Liberty
+models' pin capacitance), so none is listed in section Pins, where release 1.0 has up to 24.7 fF.
+The largest are these:
+
+.. list-table:: Largest input loads of release 5.0 (run R32, fF)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Input
+     - SS
+     - FF
+   * - ``clk_reg``
+     - 1.78
+     - 2.02
+   * - ``clk_smp``
+     - 1.62
+     - 1.86
+   * - ``scan_clk``
+     - 1.56
+     - 1.81
+   * - ``s_axis_tdata[97]``
+     - 1.52
+     - 1.64
+
+Supply pins and feed
+--------------------
+
+The grid and the M7 supply straps are release 1.0's (section Power grid and feed), 33 a net with
+VSS at x = 4.160 + 10.8 k and VDD at x = 5.248 + 10.8 k, 0.544 um wide over y = 2.151 to 86.409.
+The assumed chip M8 straps therefore feed the block at release 1.0's 66 points a net.
+``make lanes64-power-sources`` writes them into the sign-off configuration from the final DEF, and
+they are equal to release 1.0's. Release 4.1's rail-end straps are not used here. With the stacked
+capture columns the grid generator left out 96 vias between M5 and M6 at the columns' facing edges
+(y = 46.39 um, run R31), on which the floorplan stops, so we kept release 1.0's grid, which signed
+off.
+
+R32's sign-off fed the static IR-drop check at these 66 points a net and loaded the SRAMs as in
+release 1.0 (section Power grid and feed).
+
+.. list-table:: Release 1.0 (run R8) and release 5.0 (run R32), sign-off on the workload at TT
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0
+     - Release 5.0
+   * - power
+     - 22.44 mW, 20.77 mW of it in the SRAMs
+     - 22.57 mW, 20.70 mW of it in the SRAMs, 1.37 mW leakage
+   * - worst static drop, VDD
+     - 0.65% (4.55 mV)
+     - 0.55% (3.83 mV)
+   * - worst static drop, VSS
+     - 0.66% (4.60 mV)
+     - 0.34% (2.37 mV)
+
+Of the SRAMs' 20.70 mW, 18.0 mW are the limits' figures and 2.70 mW come from their views' own
+power on the workload. The worst VDD drop lies on ``u_cap.u_buf_s0_p0_h0.u_ram`` at (10.520,
+65.568), the north-west capture SRAM, as in releases 2.0 and 3.0. The worst VSS drop lies at the
+clk_smp tap buffer ``clk_smp_ungated_1`` (BUFx12f, node at 67.986, 44.820), which the clock stage
+puts with its delay buffers in the strip between the capture pairs, at the east end of its row by
+the keep-out of ``u_cap.u_buf_s0_p0_h1.u_ram``.
+
+Views and what the chip must change
+-----------------------------------
+
+The views are written with the same rules as the other releases' (section Hand-off views), and
+the chip must use them for a channel that takes release 5.0. Both modes' models pass the check of
+section Model against block at every corner with at most 0.2 ps of optimism, and the view trial
+passes on them (``make view-trial-5.0``).
+
+Clock latency
+   R32's clock report gives clk_smp in func mode 231.3 to 318.4 ps at SS with 75.4 ps of skew and
+   144.7 to 194.9 ps at FF with 43.4 ps, against release 1.0's 230.9 to 294.1 ps (51.7 ps) and
+   142.7 to 185.5 ps (36.0 ps). The limits are 350 ps of insertion and 80 ps of skew. clk_reg
+   reaches its sinks in 216.0 to 256.2 ps at SS and 141.3 to 167.8 ps at FF, against 160.8 to
+   196.4 ps and 105.6 to 127.5 ps. Of the 9,180 clk_smp flops 9,133 (99.5%) stand behind a
+   regional gate, and SLVT cells are 4.8% of the placed cells. The budgets count from the SDC
+   views' reference pins, ``u_cor.length_q[17][5]$_DFFE_PP_/CLK`` (clk_smp),
+   ``u_ctl.threshold_q[8][6]$_DFFE_PP_/CLK`` (clk_reg) and
+   ``u_slc.u_cordic.y_q[4][17]$_DFF_P_/CLK`` (scan_clk, shift mode). The table gives their arrival
+   from the clock edge at the input of the interface's ``BUFx4_ASAP7_75t_L`` on the clock port, as
+   in section Liberty models. They come later than release 1.0's, clk_reg by 52 to 61 ps at SS,
+   clk_smp by 11 to 14 ps and scan_clk by about 20 ps, and the chip's clock plan must allow for
+   that.
+
+   .. list-table:: Arrival at the SDC view's reference pin, release 5.0 (run R32, early to late, ps)
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - Clock
+        - SS
+        - TT
+        - FF
+      * - clk_smp
+        - 249.5 to 293.0
+        - 190.6 to 222.5
+        - 158.7 to 184.6
+      * - clk_reg
+        - 218.8 to 252.4
+        - 169.8 to 195.3
+        - 143.7 to 164.9
+      * - scan_clk
+        - 315.6 to 366.1
+        - 238.3 to 275.0
+        - 195.6 to 224.9
+
+Scan chains
+   The chains are stitched on the derivative's placement: 15 chains of 612 flops on the clk_smp
+   trunk and the 782-flop clk_reg chain. Every length is even, so no chain inverts from
+   ``scan_in`` to ``scan_out`` (the chain list's header gives ``inverting 0`` for all 16). The
+   exit procedure's last load still needs at least 782 shifts. The six flops that it must clear
+   stand at chain 8 place 17 (``u_rpt.filled_q[0]``), chain 13 places 143 and 144
+   (``u_ctl.u_rst_smp``), chain 15 place 73 (``u_ctl.ack_q``) and chain 15 places 221 and 222
+   (``u_ctl.u_rst_reg``). The chip's patterns come from the derivative's own chain list
+   (``conchos_pcd_scan_chains.txt`` in ``build/lanes64/views``). ``make lanes64-scan-shift``
+   passed on the final netlist, every chain, both held handshakes and the exit procedure included.
+
+Spare cells
+   The derivative has 17 spare groups (119 cells), 6 in cor, 5 in cap and 2 each in trec, slc and
+   rpt, which a metal-only change picks by query from ``build/lanes64/place/spares.txt``.
+
+
 Open items
 ==========
 
 * The chip's M8 straps are an assumption. The IR-drop figures of runs R8 (0.65% on VDD, 0.66% on
-  VSS), R14 and R19 hold only for feed points at those crossings.
+  VSS), R14, R19, R29 and R32 hold only for feed points at those crossings.
 * The mode files read ``at_mean_arrival`` from the sign-off installation, so they do not stand
   alone outside this project's flow. The SDC views that ``make views`` writes have every delay
   resolved.
@@ -1866,3 +2067,25 @@ Open items
 * Release 4.1's sign-off freezes the pins and their order against release 3.0, not the outline,
   which the frozen table takes with the rows' extent. The die is held by the limits' die area and
   the floorplan check.
+* Release 5.0 starts at 57.72% of the core against the specification's 53%. The slot fixes the
+  outline, and 53% would need a core 31 um longer, so the plan lists it as a deviation and the
+  floorplan check holds release 5.0 to 58 +- 1% (plan, section The 64-lane derivative).
+* Release 5.0's clk_smp skew is 75.4 ps at SS against the limit of 80 ps, which leaves 4.6 ps for
+  a later change to the clock tree (R32).
+* Release 5.0's hold is +1.7 ps at shift FF at sign-off, on a path into the write data of
+  ``u_cor.u_lib_lo.u_ram`` that the flow's ECO stage reads at +8.0 ps, so a metal-only change has
+  little hold room left (R32).
+* Release 5.0's placement stands the library's whole read register (``lib_row_q``) in one block
+  east of the pair, so the 128 bits of ``u_lib_lo``, whose pins face west, cross both columns and
+  the 64 bits of groups 2 and 3 cross back (Conchos-PCD design review, section Release 5.0 cases,
+  L-1). The route has no overflow, with 677 and 825 nets over ``u_lib_lo`` and ``u_lib_hi``
+  against 487 and 619 in release 1.0 (R31).
+* Release 5.0's inner region edges stand 1.9 and 1.5 um west of the corrected derivation, which
+  left out the halo east of the capture columns (Conchos-PCD design review, section Release 5.0
+  cases, L-5). They were kept, since
+  the fences guide only the first placement.
+* Release 5.0 keeps release 1.0's grid without release 4.1's rail-end straps, because with the
+  stacked capture columns the grid generator leaves 96 vias between M5 and M6 out (R31). Its
+  worst VSS drop in R32 lies at a clock tap at the east end of a short row between the capture
+  pairs (section Release 5.0, Supply pins and feed), and whether that row's rails run past their
+  last via stack there was not checked.

@@ -80,11 +80,11 @@ IR drop and power
 -----------------
 
 The workload draws 22.57 mW at TT (release 1.0: 22.44 mW), 20.70 mW of it in the ten SRAMs at the
-limits' 19.2 mW plus their views' own power, and 1.37 mW of leakage. Fed at the 66 points a net of
-release 1.0's grid, the static drop is 0.55% (3.83 mV) on VDD and 0.34% (2.37 mV) on VSS, against
-0.65% and 0.66% for release 1.0. The worst VDD node is on ``u_cap.u_buf_s0_p0_h0.u_ram``, the SRAM at the west end, at (10.52, 65.57)
-um, and the worst VSS node a clock buffer of the ungated branch in the west capture channel at
-(67.99, 44.82) um, between the stacked SRAMs.
+limits' 18.0 mW plus their views' own power (2.70 mW), and 1.37 mW of leakage. Fed at the 66 points
+a net of release 1.0's grid, the static drop is 0.55% (3.83 mV) on VDD and 0.34% (2.37 mV) on VSS,
+against 0.65% and 0.66% for release 1.0. The worst VDD node is on ``u_cap.u_buf_s0_p0_h0.u_ram``,
+the SRAM at the west end, at (10.52, 65.57) um, and the worst VSS node a clock buffer of the ungated
+branch in the west capture channel at (67.99, 44.82) um, between the stacked SRAMs.
 
 Releases 1.1 and 5.0
 --------------------
