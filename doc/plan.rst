@@ -1329,7 +1329,8 @@ both from the same RTL and took them through floorplan and placement with the sa
 
 We set ``LANES`` = 32, the count nearest the planned 50,000 placed cells. Correlation then takes
 eight passes, and a pulse is reported 670 cycles after its last beat (see Cycle budget), within
-850. The 64-lane figures stay only as the alternative.
+850. Releases 1.0 to 4.1 have 32 lanes, and release 5.0 builds the 64-lane correlator in release
+1.0's slot (section The 64-lane derivative).
 
 
 Scan
