@@ -84,7 +84,11 @@ From P3 the layout went on to GDS with the flow's own stages and release 1.0's s
 Of the 119 gcell edges over the adjusted capacity in the repaired global route, 58 lie in the
 capture pin channel between 60 and 100 um, as in release 1.0, and 52 at the south end of the
 library pair's east face (260 to 280 um), where the placer stood the whole read register and the
-correlator's gate. The route counts 677 nets over ``u_lib_lo`` and 825 over
+correlator's gate. The congestion map of the clock stage (``runs/congestion_lanes64.png``, ``make
+lanes64-congestion-map``) shows the same two places hottest, the band just east of the pair
+reddest, and the rows of timing recovery and the slicer (125 to 182 um) the least used. Its global
+route is OpenROAD's own, which took 52 minutes on one thread and dropped the non-default rule of two
+clock nets to ease congestion, so it is a picture of the placement, not the router's figures. The route counts 677 nets over ``u_lib_lo`` and 825 over
 ``u_lib_hi``, against 487 and 619 in release 1.0, with no overflow.
 
 .. code-block:: text
