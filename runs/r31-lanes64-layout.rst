@@ -97,4 +97,31 @@ clock nets to ease congestion, so it is a picture of the placement, not the rout
     240.03 -  256.75  16.72    323    833    330    677     u_cor.u_lib_lo
     256.82 -  273.54  16.72    342    866    392    825     u_cor.u_lib_hi
 
+Reports against release 1.1
+---------------------------
+
+Before the layouts, release 5.0's case sets were written by the reference model at 64 lanes into
+``tests/cases/lanes64`` and every bench run passed on the 64-lane RTL, with 419 cycles of
+identification latency and a report interval of 937 cycles. ``python3 model/compare_releases.py
+--lanes64`` then compared every case pulse with release 1.1's folder:
+
+.. code-block:: text
+
+   set       pulses   code   peak  chips period  flags  schedule
+   workload       8      8      8      8      8      8  -
+   codes         65     65     65     65     65     65  drops 6 -> 6 of 16, 0 pulses changed, shown -8 to +0 edges
+   config         6      6      6      6      6      6  -
+   random        30     30     30     30     30     30  drops 2 -> 1 of 60, 1 pulses changed, shown -573 to -24 edges
+   misc          11     11     11     11     11     11  -
+   knife          4      4      4      4      4      4  -
+   all          124    124    124    124    124    124
+   causes: correlation 4(N-1) edges shorter 44, correlation shorter and began sooner 19, dropped at 32 lanes only 1
+
+Code, peak, chip count, period and flags are the same on all 124 pulses, ties included, so no
+pulse differs in its report. Only the two schedules change: 63 reports show earlier, by 4(N-1)
+edges or more where the correlation also started sooner, and one random pulse that release 1.1
+drops is kept. Each release's RTL fails the backpressure and random runs on the other's folder
+(``make lanes64-case-control``: 5 and 58 report edges, 3 drops; ``make release11-case-control``: 5
+and 58 report edges, 6 drops), and neither shows a report word error.
+
 Not done here: sign-off (run R32). The flow figures above use the flow's own extraction.
