@@ -2,7 +2,8 @@ R32: release 5.0's sign-off
 ===========================
 
 R31's third layout went to GDS unchanged (``make lanes64``, 8 threads, about 6 minutes from the
-floorplan, final DEF 16e8d63d). The sign-off command ran twice on it at ``-j 8``. The first run
+floorplan, final DEF 16e8d63d). The ECO stage found every scene within its margins on its own
+extraction and no slew, capacitance or fanout violation, so it changed nothing. The sign-off command ran twice on it at ``-j 8``. The first run
 (31 minutes) passed every check but ``record``, because ``runs/signoff.csv`` had no row for the new
 configuration yet, and the second, with ``--record`` (28 minutes), wrote its 17 rows and passed:
 
