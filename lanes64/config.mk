@@ -6,26 +6,12 @@ BUILD = build/lanes64
 SETTINGS_FILES = flow/config.mk lanes64/config.mk
 LANES = 64
 
-# Folders
-# An outer make passes its own folders on the command line to every make below it, so the
-# derivative's stage folders are held here against them.
-override FLOORPLAN_DIR = $(BUILD)/floorplan
-override PLACE_DIR = $(BUILD)/place
-override CTS_DIR = $(BUILD)/cts
-override ROUTE_DIR = $(BUILD)/route
-override ECO_DIR = $(BUILD)/eco
-override FINAL_DIR = $(BUILD)/final
-override VIEWS_DIR = $(BUILD)/views
-
-# Sources
-DESIGN_JSON = $(BUILD)/design.json
-R11_SOURCE_DIR = build/release11/src
+# Folders and sources
+include flow/release_folders.mk
 LANES_SOURCE_DIR = $(BUILD)/src
 LANES_CASE_FOLDER = tests/cases/lanes64
 RTL_DIR = $(LANES_SOURCE_DIR)/rtl
 SYNTH_DIR = $(BUILD)/synth
-# The outer make exports release 1.0's netlist, which the derivative's own make must not take
-NETLIST = $(BUILD)/synth/$(DESIGN).v
 
 # Floorplan
 # The slot's pins and pin order are release 1.0's, copied from its floorplan

@@ -20,7 +20,7 @@ else ifeq ($(GRADE),lanes64)
 
 # Sources and design file
 LANES_OVERLAY = $(wildcard lanes64/rtl)
-LANES_SOURCE_INPUTS = scripts/lanes_source.py $(R11_SOURCE_DIR)/../design.json \
+LANES_SOURCE_INPUTS = scripts/lanes_source.py scripts/derived_source.py $(R11_SOURCE_DIR)/../design.json \
   $(sort $(wildcard $(R11_SOURCE_DIR)/rtl/*.sv $(R11_SOURCE_DIR)/tb/*.sv lanes64/rtl/*.sv))
 
 .PHONY: lanes64-source

@@ -2,15 +2,11 @@
 """Write release 4.1's sources and design file: release 1.1's patched copy with the derivative's modules."""
 
 import argparse
-import json
 import pathlib
 import shutil
 import sys
 
-
-def fail(message):
-    print(f"wide_source: {message}", file=sys.stderr)
-    sys.exit(1)
+from derived_source import Derived
 
 
 def main():
@@ -26,40 +22,30 @@ def main():
     parser.add_argument("--design", required=True, help="design file to write")
     args = parser.parse_args()
 
-    full_options = ("base", "base_design", "overlay", "period_ps", "out", "cases")
-    for option in full_options:
+    for option in ("base", "base_design", "overlay", "period_ps", "out", "cases"):
         if getattr(args, option) is None:
-            fail(f"--{option.replace('_', '-')} is required")
+            print(f"wide_source: --{option.replace('_', '-')} is required", file=sys.stderr)
+            sys.exit(1)
 
-    root = pathlib.Path.cwd()
-    base = pathlib.Path(args.base)
-    out = pathlib.Path(args.out)
+    derived = Derived("wide_source", args.base, args.out, args.base_design)
+    out = derived.out
     overlay = pathlib.Path(args.overlay)
-    for folder in (base, out):
-        if folder.is_absolute() or ".." in folder.parts:
-            fail(f"{folder} must be a folder below the project root")
-    if not (base / "rtl").is_dir() or not (base / "tb").is_dir():
-        fail(f"{base} has no rtl and tb folders")
     modules = sorted(overlay.glob("*.sv"))
     if not modules:
-        fail(f"no modules in {overlay}")
+        derived.fail(f"no modules in {overlay}")
     if not args.macro:
-        fail("no macro given")
+        derived.fail("no macro given")
     if args.period_ps <= 0:
-        fail(f"period {args.period_ps} ps")
+        derived.fail(f"period {args.period_ps} ps")
 
     # Fresh copy with the derivative's modules over it
-    if out.exists():
-        shutil.rmtree(out)
-    out.mkdir(parents=True)
-    shutil.copytree(base / "rtl", out / "rtl")
-    shutil.copytree(base / "tb", out / "tb")
+    derived.fresh_copy()
     for name in args.drop:
         path = out / "rtl" / name
         if not path.is_file():
-            fail(f"{name} to drop is not among the sources of {base}")
+            derived.fail(f"{name} to drop is not among the sources of {derived.base}")
         if (overlay / name).exists():
-            fail(f"{name} is both dropped and in {overlay}")
+            derived.fail(f"{name} is both dropped and in {overlay}")
         path.unlink()
     added = []
     for module in modules:
@@ -67,38 +53,17 @@ def main():
             added.append(module.name)
         shutil.copy2(module, out / "rtl" / module.name)
 
-    # Design file
-    design = json.loads(pathlib.Path(args.base_design).read_text())
-    prefix = base.as_posix() + "/"
-
-    def moved(path):
-        if not path.startswith(prefix):
-            fail(f"{path} in {args.base_design} is not under {base}")
-        return (out / path[len(prefix):]).as_posix()
-
-    files = [moved(p) for p in design["files"]]
-    files = [p for p in files if pathlib.PurePosixPath(p).name not in args.drop]
+    # Design file, with every bench run on the derivative's own case sets
+    design = derived.read_design()
+    files = [p for p in design["files"] if pathlib.PurePosixPath(p).name not in args.drop]
     files += [(out / "rtl" / name).as_posix() for name in added]
     design["files"] = sorted(files)
-    design["inc"] = [moved(p) for p in design.get("inc", [])]
-    bench = design.get("bench")
-    if not bench or not bench.get("plusargs"):
-        fail(f"{args.base_design} has no bench runs")
-    bench["files"] = [moved(p) for p in bench["files"]]
-    bench["inc"] = [moved(p) for p in bench.get("inc", [])]
-
-    # Every run reads the derivative's own case sets
-    cases = pathlib.PurePosixPath(args.cases)
-    if cases.is_absolute() or ".." in cases.parts or not (root / cases).is_dir():
-        fail(f"case folder {args.cases} is not a folder below the project root")
-    if any("+cases=" in run for run in bench["plusargs"]):
-        fail(f"{args.base_design} already names a case folder")
-    bench["plusargs"] = [f"{run} +cases={cases.as_posix()}/" for run in bench["plusargs"]]
-    bench["data"] = [cases.as_posix()]
+    cases = derived.case_folder(args.cases)
+    derived.bench_cases(design, cases)
 
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk_smp"]
     if len(clocks) != 1:
-        fail(f"{args.base_design} has {len(clocks)} clk_smp entries, not one")
+        derived.fail(f"{args.base_design} has {len(clocks)} clk_smp entries, not one")
     period_ns = round(args.period_ps / 1000.0, 5)
     clocks[0]["period_ns"] = period_ns
     clocks[0]["target_ns"] = period_ns
@@ -106,18 +71,8 @@ def main():
     design["spec"] = "doc/plan.rst"
     design["model"] = "model/pcd_model.py"
 
-    listed = set(files)
-    for path in sorted((out / "rtl").glob("*.sv")):
-        if path.as_posix() not in listed:
-            fail(f"{path} is in the copy but not in the design file")
-    for path in design["files"] + bench["files"] + [design["spec"], design["model"]]:
-        if not (root / path).is_file():
-            fail(f"the design file names {path}, which is missing")
-
-    target = pathlib.Path(args.design)
-    target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"wide_source: {len(modules)} modules over {base} in {out}, {len(args.drop)} dropped, "
+    target = derived.write_design(design, args.design)
+    print(f"wide_source: {len(modules)} modules over {derived.base} in {out}, {len(args.drop)} dropped, "
           f"design file {target}, clk_smp {period_ns} ns, macros {' '.join(args.macro)}, cases {cases}")
 
 

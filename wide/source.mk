@@ -9,7 +9,7 @@ else ifeq ($(GRADE),wide)
 # The two narrow SRAM wrappers leave the copy, and every module of wide/rtl goes over it.
 WIDE_DROPPED = pcd_sram_256x64.sv pcd_sram_256x128.sv
 WIDE_CASE_FOLDER = tests/cases/wide
-WIDE_SOURCE_INPUTS = scripts/wide_source.py $(R11_SOURCE_DIR)/../design.json \
+WIDE_SOURCE_INPUTS = scripts/wide_source.py scripts/derived_source.py $(R11_SOURCE_DIR)/../design.json \
   $(sort $(wildcard $(R11_SOURCE_DIR)/rtl/*.sv $(R11_SOURCE_DIR)/tb/*.sv wide/rtl/*.sv))
 
 .PHONY: wide-source
