@@ -273,3 +273,11 @@ grade's area is that of its own cells beside the same macros.
      - none, 119 gcell edges over the adjusted capacity
      - 0 (router and deck, beyond the stock classes)
      - 9,289 cells, 8,427 macros, 65,706 placed cells
+   * - `R33 <r33-release.rst>`_
+     - release 5.0 with releases 1.0 to 4.1 from a clean checkout, ``--release``: SIGNOFF PASS on all six configurations, 54 of 54 entries pass, every final DEF as signed off
+     - as R32, R29, R19, R14 and R10
+     - 0
+     - as R32, R29, R19, R14 and R10
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R32, R29, R19, R14 and R10
