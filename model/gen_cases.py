@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench case sets in tests/cases, release 4.1's in tests/cases/wide and release 5.0's
-in tests/cases/lanes64, from the reference model."""
+"""Writes the testbench case sets in tests/cases, release 4.1's in tests/cases/wide, release 5.0's
+in tests/cases/lanes64 and release 5.1's in tests/cases/minpeak, from the reference model."""
 
 import argparse
 import math
@@ -15,6 +15,7 @@ import pcd_model as model  # noqa: E402
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 WIDE_CASES = os.path.join(CASES, "wide")
 LANES64_CASES = os.path.join(CASES, "lanes64")
+MINPEAK_CASES = os.path.join(CASES, "minpeak")
 AMPLITUDE = 8000
 
 
@@ -404,14 +405,9 @@ def random_schedule(case):
     return schedule
 
 
-def burst_schedule(case):
-    """Sixteen copies of one short pulse, 1 to 20 idle cycles apart, with rpt_ready high about one
-    cycle in 60, so that slots run out while replay falls behind.
-
-    The pulse is the one that the backpressure test picks: the shortest with tlast, 8 to 64 beats
-    and a match under its own configuration, the first of equals.
-    """
-    rng = random.Random(2002)
+def backpressure_pulse(case):
+    """The pulse that the backpressure test picks: the shortest with tlast, 8 to 64 beats and a
+    match under its own configuration, the first of equals."""
     chosen = None
     for pulse, entry in enumerate(case.pulses):
         if not 8 <= len(entry["beats"]) <= 64 or not entry["tlast"]:
@@ -420,6 +416,14 @@ def burst_schedule(case):
                                         case.library.lengths, lanes=case.lanes, timing=case.timing)
         if not report["no_match"] and (chosen is None or len(entry["beats"]) < len(case.pulses[chosen]["beats"])):
             chosen = pulse
+    return chosen
+
+
+def burst_schedule(case):
+    """Sixteen copies of the backpressure test's pulse, 1 to 20 idle cycles apart, with rpt_ready
+    high about one cycle in 60, so that slots run out while replay falls behind."""
+    rng = random.Random(2002)
+    chosen = backpressure_pulse(case)
     schedule = Schedule(case)
     start = 20
     for _ in range(16):
@@ -543,6 +547,98 @@ def build_knife(timing, lanes=32):
     return case
 
 
+# minimum peak
+
+# MIN_PEAK of each configuration in tests/cases/minpeak, in the order of the set's configurations.
+# ("at", p) places it on the peak of case pulse p under its own configuration at the reset value,
+# ("above", p) one higher, so that p is rejected, and ("below", p) one lower. A number is taken
+# as it is. The reset configuration keeps the reset value, because the reset tests look it up.
+MIN_PEAK_HIGHEST = 0x3FFF
+MIN_PEAKS = {
+    "workload": [("at", 0)],
+    "codes": [("at", 20), ("below", 52), MIN_PEAK_HIGHEST, ("at", 59), MIN_PEAK_HIGHEST, ("at", 63), ("below", 64),
+              model.MIN_PEAK_RESET],
+    "config": [("at", 3), ("at", 5), MIN_PEAK_HIGHEST],
+    "random": [("at", 3), ("above", 7), ("below", 10), MIN_PEAK_HIGHEST, model.MIN_PEAK_RESET, ("at", 29)],
+    "misc": [("above", 2), ("above", 4), ("below", 9), ("at", 10), model.MIN_PEAK_RESET],
+    "knife": [("at", 0), ("above", 1), ("below", 2), model.MIN_PEAK_RESET],
+}
+
+
+def own_reports(case):
+    return [model.demodulate_pulse(pulse["beats"], pulse["tlast"], case.configs[pulse["config"]], case.library,
+                                   case.library.lengths, lanes=case.lanes, timing=case.timing)
+            for pulse in case.pulses]
+
+
+def set_min_peaks(case, plan):
+    """Puts MIN_PEAK into the configurations and returns what is needed to check the result.
+
+    The pulses, library and schedule stay as they were built at the reset value. A wanted report
+    whose peak now falls below its configuration's MIN_PEAK wants the no-match flag, with its code
+    and peak kept.
+    """
+    if len(plan) != len(case.configs):
+        raise ValueError(f"{case.name}: {len(plan)} MIN_PEAK entries for {len(case.configs)} configurations")
+    before = own_reports(case)
+    words = [[report["word"] for report in row] for row in case.expected()]
+    burst = backpressure_pulse(case) if case.name == "codes" else None
+    for index, (config, rule) in enumerate(zip(case.configs, plan)):
+        if isinstance(rule, int):
+            value = rule
+        else:
+            where, pulse = rule
+            if case.pulses[pulse]["config"] != index or before[pulse]["no_match"]:
+                raise ValueError(f"{case.name}: MIN_PEAK {rule} names a pulse without a match under this configuration")
+            value = before[pulse]["peak"] + {"at": 0, "above": 1, "below": -1}[where]
+        if not model.MIN_PEAK_RESET <= value <= MIN_PEAK_HIGHEST:
+            raise ValueError(f"{case.name}: MIN_PEAK {value} out of range")
+        config.min_peak = value
+    for pulse, report in zip(case.pulses, before):
+        if pulse["want"] is not None and not report["no_match"]:
+            if report["peak"] < case.configs[pulse["config"]].min_peak:
+                pulse["want"] = pulse["want"][:3] + (True,)
+    return words, before, burst
+
+
+def min_peak_problems(case, words, before, burst, reports):
+    """Every report is the reset value's with at most the no-match flag added, and the set meets
+    a rejection and a pass at a tie under the pulses' own configurations."""
+    problems = []
+    for number, (old_row, row) in enumerate(zip(words, reports)):
+        for index, (old, report) in enumerate(zip(old_row, row)):
+            config = case.configs[index]
+            eligible = not (old >> 47) & 1
+            peak = model.wrap(old >> 8, 15)
+            want = old | (int(eligible and peak < config.min_peak) << 47)
+            if report["word"] != want:
+                problems.append(f"{case.name} pulse {number} configuration {index}: {report['word']:016x}, "
+                                f"expected {want:016x} from the reset value's {old:016x}")
+    kinds = tally(case, before)
+    for kind in ("rejected", "tie"):
+        if not kinds[kind]:
+            problems.append(f"{case.name}: no report under its own configuration is {kind}")
+    if burst is not None and backpressure_pulse(case) != burst:
+        problems.append(f"{case.name}: the backpressure test would pick another pulse than the burst schedule's")
+    return problems
+
+
+def tally(case, before):
+    """Reports under their own configuration by how the peak at the reset value meets MIN_PEAK."""
+    kinds = {"rejected": 0, "tie": 0, "above": 0, "no code": 0}
+    for pulse, report in zip(case.pulses, before):
+        threshold = case.configs[pulse["config"]].min_peak
+        if report["no_match"]:
+            kinds["no code"] += 1
+        elif report["peak"] < threshold:
+            kinds["rejected"] += 1
+        elif report["peak"] == threshold:
+            kinds["tie"] += 1
+        else:
+            kinds["above"] += 1
+    return kinds
+
+
 BUILDERS = {
     "workload": build_workload,
     "codes": build_codes,
@@ -562,26 +658,34 @@ def main():
     parser.add_argument("--list", action="store_true", help="print every expected report")
     parser.add_argument("--wide", action="store_true",
                         help="release 4.1's loop and replay timing, for tests/cases/wide or a build folder")
-    parser.add_argument("--lanes", type=int, default=32, choices=sorted(model.CORRELATOR_DRAIN),
-                        help="correlator lanes; 64 for release 5.0's sets in tests/cases/lanes64 or a build folder")
+    parser.add_argument("--lanes", type=int, choices=sorted(model.CORRELATOR_DRAIN),
+                        help="correlator lanes, 32 unless --minpeak; 64 for release 5.0's sets in tests/cases/lanes64 "
+                             "or a build folder")
+    parser.add_argument("--minpeak", action="store_true",
+                        help="release 5.1's sets for tests/cases/minpeak: release 5.0's with MIN_PEAK in every "
+                             "configuration")
     arguments = parser.parse_args()
     for name in arguments.sets:
         if name not in BUILDERS:
             parser.error(f"unknown case set {name}")
 
     # tests/cases holds release 3.0's sets, which the release 1.0 to 3.0 benches read,
-    # tests/cases/wide release 4.1's and tests/cases/lanes64 release 5.0's. Each takes only its own
-    # release's timing and lane count.
+    # tests/cases/wide release 4.1's, tests/cases/lanes64 release 5.0's and tests/cases/minpeak
+    # release 5.1's. Each takes only its own release's timing, lane count and thresholds.
     out = os.path.realpath(arguments.out)
     timing = model.WIDE_TIMING if arguments.wide else model.NARROW_TIMING
-    lanes = arguments.lanes
+    lanes = arguments.lanes or (64 if arguments.minpeak else 32)
+    if arguments.minpeak and (arguments.wide or lanes != 64):
+        parser.error("--minpeak writes release 5.1's sets, which are release 5.0's at 64 lanes without --wide")
     if out == os.path.realpath(CASES) and (arguments.wide or lanes != 32):
         parser.error("tests/cases holds the sets of releases 1.0 to 3.0 (32 lanes), "
                      "so --wide and --lanes 64 do not belong there")
     if out == os.path.realpath(WIDE_CASES) and not (arguments.wide and lanes == 32):
         parser.error("tests/cases/wide holds release 4.1's sets and needs --wide at 32 lanes")
-    if out == os.path.realpath(LANES64_CASES) and (arguments.wide or lanes != 64):
-        parser.error("tests/cases/lanes64 holds release 5.0's sets and needs --lanes 64 without --wide")
+    if out == os.path.realpath(LANES64_CASES) and (arguments.wide or lanes != 64 or arguments.minpeak):
+        parser.error("tests/cases/lanes64 holds release 5.0's sets and needs --lanes 64 without --wide or --minpeak")
+    if out == os.path.realpath(MINPEAK_CASES) and not arguments.minpeak:
+        parser.error("tests/cases/minpeak holds release 5.1's sets and needs --minpeak")
 
     failed = False
     written = set()
@@ -589,7 +693,11 @@ def main():
         os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.sets or list(BUILDERS):
         case = BUILDERS[name](timing, lanes)
+        if arguments.minpeak:
+            words, before, burst = set_min_peaks(case, MIN_PEAKS[name])
         files, problems, reports = case.files()
+        if arguments.minpeak:
+            problems += min_peak_problems(case, words, before, burst, reports)
         written |= set(files)
         for problem in problems:
             print("FAIL", problem)
@@ -612,6 +720,7 @@ def main():
             for number, (pulse, row) in enumerate(zip(case.pulses, reports)):
                 report = row[pulse["config"]]
                 print(f"{name} {number:3} {pulse['label']:40} config {pulse['config']} "
+                      f"MIN_PEAK {case.configs[pulse['config']].min_peak} "
                       f"code {report['code']} peak {report['peak']} N {report['chip_count']} "
                       f"period {report['period'] / 128:.4f} trunc {int(report['truncated'])} "
                       f"no match {int(report['no_match'])}")
@@ -619,9 +728,18 @@ def main():
         if case.schedule is not None:
             schedule = (f", schedule of {len(case.schedule.sends)} pulses with "
                         f"{sum(send.dropped for send in case.schedule.sends)} drops")
+        thresholds = ""
+        if arguments.minpeak:
+            kinds = tally(case, before)
+            flipped = sum(old != report["word"] for old_row, row in zip(words, reports)
+                          for old, report in zip(old_row, row))
+            thresholds = (f", MIN_PEAK {' '.join(str(config.min_peak) for config in case.configs)}, "
+                          f"under their own configuration {kinds['rejected']} rejected, {kinds['tie']} at a tie, "
+                          f"{kinds['above']} above, {kinds['no code']} without a code, "
+                          f"{flipped} of {len(case.pulses) * len(case.configs)} reports flipped")
         print(f"{name}: {len(case.pulses)} pulses, {len(case.configs)} configurations, "
               f"{sum(len(pulse['beats']) for pulse in case.pulses)} beats, "
-              f"{len(problems)} unexpected reports{schedule}")
+              f"{len(problems)} unexpected reports{schedule}{thresholds}")
 
     # A hex file that no set writes would be read by nobody, or left over from a hand copy.
     if arguments.check and not arguments.sets:

@@ -12,7 +12,7 @@ import math
 import random
 import sys
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 BUFFER_BEATS = 512
 MAX_CHIPS = 64
@@ -22,6 +22,7 @@ FRACTION_BITS = 13
 DEFAULT_CHIP_PERIOD = 0x1000
 DEFAULT_KP_SHIFT = 8
 DEFAULT_KI_SHIFT = 12
+MIN_PEAK_RESET = -0x4000
 ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 
 BARKER = {
@@ -53,11 +54,14 @@ class Config:
     ki_shift: int = DEFAULT_KI_SHIFT
     thresholds: list = field(default_factory=lambda: [0x4000, 0xC000] + [0xFFFF] * 14)
     cosines: list = field(default_factory=lambda: [127, -127] + [0] * 14)
+    min_peak: int = MIN_PEAK_RESET
 
     @property
     def levels(self):
         return self.alphabet + 1
 
+    # MIN_PEAK is stored XOR 0x4000, so that a word with zeros above bit 413, as every word
+    # written before release 5.1 has, reads as the reset value.
     def pack(self):
         word = self.chip_period & 0xFFFF
         word |= (self.alphabet & 0xF) << 16
@@ -67,7 +71,20 @@ class Config:
             word |= (self.thresholds[j] & 0xFFFF) << (30 + 16 * j)
         for j in range(16):
             word |= (self.cosines[j] & 0xFF) << (286 + 8 * j)
+        word |= ((self.min_peak & 0x7FFF) ^ 0x4000) << 414
         return word
+
+    @classmethod
+    def unpack(cls, word):
+        if word >> 429:
+            raise ValueError(f"configuration word has bits set above bit 428: {word:#x}")
+        return cls(chip_period=word & 0xFFFF,
+                   alphabet=(word >> 16) & 0xF,
+                   kp_shift=(word >> 20) & 0x1F,
+                   ki_shift=(word >> 25) & 0x1F,
+                   thresholds=[(word >> (30 + 16 * j)) & 0xFFFF for j in range(16)],
+                   cosines=[wrap(word >> (286 + 8 * j), 8) for j in range(16)],
+                   min_peak=wrap(((word >> 414) & 0x7FFF) ^ 0x4000, 15))
 
 
 def make_config(chip_period_samples, levels, kp_shift=DEFAULT_KP_SHIFT, ki_shift=DEFAULT_KI_SHIFT):
@@ -390,7 +407,12 @@ def barker_phases(length):
 # correlator
 
 def correlate(symbols, chip_count, config, rows, lengths, lanes=64):
-    """Code index, peak and no-match flag, pass by pass as the lanes compute them."""
+    """Code index, peak and no-match flag, pass by pass as the lanes compute them.
+
+    A best peak below config.min_peak sets the no-match flag and keeps the code and peak. Without
+    an eligible code, or with fewer than two chips, the report is code 0 and peak 0 whatever the
+    threshold.
+    """
     if chip_count < 2:
         return 0, 0, True
     levels = config.levels
@@ -416,7 +438,7 @@ def correlate(symbols, chip_count, config, rows, lengths, lanes=64):
             best = pass_best
     if best is None:
         return 0, 0, True
-    return best[0], best[1], False
+    return best[0], best[1], best[1] < config.min_peak
 
 
 # report
@@ -727,6 +749,33 @@ def selftest():
                correlate(received, 20, make_config(10, 8), tied.rows, tied.lengths, lanes),
                (40, 19 * 127, False))
 
+    # minimum peak at a tie, on a positive and a negative peak
+    for lanes in (32, 64):
+        for sign in (1, -1):
+            config = make_config(10, 8)
+            config.cosines = [sign * cosine for cosine in config.cosines]
+            peak = sign * 19 * 127
+            for min_peak, no_match in ((peak, False), (peak + 1, True)):
+                config.min_peak = min_peak
+                expect(f"tie at peak {peak} with MIN_PEAK {min_peak}, {lanes} lanes",
+                       correlate(received, 20, config, tied.rows, tied.lengths, lanes), (40, peak, no_match))
+
+    # no eligible code or too few chips, whatever MIN_PEAK
+    for min_peak in (MIN_PEAK_RESET, 0, 0x3FFF):
+        config = replace(make_config(10, 8), min_peak=min_peak)
+        expect(f"no eligible code, MIN_PEAK {min_peak}",
+               correlate(received, 20, config, tied.rows, [0] * LIBRARY_CODES), (0, 0, True))
+        expect(f"one chip, MIN_PEAK {min_peak}", correlate([], 1, config, tied.rows, tied.lengths), (0, 0, True))
+
+    # MIN_PEAK in bits 428:414 of the configuration word, stored XOR 0x4000
+    expect("reset configuration word above bit 413", Config().pack() >> 414, 0)
+    expect("zeros above bit 413 read as MIN_PEAK", Config.unpack(Config().pack() & ((1 << 414) - 1)).min_peak,
+           MIN_PEAK_RESET)
+    for min_peak, stored in ((MIN_PEAK_RESET, 0), (-1, 0x3FFF), (0, 0x4000), (0x3FFF, 0x7FFF)):
+        config = replace(make_config(20, 16), min_peak=min_peak)
+        expect(f"MIN_PEAK {min_peak} stored", config.pack() >> 414, stored)
+        expect(f"MIN_PEAK {min_peak} read back", Config.unpack(config.pack()) == config, True)
+
     library = Library()
     for index, length in enumerate(sorted(BARKER, reverse=True)):
         library.store(index, differential_symbols(barker_phases(length), 2))
@@ -738,6 +787,16 @@ def selftest():
     report = demodulate_pulse(beats, True, barker_config, library, library.lengths)
     expect("Barker 13 report", (report["code"], report["peak"], report["chip_count"],
                                 report["no_match"]), (0, 12 * 127, 13, False))
+
+    # minimum peak against the Barker 13 peak, code and peak kept on a miss
+    peak = 12 * 127
+    for name, min_peak, no_match in (("below", peak + 1, True), ("equal to", peak, False),
+                                     ("one above", peak - 1, False), ("above the lowest", MIN_PEAK_RESET, False),
+                                     ("below the highest", 0x3FFF, True)):
+        config = replace(barker_config, min_peak=min_peak)
+        got = demodulate_pulse(beats, True, config, library, library.lengths)
+        expect(f"Barker 13 peak {name} MIN_PEAK {min_peak}", f"{got['word']:016x}",
+               f"{report['word'] | (int(no_match) << 47):016x}")
 
     # loop delay
     beats = synthesize_pulse(barker_phases(13), 2, barker_config.chip_period, 3)

@@ -75,7 +75,7 @@ collect_early() {
   done
 }
 
-step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check && python3 model/gen_cases.py --wide --check --out tests/cases/wide && python3 model/gen_cases.py --lanes 64 --check --out tests/cases/lanes64"
+step model bash -c "python3 model/pcd_model.py --selftest && python3 model/gen_cases.py --check && python3 model/gen_cases.py --wide --check --out tests/cases/wide && python3 model/gen_cases.py --lanes 64 --check --out tests/cases/lanes64 && python3 model/gen_cases.py --minpeak --check --out tests/cases/minpeak"
 step docs bash -c 'for f in README.rst doc/*.rst tools/README.rst model/README.rst tests/cases/README.rst tests/proofs/README.rst tests/views/README.rst tests/wide/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 step units make --no-print-directory units UNIT_SEEDS=1
 signoff_step function conchos_pcd --only lock,design,bench,coverage,mutants --out build/ci/function
