@@ -22,9 +22,11 @@ STRIP = slot64
 CORE_UTILIZATION = 58
 # Region edges (um) on the 351 um scale of flow/config.mk. Capture ends at its SRAM columns and the
 # report region keeps release 1.0's edge at the report pins. Timing recovery, slicer and
-# correlator share the rows between them at one density (47.9%), after the library pair's
-# keep-out, by the cell area of each unit's label at the first placement (973, 1,358 and
-# 4,471 um2).
+# correlator share the rows between them at one density, after the library pair's keep-out, by
+# the cell area of each unit's label at the first placement (973, 1,358 and 4,471 um2). With the
+# 2.16 um halo east of the capture columns counted, that density is 52.7%, and the edges below
+# stand 1.9 and 1.5 um west of the edges it gives. They were kept, since the fences guide only the
+# first placement.
 REGION_EDGES = 0 120 147.1 180.8 330 351
 
 # Checks
