@@ -53,3 +53,9 @@ ECO_HOLD_OPTIONS = -hold_missed_only
 
 # Release 1.1, the metal-only ECO on release 1.0's final database
 spare_eco_command = $(LAYPNR) $(LAYPNR_OPTIONS) -log $(R11_LAYOUT_DIR)/eco.log eco/spare_eco.tcl
+# Release 5.1, the functional ECO on release 5.0's final database. Its repair may only size and
+# buffer new cells: without these options the tool's setup repair rebuilt a cone of release 5.0
+# and moved one of its cells, and it may remove buffers, clone gates and swap pins.
+R51_REPAIR_OPTIONS = -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_remap
+function_eco_command = R51_REPAIR_OPTIONS="$(R51_REPAIR_OPTIONS)" $(LAYPNR) $(LAYPNR_OPTIONS) -log $(R51_LAYOUT_DIR)/eco.log eco51/function_eco.tcl
+function_eco_check_command = $(LAYPNR) $(LAYPNR_OPTIONS) -log $(R51_LAYOUT_DIR)/check_placement.log eco51/check_placement.tcl

@@ -4,7 +4,7 @@ VIEW_TRIAL_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 VIEW_TRIAL_ROOT := $(abspath $(dir $(VIEW_TRIAL_MK))..)
 VIEW_TRIAL_DIR := $(VIEW_TRIAL_ROOT)/tests/views
 VIEW_TRIAL_OUT := $(VIEW_TRIAL_ROOT)/build/view_trial
-VIEW_TRIAL_RELEASES := 1.0 1.1 2.0 3.0 4.1 5.0
+VIEW_TRIAL_RELEASES := 1.0 1.1 2.0 3.0 4.1 5.0 5.1
 VIEW_TRIAL_CHECKS := read pins top timing gds
 VIEW_TRIAL_RUNS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 
