@@ -33,6 +33,9 @@ endif
 ifeq ($(GRADE),lanes64)
 include lanes64/config.mk
 endif
+ifeq ($(GRADE),release51)
+include eco51/config.mk
+endif
 include tools/flow.mk
 include tools/synth.mk
 
@@ -442,3 +445,4 @@ include compact/compact.mk
 include wide/wide.mk
 include wide/verif.mk
 include lanes64/lanes64.mk
+include eco51/eco51.mk

@@ -134,6 +134,14 @@ early_step lanes64-early conchos_pcd_lanes64 --early build/lanes64/place/conchos
 step lanes64-case-control make --no-print-directory lanes64-case-control
 step release11-case-control make --no-print-directory release11-case-control
 
+# Release 5.1, the MIN_PEAK ECO on release 5.0: its patched sources, its bench on the MIN_PEAK sets
+# and on release 5.0's at the reset value, and release 5.0's RTL seen failing on the MIN_PEAK sets. The ECO itself needs release 5.0's
+# routed database, so it runs in make signoff.
+step release51-source make --no-print-directory release51-source
+signoff_step release51-function conchos_pcd_lanes64_eco --only lock,design,bench --out build/ci/release51-function
+step release51-reset-value make --no-print-directory release51-reset-value
+step release51-case-control make --no-print-directory release51-case-control
+
 collect_early
 
 [ -z "$failures" ] || echo "failed:$failures"

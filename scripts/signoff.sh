@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds release 1.0 to GDS, release 1.1 (the ECO on release 1.0's final
 # database), release 2.0 (the 1.0 GHz grade), release 3.0 (the compact derivative) and release 4.1
-# (the wide-memory derivative) and release 5.0 (the 64-lane derivative), runs the sign-off command
-# on the six configurations and the project's own checks on the six layouts, writes and checks
-# every release's views, and ends with one line a check
+# (the wide-memory derivative), release 5.0 (the 64-lane derivative) and release 5.1 (the MIN_PEAK
+# ECO on release 5.0's final database), runs the sign-off command on the seven configurations and
+# the project's own checks on the seven layouts, writes and checks every release's views, and ends
+# with one line a check
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -29,7 +30,7 @@ check() {
   fi
 }
 
-if ! make gds final-picture release11 release11-synth grade1g compact wide wide-frozen-start lanes64 \
+if ! make gds final-picture release11 release11-synth grade1g compact wide wide-frozen-start lanes64 release51 \
   > build/signoff/build.log 2>&1; then
   tail -20 build/signoff/build.log
   record build FAIL
@@ -40,7 +41,8 @@ record build pass
 
 # Sign-off command
 # OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide conchos_pcd_lanes64; do
+for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide conchos_pcd_lanes64 \
+  conchos_pcd_lanes64_eco; do
   log=build/signoff/$config.log
   signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
   status=$?
@@ -110,9 +112,20 @@ check lanes64-equivalence lanes64-equivalence EQ_NETLIST=build/lanes64/final/con
 check lanes64-case-control lanes64-case-control
 check release11-case-control release11-case-control
 
-# Hand-off views of the six releases, each with its models checked against its block in both
+# The same on release 5.1's ECO layout, the equivalence of its netlist to release 5.1's RTL, its
+# bench on release 5.0's sets at the reset value, and release 5.0's RTL seen failing on the
+# MIN_PEAK sets
+check release51-clock-checks release51-clock-checks
+check release51-check-floorplan release51-check-floorplan
+check release51-scan-shift release51-scan-shift
+check release51-xcheck release51-xcheck
+check release51-equivalence release51-equivalence
+check release51-reset-value release51-reset-value
+check release51-case-control release51-case-control
+
+# Hand-off views of the seven releases, each with its models checked against its block in both
 # modes at every corner, and the check seen failing on models without the derate step. Then the
-# view trial on all six, and seen failing on a planted fault.
+# view trial on all seven, and seen failing on a planted fault.
 check release10-views block-views
 check view-table-control view-table-control
 check release11-views release11-views
@@ -120,6 +133,7 @@ check grade1g-views grade1g-views
 check compact-views compact-views
 check wide-views wide-views
 check lanes64-views lanes64-views
+check release51-views release51-views
 check view-trial view-trial
 check view-trial-bad view-trial-bad
 
