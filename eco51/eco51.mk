@@ -153,13 +153,13 @@ release51-equivalence: release51-layout
 # Exceptions of the sign-off's frozen table from the ECO's change list: run after the ECO changes
 .PHONY: release51-frozen-except
 release51-frozen-except: release51-layout
-	python3 scripts/frozen_except.py --changes $(R51_LAYOUT_DIR)/eco_changes.txt --toml $(SIGNOFF_CONFIG:lanes64.toml=lanes64_eco.toml)
+	python3 scripts/frozen_except.py --changes $(R51_LAYOUT_DIR)/eco_changes.txt --toml signoff/conchos_pcd_lanes64_eco.toml
 
-# Layout picture for the README, with the ECO's cells marked
+# Layout picture for the README, with the cells that the ECO added marked
 .PHONY: release51-readme-picture
 release51-readme-picture: release51-layout
-	PICTURE_RESOLUTION=0.3 PICTURE_DEF=$(R51_LAYOUT_DIR)/$(DESIGN).def PICTURE_PNG=runs/layout_release51.png \
-	  PICTURE_MARK=eco51_ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	python3 scripts/eco_picture.py $(R51_LAYOUT_DIR)/$(DESIGN).def $(R51_LAYOUT_DIR)/eco_changes.txt \
+	  runs/layout_release51.png --platform $(PLATFORM_DIR)
 
 endif
 

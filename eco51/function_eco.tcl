@@ -566,7 +566,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 report_slack placed
-repair_design
+repair_design -slew_margin 40 -cap_margin 20
 # The margin goes onto the clock pins of the new and redirected registers alone, as setup
 # uncertainty, so that the repair works on the paths into them and not on release 5.0's own.
 set ends {}
@@ -619,8 +619,9 @@ foreach mode {func shift} {
 set_mode func
 sram_hold_terms
 
-# Hold cells on long nets can break a slew or load limit of their own.
-repair_design -slew_margin 20 -cap_margin 20
+# Hold cells on long nets can break a slew or load limit of their own. Routed wires read slews up
+# to 20 ps over the limit where the estimates had met it with 20% to spare, hence 40%.
+repair_design -slew_margin 40 -cap_margin 20
 foreach object $held {
   $object setDoNotTouch 0
 }
@@ -877,6 +878,19 @@ foreach {scene label} $timing_scenes {
 }
 sram_hold_terms
 report_slack eco51
+set missed {}
+foreach {scene label} $timing_scenes {
+  foreach {side check} {max setup min hold} {
+    with_output_to_variable paths {
+      report_checks -path_delay $side -scenes $scene -group_path_count 1 -format end
+    }
+    foreach {line slack} [regexp -all -inline -line {\s(-?\d+\.\d+)\s+\((?:MET|VIOLATED)\)\s*$} $paths] {
+      if {$slack < 0} {
+        lappend missed "$label $check $slack ps"
+      }
+    }
+  }
+}
 with_output_to_variable limits {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -903,6 +917,9 @@ close $summary
 
 if {$violations > 0 || $antennas > 0} {
   stage_fail "$violations routing and $antennas antenna violations after the ECO, see $out_dir/drc.rpt"
+}
+if {[llength $missed] > 0} {
+  stage_fail "negative slack after the ECO: [join $missed {, }]"
 }
 if {$limit_violations > 0} {
   stage_fail "$limit_violations slew or capacitance violations after the ECO, see $out_dir/timing_eco51.txt"

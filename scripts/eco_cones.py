@@ -295,6 +295,39 @@ def main():
         if value not in constants and net in old_driver and value not in known:
             known[value] = net
 
+    # Nets of the new netlist that depend on a new register can have no equal in the database,
+    # however their sampled values fall, so they are never matched. Sampled values alone once
+    # took a read-mux net for one without MIN_PEAK's term, which reaches its output only when
+    # word 7 is read, on too few of the samples to tell (equivalence failed on reg_rdata[8]).
+    added_set = set(added)
+    depends_new = {}
+
+    def on_new(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depends_new:
+                stack.pop()
+                continue
+            if current not in driver:
+                depends_new[current] = False
+                stack.pop()
+                continue
+            name, _ = driver[current]
+            master, pins = new[name]
+            if SEQUENTIAL.match(master):
+                depends_new[current] = name in added_set
+                stack.pop()
+                continue
+            inputs = [n for p, n in pins.items() if base_pin(p) not in outputs[master]]
+            missing = [n for n in inputs if n not in depends_new]
+            if missing:
+                stack.extend(missing)
+                continue
+            depends_new[current] = any(depends_new[n] for n in inputs)
+            stack.pop()
+        return depends_new[net]
+
     # Cones, back to registers, macros, input ports and the database's own nets
     cone = set()
     matched = {}
@@ -314,7 +347,7 @@ def main():
                 continue
             fail(f"net {net} of {args.new} has no driver")
         value = new_values.get(net)
-        if value in known and net not in [new[name][1]["D"] for name in listed]:
+        if value in known and net not in [new[name][1]["D"] for name in listed] and not on_new(net):
             matched[net] = known[value]
             continue
         name, _ = driver[net]

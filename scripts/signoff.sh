@@ -40,21 +40,19 @@ fi
 record build pass
 
 # Sign-off command
-# OPEN and PARTIAL exit 0 as well, so a pass needs the PASS verdict on the last line.
-for config in conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide conchos_pcd_lanes64 \
-  conchos_pcd_lanes64_eco; do
-  log=build/signoff/$config.log
-  signoff run signoff/$config.toml -j 8 ${SIGNOFF_ARGS:-} > "$log" 2>&1
-  status=$?
-  verdict=$(grep -h "^SIGNOFF" "$log" | tail -1)
-  echo "$config: ${verdict:-no verdict}"
-  if [ $status -eq 0 ] && [ "$(tail -1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then
-    record "signoff-$config" pass
-  else
-    record "signoff-$config" FAIL
-  fi
-  verdicts="$verdicts$config ${verdict:-no verdict}"$'\n'
-done
+# The seven runs go one after another, as the machine's memory allows one at a time, in a lane
+# beside our own checks and the views below, and are tallied in order at the end. OPEN and PARTIAL
+# exit 0 as well, so a pass needs the PASS verdict on the last line.
+CONFIGS="conchos_pcd conchos_pcd_eco conchos_pcd_1g conchos_pcd_compact conchos_pcd_wide conchos_pcd_lanes64
+  conchos_pcd_lanes64_eco"
+(
+  for config in $CONFIGS; do
+    rm -f "build/signoff/$config.status"
+    signoff run "signoff/$config.toml" -j 8 ${SIGNOFF_ARGS:-} > "build/signoff/$config.log" 2>&1
+    echo $? > "build/signoff/$config.status"
+  done
+) &
+signoff_lane=$!
 
 # Own checks of release 1.0: clock insertion and skew by region, gated share, SLVT share,
 # floorplan, scan shift, unknowns
@@ -136,6 +134,21 @@ check lanes64-views lanes64-views
 check release51-views release51-views
 check view-trial view-trial
 check view-trial-bad view-trial-bad
+
+# Verdicts of the sign-off lane, in order. A run that left no exit status has failed.
+wait $signoff_lane
+for config in $CONFIGS; do
+  log=build/signoff/$config.log
+  status=$(cat "build/signoff/$config.status" 2> /dev/null)
+  verdict=$(grep -h "^SIGNOFF" "$log" 2> /dev/null | tail -1)
+  echo "$config: ${verdict:-no verdict}"
+  if [ "$status" = 0 ] && [ "$(tail -1 "$log" | cut -d' ' -f1-2)" = "SIGNOFF PASS" ]; then
+    record "signoff-$config" pass
+  else
+    record "signoff-$config" FAIL
+  fi
+  verdicts="$verdicts$config ${verdict:-no verdict}"$'\n'
+done
 
 printf "%s" "$verdicts" >> "$results"
 echo "$failed of $(grep -c -v '^conchos_pcd' "$results") entries failed; details in build/signoff/"

@@ -18,7 +18,7 @@ start = "build/lanes64/final/conchos_pcd.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 5.1 is a functional ECO on release 5.0's routed database: no existing cell moves, the clock tree gains the new registers, and the gates that only the replaced cones used are removed"
 # Exceptions, written by scripts/frozen_except.py from the ECO's change list
-# 105 registers added to the clock tree, 176 cells removed by the sweep
+# 105 registers added to the clock tree, 224 cells removed by the sweep
 except = [
   "u_cap.record_config_q[0][414]$_DFFE_PP_",
   "u_cap.record_config_q[0][415]$_DFFE_PP_",
@@ -142,10 +142,13 @@ except = [
   "_088691_",
   "_088692_",
   "_091366_",
+  "_091368_",
   "_091371_",
+  "_091372_",
   "_091437_",
   "_091438_",
   "_091445_",
+  "_091446_",
   "_091447_",
   "_092361_",
   "_092362_",
@@ -157,6 +160,18 @@ except = [
   "_092371_",
   "_092372_",
   "_092373_",
+  "_092374_",
+  "_092375_",
+  "_092376_",
+  "_092377_",
+  "_092378_",
+  "_092379_",
+  "_092380_",
+  "_092381_",
+  "_092382_",
+  "_092383_",
+  "_092384_",
+  "_092385_",
   "_092386_",
   "_092387_",
   "_092388_",
@@ -170,8 +185,17 @@ except = [
   "_097393_",
   "_097394_",
   "_097395_",
+  "_097396_",
+  "_097397_",
+  "_097398_",
+  "_097399_",
+  "_097400_",
+  "_097401_",
+  "_097402_",
   "_097403_",
   "_097404_",
+  "_097405_",
+  "_097406_",
   "_097468_",
   "_097513_",
   "_097514_",
@@ -249,21 +273,33 @@ except = [
   "load_slew6788",
   "load_slew6789",
   "load_slew6790",
+  "load_slew6792",
+  "load_slew6793",
   "load_slew6794",
   "load_slew9826",
+  "load_slew9841",
   "load_slew9843",
   "load_slew9844",
   "load_slew9845",
   "load_slew9846",
   "load_slew9933",
+  "load_slew9938",
   "load_slew9941",
   "load_slew9942",
   "rebuffer3201",
+  "rebuffer3456",
   "rebuffer3457",
   "rebuffer3458",
+  "rebuffer3459",
+  "rebuffer3507",
   "rebuffer3511",
+  "rebuffer3512",
+  "rebuffer3513",
+  "rebuffer3514",
+  "rebuffer3515",
   "rebuffer3516",
   "rebuffer3517",
+  "rebuffer3518",
   "rebuffer3519",
   "rebuffer3520",
   "rebuffer3523",
@@ -276,26 +312,38 @@ except = [
   "rebuffer3595",
   "rebuffer3596",
   "rebuffer3598",
+  "rebuffer3601",
   "rebuffer3602",
   "rebuffer3603",
   "rebuffer3605",
   "rebuffer3610",
+  "rebuffer3611",
+  "rebuffer3612",
   "rebuffer3615",
+  "rebuffer3616",
+  "rebuffer3617",
+  "rebuffer3618",
   "rebuffer3619",
   "rebuffer3621",
   "rebuffer3622",
   "rebuffer3623",
+  "rebuffer3625",
+  "rebuffer3638",
   "rebuffer3639",
   "rebuffer3654",
   "rebuffer3656",
   "rebuffer3668",
   "rebuffer3669",
   "rebuffer5359",
+  "rebuffer5762",
   "rebuffer5952",
   "rebuffer5971",
+  "rebuffer5972",
+  "rebuffer5973",
   "rebuffer5986",
   "rebuffer5987",
   "rebuffer5988",
+  "rebuffer6001",
   "rebuffer6002",
   "rebuffer6008",
   "rebuffer6009",
