@@ -76,14 +76,15 @@ def liberty_functions(paths):
 
 
 BIT = re.compile(r"^(.*)\[(\d+)\](\$.*)?$")
-BLOCKS = 6
+BLOCKS = 12
 
 
 def source_pattern(key, width):
-    """Values of one register output, macro output or input port over `width` patterns, in six
-    blocks: uniform, low six bits of a vector random with the rest 0, the same with the rest 1,
-    sparse ones, dense ones, and uniform again. The narrow blocks reach the decodes of small
-    addresses and counts, which uniform values almost never hit."""
+    """Values of one register output, macro output or input port over `width` patterns, in twelve
+    blocks: uniform; the low six bits of a vector random with the rest 0, and with the rest 1;
+    sparse and dense ones; uniform; the low four and nine bits random with the rest 0; ones at a
+    quarter, three quarters and a sixteenth; uniform. The narrow and sparse blocks reach the
+    decodes of small addresses and counts, which uniform values almost never hit."""
     block = width // BLOCKS
     name, pin = key
     match = BIT.match(name if name != "port" else pin)
@@ -98,6 +99,12 @@ def source_pattern(key, width):
              draw() if index < 6 else ones,
              draw() & draw() & draw(),
              draw() | draw() | draw(),
+             draw(),
+             draw() if index < 4 else 0,
+             draw() if index < 9 else 0,
+             draw() & draw(),
+             draw() | draw(),
+             draw() & draw() & draw() & draw(),
              draw()]
     value = 0
     for position, part in enumerate(parts):
@@ -152,6 +159,46 @@ def signatures(instances, outputs, functions, sources, ports, width):
                     values[out_net] = eval(functions[master][out_pin], {}, scope) & mask
             stack.pop()
     return values
+
+
+class Support:
+    """Registers, macros and input ports that a net depends on, through combinational cells."""
+
+    def __init__(self, instances, outputs):
+        self.instances = instances
+        self.outputs = outputs
+        self.driver = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if base_pin(pin) in outputs[master]:
+                    self.driver[net] = (name, pin)
+        self.memo = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.memo[current] = frozenset([("port", current)])
+                stack.pop()
+                continue
+            name, _ = self.driver[current]
+            master, pins = self.instances[name]
+            if SEQUENTIAL.match(master):
+                self.memo[current] = frozenset([name])
+                stack.pop()
+                continue
+            inputs = [n for p, n in pins.items() if base_pin(p) not in self.outputs[master]]
+            missing = [n for n in inputs if n not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.memo[current] = frozenset().union(*[self.memo[n] for n in inputs]) if inputs else frozenset()
+            stack.pop()
+        return self.memo[net]
 
 
 def read_netlist(path):
@@ -214,6 +261,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="Liberty with the cells' functions")
     parser.add_argument("--prefix", default="eco51", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="ECO plan to write")
+    parser.add_argument("--trace", help="file that pairs each new cell with its instance in the new netlist")
     args = parser.parse_args()
 
     outputs = output_pins(args.lef)
@@ -261,8 +309,8 @@ def main():
 
     # Nets of the database that the new netlist already has
     # Both netlists are evaluated over the same values of every register, macro output and input
-    # port (source_pattern). A new net whose values equal those of a database net is taken from the
-    # database, so the cones stop there. Constant nets are left out, and the equivalence proof of
+    # port (source_pattern). A new net whose values equal those of a database net, and that depends
+    # on the same sources, is taken from the database, so the cones stop there. Constant nets are left out, and the equivalence proof of
     # the final netlist stands behind every match. With 256 uniform values alone, a net of the
     # new read mux matched one that lacked the ID word's bit 14, which the scan exit's ID read
     # caught (reg_rdata 0x50430431).
@@ -328,6 +376,12 @@ def main():
             stack.pop()
         return depends_new[net]
 
+    # A match must also depend on the same registers, macros and ports: equal sampled values
+    # once hid a difference that only a rare combination of the register port's state shows
+    # (equivalence failed on reg_rdata[8] with both rules above in place).
+    new_support = Support(new, outputs)
+    old_support = Support(old, outputs)
+
     # Cones, back to registers, macros, input ports and the database's own nets
     cone = set()
     matched = {}
@@ -347,7 +401,8 @@ def main():
                 continue
             fail(f"net {net} of {args.new} has no driver")
         value = new_values.get(net)
-        if value in known and net not in [new[name][1]["D"] for name in listed] and not on_new(net):
+        if value in known and net not in [new[name][1]["D"] for name in listed] and not on_new(net) \
+                and new_support.of(net) == old_support.of(known[value]):
             matched[net] = known[value]
             continue
         name, _ = driver[net]
@@ -359,6 +414,18 @@ def main():
         for pin, input_net in pins.items():
             if base_pin(pin) not in outputs[master]:
                 stack.append(input_net)
+
+    # Every match again over two other draws of values. A net that differs there fails the plan,
+    # since a match on samples is no proof.
+    for seed in (52, 53):
+        random.seed(seed)
+        sources = {}
+        old_check = signatures(old, outputs, functions, sources, old_ports, width)
+        new_check = signatures(new, outputs, functions, sources, new_ports, width)
+        wrong = [net for net, found in matched.items() if new_check.get(net) != old_check.get(found)]
+        if wrong:
+            fail(f"{len(wrong)} matched nets differ over the values of seed {seed}: "
+                 f"{[(net, matched[net]) for net in wrong[:5]]}")
 
     # Boundary nets in the database
     # An input port reaches the database's logic through its own buffer, whose output the new
@@ -413,10 +480,14 @@ def main():
             fail(f"no register of the database shares the clock of {name}")
         lines.append(f"flop {name} {master} D={reference(pins['D'])} QN={reference(pins['QN'])} "
                      f"clock={','.join(peers)}")
+    trace = []
     for index, name in enumerate(sorted(cone)):
         master, pins = new[name]
         connections = " ".join(f"{pin}={reference(net)}" for pin, net in sorted(pins.items()))
         lines.append(f"cell {args.prefix}_c{index + 1} {master} {connections}")
+        trace.append(f"{args.prefix}_c{index + 1} {name}")
+    if args.trace:
+        pathlib.Path(args.trace).write_text("\n".join(trace) + "\n")
     for name in listed:
         lines.append(f"redirect {name} D {reference(new[name][1]['D'])}")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")

@@ -18,7 +18,7 @@ start = "build/lanes64/final/conchos_pcd.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 5.1 is a functional ECO on release 5.0's routed database: no existing cell moves, the clock tree gains the new registers, and the gates that only the replaced cones used are removed"
 # Exceptions, written by scripts/frozen_except.py from the ECO's change list
-# 105 registers added to the clock tree, 224 cells removed by the sweep
+# 105 registers added to the clock tree, 228 cells removed by the sweep
 except = [
   "u_cap.record_config_q[0][414]$_DFFE_PP_",
   "u_cap.record_config_q[0][415]$_DFFE_PP_",
@@ -156,6 +156,9 @@ except = [
   "_092364_",
   "_092365_",
   "_092366_",
+  "_092367_",
+  "_092368_",
+  "_092369_",
   "_092370_",
   "_092371_",
   "_092372_",
@@ -178,6 +181,7 @@ except = [
   "_092389_",
   "_092390_",
   "_092391_",
+  "_095143_",
   "_097375_",
   "_097376_",
   "_097387_",
