@@ -114,7 +114,7 @@ $(R51_LAYOUT_DIR)/$(DESIGN).odb: $(R51_LAYOUT_DIR)/inputs.sha
 	$(function_eco_check_command) || { rm -f $@; exit 1; }
 	mkdir -p $(R51_DIR)/chains
 	cp $(R51_LAYOUT_DIR)/scan_chains.txt $(R51_DIR)/chains/scan_chains.txt
-	ln -sf ../final/$(DESIGN).def $(R51_DIR)/chains/$(DESIGN).def
+	ln -sf ../../lanes64/place/$(DESIGN).def $(R51_DIR)/chains/$(DESIGN).def
 
 $(R51_LAYOUT_DIR)/$(DESIGN).def $(R51_LAYOUT_DIR)/$(DESIGN).v $(R51_LAYOUT_DIR)/$(DESIGN).spef \
   $(R51_LAYOUT_DIR)/scan_chains.txt: $(R51_LAYOUT_DIR)/$(DESIGN).odb
