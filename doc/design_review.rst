@@ -979,3 +979,406 @@ drop and the correlator's clock. L-9 to L-17 record what it worked through and f
      - none
      - None.
      - sign-off IR check, run R32
+
+Release 5.1 cases
+-----------------
+
+Release 5.1 is release 5.0 with the MIN_PEAK register, made as an ECO on release 5.0's final
+database (plan, section The minimum peak). A review that read only the requirements and that
+section, and ran nothing, followed each case that the requirements list through the section's
+compare, registers, crossing, scan chains, clocking and ECO procedure, and checked each requirement
+against the text. It found one serious finding, seven moderate and fourteen minor ones (E-1 to
+E-22), and E-23 to E-44 record what it worked through and found right. The IDs are the review's own,
+so E-1 to E-10 here are not those of release 1.1. The findings are shortened from the review, and
+the last two columns give what the project did about each one and the test, check or run that shows
+it. Run R34 holds the 17 trials of the ECO stage on release 5.0's final database, and run R35 is
+release 5.1's sign-off. A name such as ``config`` is a testbench run, which the design file runs on
+``tests/cases/minpeak`` and ``make release51-reset-value`` runs on ``tests/cases/lanes64`` at the
+reset value. A name such as ``min_peak_unsigned`` is one of the eight faults of the sign-off
+configuration (seven mutants of the new logic, and release 5.0's RTL), each of which the bench must
+fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E-1
+     - The requirement keeps the added flops off the latest and earliest clk_smp arrival, with
+       4.6 ps of the 80 ps skew limit left. The plan joins each new flop to the nearest leaf of its
+       region and checks only that the skew stays within 80 ps. A leaf that gains sinks delays its
+       existing sinks too, and the plan has no rule for choosing leaves, no bound on the added load
+       and no remedy once the tree is locked.
+     - serious
+     - Not done. Each new flop takes the clock net of the nearest existing register that shares its
+       clock in the new netlist, which is a leaf of its own region's gated tree or of the clk_reg
+       tree. No leaf is chosen by arrival, and no cap is set on the sinks added to a leaf. The
+       change is measured instead, by the clock report by region before and after the ECO.
+     - ``make release51-clock-checks`` on R35's layout: clk_smp skew 74.0 ps at SS and 45.3 ps at
+       FF against release 5.0's 75.4 and 43.4 ps (R32), and the earliest and latest sinks at both
+       corners are release 5.0's registers and SRAMs. The new clk_reg flops take the latest
+       clk_reg arrival at FF (174.9 ps against 167.8 ps), which is listed, not judged.
+   * - E-2
+     - Chain 15 grows from 782 to 797 flops and inverts, and the plan does not say where the 15 new
+       flops go. Ahead of existing flops they move every flop downstream, which would then take the
+       complement of release 5.0's exit load and could leave a synchronizer stage, ``xreq`` or a
+       held handshake wrong after the exit.
+     - moderate
+     - Each new flop goes in front of the nearest member of a chain of its own trunk (second place
+       or later), so flops downstream do move. The scan shift simulation recomputes its loads from
+       the new chain list.
+     - ``make release51-scan-shift`` on the ECO's netlist, through every chain with the exit
+       procedure and both handshakes watched
+   * - E-3
+     - The hold path from ``u_ctl.stage_q[2][7]`` into ``u_lib_lo`` reads +1.7 ps at sign-off with
+       the SRAM terms, below the repair's 7 ps margin, and its cells and nets are dont_touch. New
+       clk_reg flops in ``u_ctl``, loaded leaves and nets routed again nearby can move it, and the
+       plan has no keep-out and no fallback.
+     - moderate
+     - The hold repair frees the nets into the SRAMs' inputs and works with 25 ps of hold
+       uncertainty at the SRAM clock pins (8 + 5 + 7 ps, and 5 ps for estimate error). One trial of
+       run R34 read -9.8 ps after the planner had tapped the SRAM's data net and the sweep had
+       unloaded the ``stage_q`` inverter, so the planner now takes a net that feeds an SRAM only
+       when no other equal net exists, and the sweep starts only from the nets that the redirected
+       registers left. No keep-out is set, and the stage fails on any negative slack.
+     - timing round of the last trial of R34 (+12.5 ps with the terms), the sign-off's hold check
+       in run R35
+   * - E-4
+     - Step 8 routes again every net whose pins changed, clock leaf nets that gain a flop and
+       ``scan_en`` buffer nets that gain loads among them. Routing a whole leaf net again can move
+       the arrival at its existing sinks by more than the added load does.
+     - moderate
+     - Not done. The router cannot keep a net's existing segments, so clock leaf and scan-enable
+       nets that gain pins are routed again whole. Their effect on arrival is measured by the
+       clock report of E-1.
+     - ``make release51-clock-checks`` (E-1)
+   * - E-5
+     - The repair holds dont_touch only on nets that the ECO does not touch, so it may buffer
+       existing nets that a new cell joins (clock leaves, ``scan_en``, resets, shared cone nets)
+       and change the timing of existing sinks. An existing driver that gains load cannot be sized.
+     - moderate
+     - The repair does not buffer clock nets. Its options keep it from rebuilding logic, cloning,
+       removing buffers or moving cells, since a trial of R34 rebuilt a cone and moved release
+       5.0's cell ``_092392_``, which the stage's own check caught. Other nets that new cells join
+       can still be buffered, and the load added to existing drivers is not reported.
+     - the stage's check of existing cells and the worst setup and hold of the timing round (last
+       trial of R34: 0 moved, 0 resized, +31.3 and +7.8 ps)
+   * - E-6
+     - The plan places new cells near their connections and then takes the nearest leaf of the
+       flop's own region, so a shadow bit near ``u_ctl`` or a chip buffer bit near ``u_cor`` could
+       stand outside its region with a long clock wire.
+     - moderate
+     - Each new register starts at the mean place of the existing registers that load with it
+       (shadow and slot-record bits near bits 390 to 413, chip-buffer bits near the cosines of the
+       same buffer, the correlator's copy near ``cosines_q``, ``u_ctl.min_peak_q`` near
+       ``period_q``). Placement is not bounded to a region's area.
+     - clock lines of the ECO's change list (leaf and distance to the register whose clock it
+       takes), ``make release51-clock-checks`` (E-1)
+   * - E-7
+     - Step 3 sweeps gates without a load until none is left and does not confine the sweep to
+       the replaced cones, so a cell that release 5.0 keeps without a load on purpose would be
+       removed, unseen by equivalence.
+     - moderate
+     - The sweep starts only from the nets that the 19 redirected D pins left and removes a gate
+       only when none of its outputs has a load. It never starts from other cells, and registers,
+       clock gates and macros are never swept.
+     - the sign-off's frozen check, whose exceptions list the swept cells
+   * - E-8
+     - New cells go into free sites that wires of unchanged nets may cross on the lower layers.
+       The incremental route then either routes those nets again, against the requirement, or
+       leaves violations, and the plan does not say which nets the router may touch.
+     - moderate
+     - Not done. The router is not confined to the changed nets, and the ECO's change list names
+       only the nets that the ECO touched, not the others that the router changed. With the cones
+       cut at database nets the route converged with 0 violations in under 30 s, where whole cones
+       in the first trials of R34 (1,319 cells, 2,754 nets) had left 1,300 to 1,500, mostly M6
+       shorts near x = 71 um.
+     - router and antenna checks (0 and 0 in the last trial of R34), the sign-off's count of
+       rerouted nets, which counts every changed net: 2,873 in run R35, of which the ECO stage
+       touched 1,725, so the router changed some 1,150 neighbours
+   * - E-9
+     - The requirement allows one timing round, and the plan repairs only on placement estimates
+       before routing without saying what follows a failing round. A repair after routing would
+       make a second round.
+     - minor
+     - There is no repair after routing. The stage fails on any negative slack, slew or
+       capacitance violation in its one round, and a failing stage is run again whole, as each of
+       the 17 trials of R34 was.
+     - timing round of the last trial of R34 (setup +31.3 ps at SS, hold +7.8 ps at FF, no slew or
+       capacitance violation)
+   * - E-10
+     - The 40 ps setup margin rests on routed wires reading some 35 ps slower than the estimates
+       in the first trial, while the section says that the ECO has not been run, and no run is
+       named.
+     - minor
+     - The figure comes from the trials of R34, where routed wires read the new paths some 35 ps
+       slower than the placement estimates. The margin is set as 40 ps of setup uncertainty at the
+       clock pins of the new and redirected registers only.
+     - timing round of the last trial of R34 (setup +31.3 ps at SS)
+   * - E-11
+     - The plan does not say that the timing round loads the sign-off's own constraints, corners
+       and extraction, nor which way the 10% SRAM derate is applied for hold.
+     - minor
+     - The round reads the sign-off's constraint files unchanged, which carry the SRAM derate, and
+       adds 13 ps of hold uncertainty at the SRAM clock pins. Its extraction is the stage's own,
+       not the sign-off's.
+     - timing round of each trial of R34, the sign-off's timing in run R35
+   * - E-12
+     - The crossing is named "``u_ctl.period_q`` to ``u_ctl.cosine_q``", which reads as two
+       source registers rather than the sources into ``u_cap.shadow_q``. ``u_ctl.min_peak_q``
+       joins that entry only in the sign-off configuration, and no delay bound is given for the 15
+       new wires.
+     - minor
+     - The sign-off configuration's entry lists ``u_ctl.min_peak_q`` among the sources into
+       ``u_cap.shadow_q``. The ECO stage's timing round reads the sign-off's constraints and times
+       the crossing no differently, and no delay bound is added. The plan now names the entry as
+       the source registers into ``u_cap.shadow_q``.
+     - the sign-off's crossing check
+   * - E-13
+     - The plan gives neither the width of ``best_score_q`` nor a statement that the report's peak
+       field is ``best_score_q`` bit for bit, so MIN_PEAK might not be on the peak's scale.
+     - minor
+     - ``best_score_q`` and ``min_peak_q`` are both 15 bits and both cast ``$signed``, and
+       ``best_score_q`` is the peak field (bits 22:8) bit for bit.
+     - ``config`` steps at the peak, one above and one below, fault ``min_peak_unsigned``
+   * - E-14
+     - The plan traces the word of a pulse with no eligible code but not of one with fewer than
+       two chips. If such a pulse reached the FIFO another way, or with ``best_found_q`` left from
+       an earlier pulse, the OR would not settle its word.
+     - minor
+     - Such a pulse still gets a correlator start edge, which loads ``min_peak_q`` and clears
+       ``best_found_q`` at the edge at which the finish sends the correlator to HOLD. Bit 47 then
+       comes from ``!best_found_q``.
+     - the 1-beat and one-chip pulses of the codes set in both case folders (``codes`` run)
+   * - E-15
+     - A rejected pulse whose best eligible code is 0 at a peak of 0 (MIN_PEAK = 0x0001) gives the
+       same word as a pulse with no eligible code or N < 2, and the requirements do not address it.
+     - minor
+     - Recorded as a limit in the Conchos-PCD interface specification (section Release 5.1 minimum
+       peak), which says when a word with bit 47, code 0 and peak 0 can be such a rejection. No bit
+       is added.
+     - none (a documented limit)
+   * - E-16
+     - The plan relies on ``best_score_q`` holding its final value before the FIFO write but does
+       not show the cycles. If the write fell at the edge where the last pass updates the running
+       best, the compare would read the previous best.
+     - minor
+     - The last pass's best loads ``best_score_q`` at the edge at which DRAIN ends, and the FIFO
+       takes the word only in HOLD, from the next edge on, so the compare reads the final best. No
+       case was built on purpose with the last pass's best on the other side of MIN_PEAK from the
+       earlier passes' best.
+     - the bench's check on every report (a match below MIN_PEAK fails, and a rejected report with
+       its code and peak must be below MIN_PEAK)
+   * - E-17
+     - The coincident commit case does not say which copy moves, and "edge a+4" for ``rst_reg_n``
+       uses an edge a that the section does not define.
+     - minor
+     - The plan now states the coincident case in terms of registers (the slot record loads the
+       shadow as it stood before the start edge, and the copy waits one edge) and points the
+       ``rst_reg_n`` case at ``source_reset`` (section Resets). The ``config`` run sweeps the
+       commit across the pulse's start edge twice, the second time with MIN_PEAK between the
+       pulse's peaks under the two settings, so a pulse that mixed them gives a third word.
+     - ``config`` (commit sweep), ``reset_reg``
+   * - E-18
+     - What to check omits cases that the requirements name: MIN_PEAK written but not committed, a
+       tie at the threshold, ``rst_smp_n`` and ``rst_reg_n`` with pulses in flight, and
+       back-to-back pulses with ``rpt_ready`` low under different thresholds.
+     - minor
+     - Added: MIN_PEAK steps each written but not committed and then committed, 19 case pulses of
+       ``tests/cases/minpeak`` that pass at a tie, and eight pulses held with ``rpt_ready`` low
+       with MIN_PEAK alternating between commits. The reset runs check the register and the shadow
+       after each reset and a pulse after power-up without a commit. No reset case with a pulse in
+       flight was added for MIN_PEAK.
+     - ``config``, ``reset_smp``, ``reset_reg`` and ``reset_both``
+   * - E-19
+     - After the exit procedure ``u_ctl.min_peak_q`` and ``u_cap.shadow_q[428:414]`` hold what the
+       last load left, and a high value would flag every report. The plan does not say that
+       function after scan needs both resets.
+     - minor
+     - The exit procedure asserts both resets for their minimum lengths before function, as in
+       every release, so the shadow returns to 0x4000 and ``u_ctl.min_peak_q`` does through
+       ``source_reset``.
+     - ``make release51-scan-shift`` (exit procedure)
+   * - E-20
+     - ``eco51/changed_registers.txt`` is written from section New logic, and the cone plan assumes
+       that register names match between the new netlist and the database. A register that
+       synthesis renamed or merged, or one that reacts to an unmapped word, would be missed.
+     - minor
+     - The list holds the 19 changed registers of section New logic (``u_ctl.rdata_q[14:0]`` and
+       ``u_rpt.entry_q[0..3][47]``) and was not derived by comparing next-state functions.
+       Equivalence of the final netlist to release 5.1's RTL stands behind the list and the name
+       match.
+     - ``make release51-equivalence``, the sign-off's equivalence check
+   * - E-21
+     - Matching nets on 256 random values can pair a rarely active new net, such as the decode of a
+       write to word 7, with an existing net that agrees on those values, and the plan gives no
+       step after a failed equivalence.
+     - minor
+     - With 256 uniform values one read-mux net did match a database net that lacked the ID word's
+       bit 14, so the scan shift's ID read returned 0x50430431 for 0x50434431 and equivalence
+       failed. The planner now takes 6,144 values in six blocks of 1,024 (uniform, low six bits
+       random with the rest 0 or 1, sparse ones, dense ones, uniform again), so decodes of small
+       addresses are reached. No step after a failed equivalence was added.
+     - ``make release51-equivalence``, the sign-off's equivalence check, ``make
+       release51-scan-shift`` (ID read)
+   * - E-22
+     - The plan does not say whether fill displaced by new cells counts among the removed cells of
+       the frozen table, nor that other physical cells such as taps stay in place.
+     - minor
+     - Fill is taken out before placement and put back wherever no new cell covers it, and the
+       gaps are filled after routing. The stage checks that no existing cell moved or changed size.
+       The sign-off's frozen check passed placement with only the swept cells as exceptions, so it
+       does not count fill.
+     - the stage's check (0 moved, 0 resized in the last trial of R34), the sign-off's frozen check
+   * - E-23
+     - MIN_PEAK written but not committed sets ``u_ctl.min_peak_q``, which reads back at once,
+       while the shadow and every pulse keep the last committed value.
+     - none
+     - None.
+     - ``config`` (each step sent written, then committed)
+   * - E-24
+     - A commit while pulses are in flight changes none of them, since the threshold travels with
+       each pulse and bit 47 is fixed at the FIFO write. A pulse that starts at the commit edge
+       takes the shadow's previous value.
+     - none
+     - None.
+     - ``config`` (commit sweep, one commit in flight), faults ``min_peak_record_live`` and
+       ``min_peak_correlator_live``
+   * - E-25
+     - At the reset value 0x4000 (-16,384), below the lowest peak of -8,064, bit 47 equals
+       ``!best_found_q`` and every word is release 5.0's. The bench's encoding runs every older
+       case folder at this value.
+     - none
+     - None.
+     - ``make release51-reset-value`` (every report release 5.0's word), fault
+       ``min_peak_reset_zero``
+   * - E-26
+     - A write of 0x4000 behaves as the reset value, and the register reads back 0x00004000.
+     - none
+     - None.
+     - configurations at -16,384 in ``tests/cases/minpeak``, ``config`` step at -16,384
+   * - E-27
+     - At 0x3FFF (16,383) every pulse with an eligible code is flagged with its code and peak kept,
+       and a pulse with no eligible code or N < 2 keeps code 0, peak 0 and the flag.
+     - none
+     - None.
+     - configurations at 16,383 in ``tests/cases/minpeak``, ``config`` step at 16,383
+   * - E-28
+     - The compare is strictly less than, so at MIN_PEAK = 768 a peak of 768 leaves bit 47 clear
+       and 767 or 700 sets it, with code 0x2A and the peak kept.
+     - none
+     - None.
+     - ``config`` steps at the peak, one above and one below, the 19 ties of
+       ``tests/cases/minpeak``, fault ``min_peak_equal_below``
+   * - E-29
+     - The tie rule picks the code before the compare and tied codes carry the same score, so bit
+       47 does not depend on which wins. At the threshold both pass and the lower code index is
+       reported with bit 47 clear.
+     - none
+     - None.
+     - tie-rule cases of ``tests/cases/minpeak`` (Barker 3 at 254, four times), ``backpressure``
+       (its pulse passes at a tie)
+   * - E-30
+     - With no eligible code ``best_found_q`` is 0, so the OR sets bit 47 whatever MIN_PEAK holds,
+       and code 0 and peak 0 come from the start values.
+     - none
+     - None.
+     - expected reports of both case folders, the bench's check that a no-match with code 0 and
+       peak 0 had no candidate when MIN_PEAK is 0 or below
+   * - E-31
+     - The compare is signed. It is the only compare, both operands are cast ``$signed``, the
+       plan's cases 0x7FFB (-5) and 0x0001 tell it from an unsigned one, and 0xFFFFFFFF reads back
+       0x00007FFF.
+     - none
+     - None.
+     - ``config`` steps at 0, -1 and 1, ``regs``, fault ``min_peak_unsigned``
+   * - E-32
+     - ``record_config_q``, the chip buffers' ``min_peak`` and ``u_cor.min_peak_q`` have no reset.
+       Each loads from the reset shadow before the compare reads it, so a power-up or scan value
+       reaches no report (see E-14).
+     - none
+     - None.
+     - ``reset_smp`` and ``reset_both`` (a pulse after power-up without a commit)
+   * - E-33
+     - ``rst_smp_n`` in mid-pulse returns the shadow to 0x4000 while ``u_ctl.min_peak_q`` keeps
+       the written value, and the copies without reset load again at the next pulse's start.
+     - none
+     - None.
+     - ``reset_smp`` (the shadow back to -16,384, the register still 0x3FFF)
+   * - E-34
+     - ``rst_reg_n`` returns ``u_ctl.min_peak_q`` to 0x4000 through ``source_reset`` only where
+       ``xreq`` has been low for two cycles, so a commit in flight never copies a half-reset value,
+       and the shadow keeps its value.
+     - none
+     - None.
+     - ``reset_reg`` (the register at 0x4000, the shadow keeps the committed value)
+   * - E-35
+     - With ``rpt_ready`` low each FIFO entry's bit 47 is fixed at its write from its own pulse's
+       threshold, and the next pulse's threshold waits in its chip buffer. Tags, report order and
+       REPORT_COUNT are unchanged.
+     - none
+     - None.
+     - ``config`` (eight pulses held with ``rpt_ready`` low, MIN_PEAK alternating),
+       ``backpressure`` on ``tests/cases/minpeak``
+   * - E-36
+     - Word 7 at 0x001C is read/write in bits 14:0, bits 31:15 read 0 and ignore writes, and it
+       resets to 0x00004000.
+     - none
+     - None.
+     - ``regs`` (reset value, write mask, bits 31:15 written alone, byte offsets)
+   * - E-37
+     - The compare runs from two steady registers into the FIFO at release 5.0's write edge, so
+       no cycle is added to the latency or the interval (limits 594 and 937.5 cycles).
+     - none
+     - None.
+     - ``workload`` on both case folders, the timing round, the sign-off's setup check
+   * - E-38
+     - The 90 clk_smp flops go six to each of the 15 clk_smp chains (612 to 618), the 15 clk_reg
+       flops into chain 15, and synchronizer pairs stay adjacent with no chain ending on a first
+       stage.
+     - none
+     - None. Chain 15 is the clk_reg chain, as in release 5.0.
+     - ``make release51-scan-shift`` through the new chain list
+   * - E-39
+     - The repair and the timing round use the sign-off's SRAM terms (10% derate, 13 ps of hold
+       uncertainty in place of 8), and the round reports the ``u_ctl.stage_q`` path.
+     - none
+     - None (see E-3 and E-11).
+     - timing round, the sign-off's timing in run R35
+   * - E-40
+     - The frozen table keeps placement, clock tree, pins, pin order and outline from release
+       5.0's final DEF, with the new and removed cells and the added flops as exceptions and a goal
+       of no existing cell moved.
+     - none
+     - None.
+     - the sign-off's frozen check, its exceptions written by ``make release51-frozen-except``
+       from the ECO's change list
+   * - E-41
+     - New cells are placed with every existing cell locked, the repair adds cells and sizes only
+       new ones, and the placement is checked from the DEF in a session of its own.
+     - none
+     - None.
+     - the stage's check (0 moved, 0 resized in the last trial of R34), the placement check from
+       the DEF, the sign-off's frozen check
+   * - E-42
+     - The counts agree: 105 flops, 15 on clk_reg and 90 on clk_smp, the trees take 45, 30 and
+       15, and the record grows from 414 to 429 bits inside the bench's 512-bit words.
+     - none
+     - None.
+     - the ECO's change list, the frozen table's exceptions (105 registers added)
+   * - E-43
+     - The crossing reuses the qualified transfer of the other source registers, which are static
+       between commits and loaded only at the commit edge, so no synchronizer is added.
+     - none
+     - None.
+     - the sign-off's crossing check
+   * - E-44
+     - At ``u_cor``'s result the compare keeps the best code and peak of a rejected pulse, needs no
+       threshold in the FIFO entries and adds nothing to the ``rpt_data`` path.
+     - none
+     - None.
+     - the timing round, the sign-off's setup check

@@ -27,7 +27,8 @@ function and clock and fits the shorter strip of the analyzer's derivative floor
 same neighbours. Section Release 3.0, the compact derivative gives its outline, pins and feed.
 Release 4.1 fits the same strip with three 256x256 SRAMs in place of the ten (section Release 4.1,
 the wide-memory derivative). Release 5.0 goes back to release 1.0's slot and pins with 64
-correlator lanes (section Release 5.0, the 64-lane derivative).
+correlator lanes (section Release 5.0, the 64-lane derivative), and release 5.1 is release 5.0
+with the MIN_PEAK register, a drop-in for it (section Release 5.1, the minimum peak).
 
 .. list-table:: Releases and strips
    :header-rows: 1
@@ -53,7 +54,7 @@ correlator lanes (section Release 5.0, the 64-lane derivative).
      - 1.0 GHz
      - derivative strip
      - 292.032 x 88.560, core 287.712 x 84.240
-   * - 5.0
+   * - 5.0, 5.1
      - 937.5 MHz
      - release 1.0's slot
      - 354.240 x 88.560, core 349.920 x 84.240

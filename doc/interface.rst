@@ -185,7 +185,9 @@ in the same strip with the same pins. Its replay takes two cycles a token and it
 shorter delay, so some cycle counts change and a few periods differ in their last bit (section
 Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never signed off. Release 5.0,
 the 64-lane derivative, is release 1.1 with 64 correlator lanes in release 1.0's slot with release
-1.0's pins, and reports each pulse sooner (section Release 5.0 timing below).
+1.0's pins, and reports each pulse sooner (section Release 5.0 timing below). Release 5.1 is
+release 5.0 with the MIN_PEAK register, which can report a weak match as no match (section Release
+5.1 minimum peak below).
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +213,7 @@ the 64-lane derivative, is release 1.1 with 64 correlator lanes in release 1.0's
      - 1.0 GHz
      - derivative strip, 292.032 x 88.560
      - release 3.0's places
-   * - 5.0
+   * - 5.0, 5.1
      - 937.5 MHz
      - release 1.0's slot, 354.240 x 88.560
      - release 1.0's places
@@ -315,6 +317,91 @@ pulses are held and dropped as in release 1.1, since the FIFO, the chip buffers 
 how many can wait. The testbench reads the derivative's case sets from ``tests/cases/lanes64``, which the
 reference model writes with the 64-lane correlator timing.
 
+Release 5.1 minimum peak
+------------------------
+
+Release 5.1 is release 5.0 with one more configuration source register, MIN_PEAK (0x001C). Its
+ports, timing and other registers are release 5.0's. From release 5.1 the no-match flag (report
+bit 47) is set for either of two reasons:
+
+.. list-table:: No match in release 5.1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cause
+     - Code and peak fields
+   * - no code of length N in the library, or N < 2
+     - 0 and 0, as in every release
+   * - the best eligible peak is below MIN_PEAK, both taken as 15-bit signed numbers
+     - the code and peak of that best match
+
+A peak equal to MIN_PEAK passes. The tie rule, the truncated flag, the period, the chip count, the
+tag and the report order are those of release 5.0, and a rejected pulse is reported and counted
+like any other. The reset value, 0x4000 (-16,384), lies below the lowest peak of -63 x 128 =
+-8,064, so it never rejects a pulse, and every report is release 5.0's word until software commits
+another value.
+
+For example, with MIN_PEAK = 0x0300 (768) committed, take a pulse with tag 0x0031, 16 chips, a
+measured period of 32 samples and no truncation, whose best eligible code 0x2A (42) scores 700.
+Since 700 is below 768, its word is 0x0031_8808_0002_BC2A:
+
+.. list-table:: A report rejected by MIN_PEAK
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Bits
+     - Field
+     - Value
+     - In the word
+   * - 63:48
+     - tag
+     - 0x0031
+     - 0x0031_0000_0000_0000
+   * - 47
+     - no match
+     - 1
+     - 0x0000_8000_0000_0000
+   * - 46
+     - truncated
+     - 0
+     - 0
+   * - 45:39
+     - chip count
+     - 16
+     - 0x0000_0800_0000_0000
+   * - 38:23
+     - chip period
+     - 0x1000 (32 samples)
+     - 0x0000_0008_0000_0000
+   * - 22:8
+     - peak
+     - 700 (0x02BC)
+     - 0x0000_0000_0002_BC00
+   * - 7:0
+     - code
+     - 0x2A
+     - 0x0000_0000_0000_002A
+
+With MIN_PEAK at 700 or below, the same pulse gives 0x0031_0808_0002_BC2A, and with no code of
+length 16 in the library it gives 0x0031_8808_0000_0000.
+
+To use the threshold, software:
+
+#. writes MIN_PEAK with the threshold in bits 14:0 as a 15-bit two's complement number
+   (0x00000300 for 768, 0x00007FFB for -5),
+#. writes CONFIG_COMMIT and waits for its ``reg_ack``, as for the other source registers. The
+   commit rule of section Where requests meet applies to MIN_PEAK as well, and a read of MIN_PEAK
+   gives the value written, not the one in use,
+#. reads bit 47 together with the code and the peak. Bit 47 with a code or peak other than 0 is a
+   match below the threshold. Bit 47 with code 0 and peak 0 means that no code was eligible,
+   except when the committed MIN_PEAK was above 0 and code 0 was eligible for the pulse
+   (CODE_LENGTH[0] equal to its chip count N, with N of 2 or more). Then the best match was code 0
+   at a peak of 0, and it was rejected. With MIN_PEAK at 0 or below, a peak of 0 is never rejected,
+   and such a word can only mean that no code was eligible.
+
+The clk_reg chain of release 5.1 holds 797 flops, so the last load of the exit procedure (section
+Scan mode and the handshakes) is at least 797 shifts long.
+
 
 Sample stream
 =============
@@ -405,10 +492,10 @@ transferred exactly once, however long ``rpt_ready`` stays low.
      - Meaning
    * - 7:0
      - code
-     - library index of the best eligible code, 0 with no match
+     - library index of the best eligible code, 0 with no eligible code
    * - 22:8
      - peak
-     - 15-bit signed correlation peak, 0 with no match
+     - 15-bit signed correlation peak, 0 with no eligible code
    * - 38:23
      - chip period
      - measured chip period, Q9.7 samples
@@ -420,7 +507,8 @@ transferred exactly once, however long ``rpt_ready`` stays low.
      - the pulse had more than 512 beats
    * - 47
      - no match
-     - no code of length N in the library, or N < 2
+     - no code of length N in the library, or N < 2, and from release 5.1 also a best peak below
+       MIN_PEAK (section Release 5.1 minimum peak)
    * - 63:48
      - tag
      - pulse number, as above
@@ -515,6 +603,13 @@ both ways.
      - RW
      - 4:0 ``kp_shift``, 12:8 ``ki_shift``
      - 0x00000C08
+     - clk_reg
+   * - 0x001C
+     - MIN_PEAK
+     - RW
+     - 14:0 minimum peak, 15-bit signed, on the peak's scale (release 5.1 only, section Release
+       5.1 minimum peak)
+     - 0x4000
      - clk_reg
    * - 0x0020
      - PULSE_COUNT

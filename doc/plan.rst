@@ -2320,3 +2320,261 @@ arrive from 248.0 to 308.1 ps at SS (32.8 ps of skew inside the region) and the 
 at 318.4 ps, against 350. Skew over every clk_smp sink is 75.4 ps at SS and 43.4 ps at FF, against
 80. That is 23.7 ps more than release 1.0 at SS, with its earliest sink in capture (231.3 ps) and
 its latest on the ungated branch (318.4 ps), so little of the window is left.
+
+
+The minimum peak
+================
+
+Release 5.1 is release 5.0 with one more configuration register, MIN_PEAK, with which software
+can reject weak matches. A pulse whose best eligible peak is below MIN_PEAK is reported with the
+no-match flag (report bit 47) set, and its code and peak fields still carry that best match, so
+software can see how close the pulse came. A peak equal to MIN_PEAK passes. A pulse with no
+eligible code or with fewer than two chips is reported as before, with code 0, peak 0 and the
+flag set. The tie rule, the truncated flag, the period, the chip count, the tag and the report
+order are release 5.0's, and so are the latency and the report interval. The register and the
+report word as software sees them are given in the Conchos-PCD interface specification (section
+Release 5.1 minimum peak).
+
+MIN_PEAK is word 7 (0x001C) of the register map, a 15-bit signed value in bits 14:0 on the peak's
+scale. It resets to 0x4000 (-16,384), below the lowest peak that a pulse can score (-63 x 128 =
+-8,064), so after reset every report is release 5.0's word. It is a configuration source register
+like CHIP_PERIOD to COSINE. CONFIG_COMMIT copies it into the shadow with the others, and a pulse
+uses the value that the shadow held at its start edge, which travels with the pulse in its slot
+record, its chip buffer and the correlator's copy of its settings, as the cosines do. The
+configuration record grows from 414 to 429 bits, with the minimum peak above the cosines in bits
+428:414.
+
+Release 5.1 is made as an ECO on release 5.0's final database, so that the layout keeps release
+5.0's cells, clock tree and pins apart from what the change adds. Release 5.0's sources, settings
+and scripts stay as they are. ``make release51-source`` copies release 5.0's sources to
+``build/release51/src`` and applies ``eco51/rtl.patch`` and ``eco51/tb.patch`` there, and ``make release51-synth``
+synthesizes the copy as release 5.0's sources were synthesized. The ECO stage itself is described
+under ECO procedure below, and its sign-off configuration takes release 5.0's limits. The figures
+of its layout are in the run records (runs R34 and R35).
+
+Where the compare sits
+----------------------
+
+The compare is made at the correlator's result, in ``u_cor``::
+
+    below_min_peak = $signed(best_score_q) < $signed(min_peak_q)
+    result_data[47] = !best_found_q | below_min_peak
+
+``best_score_q`` is the running best, which takes its last value when the last pass's best
+reaches it, and ``min_peak_q`` is loaded at the correlator's start edge together with the
+cosines. Neither register loads again while the correlator holds its result in the HOLD state,
+so the compare and the OR are a short path from two steady registers into the report FIFO's
+entries. The result goes into the FIFO at the same edge as in release 5.0, and no cycle is
+added. Release 5.0's workload run measured 419 cycles from the last beat to ``rpt_valid`` against
+the specification's 594, with a mean report interval of 937 cycles against 937.5 (run R32), and
+release 5.1's workload run will measure both again. With no eligible code ``best_found_q`` is 0
+and ``best_score_q`` stays at its start value of 0, so the word is release 5.0's whatever
+MIN_PEAK holds.
+
+We considered two other places for the compare:
+
+* At the max tree, each pass's best would be compared as it leaves the tree. That takes a compare
+  on every pass, in the tree's own timing path, and the running best must still pick the best code
+  over all passes, because a rejected pulse reports that code and its peak. Dropping the
+  candidates below MIN_PEAK at the tree would lose them.
+* At the report FIFO's output, each of the four entries can hold the report of a pulse with a
+  different MIN_PEAK, so every entry would need its pulse's threshold, 15 more bits an entry.
+  ``rpt_data``, which now comes straight from ``u_rpt.entry_q[0]``, would also pass the compare on
+  its way to the pin, inside the output delay of 480 ps.
+
+New logic
+---------
+
+The RTL adds 105 flops, 15 on clk_reg and 90 on clk_smp.
+
+.. list-table:: New registers of release 5.1
+   :header-rows: 1
+   :widths: 34 8 16 24 18
+
+   * - Register
+     - Flops
+     - Clock
+     - Loads
+     - Reset
+   * - ``u_ctl.min_peak_q[14:0]``
+     - 15
+     - clk_reg
+     - on a register write of word 7
+     - 0x4000, with the other source registers through ``source_reset``
+   * - ``u_cap.shadow_q[428:414]``
+     - 15
+     - clk_smp, cap
+     - on a commit, from ``cfg_source``
+     - 0x4000, at a clk_smp reset
+   * - ``u_cap.record_config_q[0..1][428:414]``
+     - 30
+     - clk_smp, cap
+     - at a pulse's start edge, from the shadow
+     - none
+   * - ``u_slc.g_buffer[0..1].u_chipbuf.min_peak[14:0]``
+     - 30
+     - clk_smp, slc
+     - when the slicer sets up the buffer, with M-1 and the cosines
+     - none
+   * - ``u_cor.min_peak_q[14:0]``
+     - 15
+     - clk_smp, cor
+     - at the correlator's start edge, with the cosines
+     - none
+
+Two groups of existing registers get a new next state. ``u_ctl.rdata_q[14:0]`` takes a new input
+of the read mux for word 7, which release 5.0 answers as an unmapped word with 0. Bits 31:15 of
+word 7 still read 0, so their next state is unchanged. Bit 47 of every report FIFO entry
+(``u_rpt.entry_q[*][47]``) takes the OR above in place of ``!best_found_q``.
+
+The new gates are the decode of word 7, the read mux's inputs for it, the load-enable muxes of the
+new flops (with the reset terms of the source register and the shadow), the two 2:1 selects that
+pick the replay slot's record and the correlator's chip buffer for the new bits, the 15-bit signed
+compare and the OR into bit 47. ``cfg_source``, the shadow and the slot records widen from 414 to
+429 bits. The number of cells that this takes, and the cells that the ECO removes from release
+5.0's cones, will be counted on the ECO's netlist.
+
+The crossing
+------------
+
+MIN_PEAK reaches the clk_smp side through the existing configuration shadow. It is static between
+commits, since the port takes one access at a time and so no write can change a source register
+while a commit is requested, and the shadow loads it only at the one edge of the commit that the
+synchronized request starts. ``u_ctl.min_peak_q`` to ``u_cap.shadow_q`` is therefore the same
+qualified transfer as that of the other source registers (``u_ctl.period_q`` to
+``u_ctl.cosine_q``) into ``u_cap.shadow_q``, and release 5.1's sign-off configuration adds
+``u_ctl.min_peak_q`` to that crossing entry's sources. There is no new
+synchronizer and no new timing exception. A clk_reg reset returns ``u_ctl.min_peak_q`` to 0x4000
+through ``source_reset``, which acts only at reset edges where ``xreq`` has been low for two
+cycles, so a commit in flight never copies a half-reset value. From the shadow on, the value stays
+on clk_smp.
+
+Scan chains
+-----------
+
+The 90 clk_smp flops go into the 15 clk_smp chains, six in each, which takes every chain from 612
+to 618 flops and keeps the lengths equal. The 15 clk_reg flops go into chain 15, which grows from
+782 to 797 flops and still sets the shift length, so the exit procedure's last load must be at
+least 797 shifts long. Chain 15 then has an odd length and inverts from ``scan_in[15]`` to
+``scan_out[15]``, where every chain of release 5.0 has an even length, and the chain list's header
+will give it as inverting. The stitch keeps the two flops of every synchronizer next to each other,
+and no chain ends on a synchronizer's first stage. The new flops are scan flops and take
+``scan_en`` from a buffer of its tree near them. The scan shift simulation runs on the ECO's
+netlist through every chain, with both held handshakes (``rpt_valid`` and ``reg_ack`` low in scan
+mode) and the exit procedure, as for release 5.0.
+
+Clocking
+--------
+
+Each new clk_smp flop takes its clock from the nearest leaf buffer of its own region's tree: the
+cap tree for the shadow and the slot records (45 flops), the slc tree for the chip buffers (30)
+and the cor tree for the correlator's copy (15). A leaf of another region's gate would stop the
+flop's clock at the wrong times, because each gate closes when its own region is idle. The 15 new
+clk_reg flops take their clock from a leaf of the clk_reg tree. The trunk, the root muxes, the
+gates and the balancing are not touched.
+
+A leaf that takes more sinks carries a little more load, and its sinks arrive a little later.
+Release 5.0 has 75.4 ps of clk_smp skew at SS against the limit of 80 ps (run R32), which leaves
+4.6 ps. The project's clock checks by region at SS and FF are therefore read on release 5.0's
+final layout and again on release 5.1's, and the change in each region's earliest and latest
+arrival is the ECO's.
+
+ECO procedure
+-------------
+
+The ECO is a scripted stage that reads release 5.0's final database
+(``build/lanes64/final/conchos_pcd.odb``) and writes its own under ``build/release51``. It:
+
+#. synthesizes release 5.1's RTL (``make release51-synth``), which gives the netlist that the
+   new logic comes from and that equivalence proves the result against,
+#. plans the patch (``scripts/eco_cones.py``): the fan-in cone of every new register and of every
+   register whose next state changes (section New logic, listed in ``eco51/changed_registers.txt``),
+   back to the registers, macros and ports that bound it. Register and port names match between
+   the netlist and the database, but gate and net names do not. Both netlists are therefore
+   evaluated over the same 6,144 values of every register output, macro output and input port,
+   and a cone stops at any of its nets whose values equal those of a net in the database, which
+   it then takes as it stands. Of several such nets it takes one that feeds no SRAM, with the
+   fewest loads. Only the logic that is really new comes in, under new names. The values come in
+   six blocks (uniform, each vector's low six bits random with the rest 0 or 1, sparse and dense
+   ones, uniform again), so that decodes of small addresses are reached. With 256 uniform values
+   alone, one net of the new read mux matched a net that lacked the ID word's bit 14, and the scan
+   exit's ID read caught it (0x50430431). A match on sampled values is no proof, so the
+   equivalence of the final netlist to the RTL stands behind every one,
+#. copies the planned cells and registers into the database, points the changed registers at
+   their new cones, and sweeps the gates that are left without a load until none is left, which
+   removes what only the replaced cones used,
+#. takes out the fill and places the new cells, with the new registers as scan flops, in free
+   sites near their connections, with every existing cell locked,
+#. connects their clocks to leaf buffers (section Clocking) and stitches the new flops into the
+   chains (section Scan chains),
+#. repairs the new logic on placement estimates. Every existing cell and every net that the ECO
+   does not touch is held dont_touch, so the repair can only size and buffer new cells and the
+   nets that they join. Setup is repaired to a margin of 40 ps on the new and changed registers
+   alone (as setup uncertainty at their clock pins), because routed wires read the new paths some
+   35 ps slower than the estimates in the trials of run R34. Hold is repaired in the same way,
+   with hold uncertainty at the clock pins: at the SRAMs 25 ps (the constraints' 8 ps, the
+   sign-off's 5 ps, the flow's 7 ps and 5 ps for routed wires that read those paths faster than
+   the estimates), with the nets into the SRAMs freed for it, and at the new and changed registers
+   15 ps. The slew and load limits are repaired last, with 40% to spare, since hold cells on long
+   nets can break them,
+#. puts release 5.0's fill back wherever no new cell covers it,
+#. removes the wires of the nets whose pins changed or moved, and of no others, and routes those
+   nets again by an incremental global and detailed route,
+#. fills the gaps around the new cells and runs the router's and the antenna checks,
+#. writes the database, DEF, netlist, SPEF and chain list, lists the cells added and removed, the
+   clock leaf and chain place of every new flop and the nets routed again, and checks the
+   placement from the DEF in a session of its own,
+#. times the layout once on extracted wires in both modes at SS and FF, with the sign-off's SRAM
+   terms, and reports the ``u_ctl.stage_q`` hold path below.
+
+The timing round uses the sign-off's terms for the SRAMs' typical-only view, a derate of 10% on
+their arcs (in the constraints) and 5 ps more hold at their clock pins, set as 13 ps of hold
+uncertainty there in place of 8. The flow's own ECO stage read release 5.0's thinnest hold path,
+in shift mode at FF from ``u_ctl.stage_q[2][7]`` into a write data pin of ``u_cor.u_lib_lo``, at
++8.0 ps, over its margin of 7 ps, where the sign-off read +1.7 ps (run R32). The round reports
+that path with the terms, and the sign-off reads it again. The repair only adds cells (buffers and
+delay cells) and sizes new ones, so no existing cell moves or changes size.
+
+Release 5.1's sign-off configuration will have a frozen table against release 5.0's final DEF. It
+keeps the placement, the clock tree, the pins, their order and the outline, and lists the new
+cells, the removed cells and the added flops as exceptions. A goal of no existing cell moved goes
+with it. The base layers are not frozen, since the new cells stand in them.
+
+What to check
+-------------
+
+The testbench's case folders give MIN_PEAK in bits 428:414 of their 512-bit configuration words as
+MIN_PEAK XOR 0x4000, so that every folder written before release 5.1, with zeros there, runs at
+the reset value. The sign-off's limits allow twelve bench runs, so ``make release51-source``
+writes a design file whose twelve runs read ``tests/cases/minpeak``, and ``make
+release51-reset-value`` runs the same twelve on release 5.0's folder ``tests/cases/lanes64``,
+where every report must be release 5.0's word. A review of this section against the requirements should work these
+cases through it:
+
+* MIN_PEAK = 0x0300 (768) and a pulse whose best eligible code 0x2A scores 768: bit 47 is clear.
+  At 767 or 700 it is set, with code 0x2A and the peak kept.
+* The compare is signed. With MIN_PEAK = 0x7FFB (-5) a best peak of 100 passes and one of -6 is
+  rejected, where an unsigned compare would reject 100. MIN_PEAK = 0x0001 rejects a peak of 0.
+* With MIN_PEAK above every peak (0x3FFF, 16,383), a pulse with an eligible code is reported with
+  its code, its peak and bit 47, and a pulse with no eligible code, or with N < 2, with code 0,
+  peak 0 and bit 47.
+* At the reset value every word is release 5.0's, since -16,384 lies below -8,064. Every case
+  folder of release 5.0 passes unchanged.
+* Equal peaks below MIN_PEAK in two codes report the lower code index with bit 47. A rejected
+  pulse keeps its tag and its place in the report order, and REPORT_COUNT counts it.
+* A commit of a new MIN_PEAK while pulses wait in the slots, the chip buffers and the correlator
+  changes none of them, and each pulse is judged by the value that the shadow held at its start
+  edge, as one set with its other settings. The slot record loads the shadow as it stood before
+  the pulse's start edge, and the shadow does not load in that edge, so a pulse that starts at the
+  edge where the commit would copy gets the old value and the copy waits one edge.
+* ``rst_reg_n`` alone returns MIN_PEAK to 0x4000 at the reset edges where ``source_reset`` acts
+  (section Resets), while the shadow keeps the value last committed. ``rst_smp_n`` alone loads
+  0x4000 into the shadow, while MIN_PEAK keeps and reads
+  back the value written.
+* MIN_PEAK reads 0x00004000 after reset. A write of 0xFFFFFFFF reads back 0x00007FFF, and the
+  access is acknowledged at the fixed time of the clk_reg domain.
+* The compare's path, from ``best_score_q`` and ``min_peak_q`` to ``u_rpt.entry_q[*][47]``, is
+  timed within one clk_smp cycle, and the latency and the report interval are unchanged.
+* The ECO's netlist is equivalent to release 5.1's RTL, no existing cell has moved, the chains
+  hold 618 and 797 flops with the exit procedure passing, the hold on the ``u_ctl.stage_q`` path
+  into ``u_lib_lo`` stays positive at sign-off, and the clk_smp skew stays within 80 ps.

@@ -84,6 +84,23 @@ conchos_pcd_lanes64,setup_slack_ns,0.040399
 conchos_pcd_lanes64,synth_cells,57309
 conchos_pcd_lanes64,timed_endpoints,51721
 conchos_pcd_lanes64,wire_length_um,591562
+conchos_pcd_lanes64_eco,bench_id_latency_cycles,419
+conchos_pcd_lanes64_eco,bench_report_interval_cycles,937
+conchos_pcd_lanes64_eco,bench_traffic_end_ns,139700
+conchos_pcd_lanes64_eco,bench_traffic_start_ns,132661
+conchos_pcd_lanes64_eco,cell_area_um2,9376.38
+conchos_pcd_lanes64_eco,core_area_um2,27885.1
+conchos_pcd_lanes64_eco,die_area_um2,31371.5
+conchos_pcd_lanes64_eco,excepted_endpoints,2066
+conchos_pcd_lanes64_eco,exceptions,9
+conchos_pcd_lanes64_eco,hold_slack_ns,0.006955
+conchos_pcd_lanes64_eco,max_delays_ns,1.06667
+conchos_pcd_lanes64_eco,period_ns,1.06667
+conchos_pcd_lanes64_eco,power_mw,22.5911
+conchos_pcd_lanes64_eco,setup_slack_ns,0.040388
+conchos_pcd_lanes64_eco,synth_cells,57036
+conchos_pcd_lanes64_eco,timed_endpoints,52246
+conchos_pcd_lanes64_eco,wire_length_um,620388
 conchos_pcd_wide,bench_id_latency_cycles,798
 conchos_pcd_wide,bench_report_interval_cycles,937
 conchos_pcd_wide,bench_traffic_end_ns,139622
