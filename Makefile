@@ -15,7 +15,7 @@ RTL_DIR = rtl
 # (the 64-lane derivative)
 .DEFAULT_GOAL := all
 .PHONY: all
-all: gds release11 grade1g compact wide lanes64
+all: gds release11 grade1g compact wide lanes64 release51
 
 # GRADE=1g builds the 1.0 GHz grade under build/grade1g and GRADE=compact the derivative under
 # build/compact, each with its own settings. Empty, it builds the 937.5 MHz releases.

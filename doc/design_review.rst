@@ -1021,7 +1021,8 @@ fail.
      - ``make release51-clock-checks`` on R35's layout: clk_smp skew 74.0 ps at SS and 45.3 ps at
        FF against release 5.0's 75.4 and 43.4 ps (R32), and the earliest and latest sinks at both
        corners are release 5.0's registers and SRAMs. The new clk_reg flops take the latest
-       clk_reg arrival at FF (174.9 ps against 167.8 ps), which is listed, not judged.
+       clk_reg arrival at FF (174.9 ps against 167.8 ps), which is listed, not judged. One capture
+       leaf went from 25 to 62 sinks, and the sign-off's clock slew check passed.
    * - E-2
      - Chain 15 grows from 782 to 797 flops and inverts, and the plan does not say where the 15 new
        flops go. Ahead of existing flops they move every flop downstream, which would then take the

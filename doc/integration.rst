@@ -1924,9 +1924,132 @@ Spare cells
    rpt, which a metal-only change picks by query from ``build/lanes64/place/spares.txt``.
 
 
+Release 5.1, the minimum peak
+=============================
+
+Release 5.1 is release 5.0 with one more configuration register, MIN_PEAK, with which the block
+flags a weak best match as no match and keeps its code and peak (Conchos-PCD interface
+specification, section Release 5.1 minimum peak). It is a drop-in for release 5.0. The outline,
+the pins with their sides, order and places, the macros and their places, the power grid and its
+feed points and every cell of release 5.0 are unchanged, since the ECO that makes it only adds
+cells around release 5.0's, which stay locked, and removes 228 gates that only the replaced
+logic used. The sign-off's frozen check held placement, clock tree, pins, pin order and outline to
+release 5.0's final DEF with those cells and the new registers as the only exceptions, and counted
+935 cells added, 228 removed, none resized or moved, and 2,873 nets whose wires changed.
+``make release51`` builds it in ``build/release51`` from release 5.0's final database, and ``make
+release51-views`` writes its views to ``build/release51/views``. The figures of this section come
+from its sign-off, run R35, which gave SIGNOFF PASS with +40.4 ps of setup (func SS, release 5.0's
+Farrow path) and +7.0 ps of hold (shift FF).
+
+A channel that takes release 5.1 in place of release 5.0 changes its software, which must write
+MIN_PEAK and commit it to use the threshold, and its views, as below. At the reset value the block
+reports release 5.0's words, and the latency (419 cycles) and mean report interval (937 cycles)
+are release 5.0's.
+
+What changed
+------------
+
+.. list-table:: Release 5.0 (run R32) and release 5.1 (run R35)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 5.0
+     - Release 5.1
+   * - registers, cells after synthesis
+     - 9,962, 57,319
+     - 10,067, 57,036
+   * - cell area (um2)
+     - 9,288.6
+     - 9,376.4
+   * - setup, func SS
+     - +40.4 ps
+     - +40.4 ps (the new paths: report FIFO +89.1 ps, capture +135.2 ps)
+   * - hold, shift FF and func FF
+     - +1.7 ps (SRAM pins), +8.2 ps
+     - +7.0 ps, +7.5 ps (SRAM pins +12.5 ps)
+   * - clk_smp insertion and skew, SS
+     - 231.3 to 318.4 ps, 75.4 ps
+     - 233.6 to 319.2 ps, 74.0 ps
+   * - clk_smp insertion and skew, FF
+     - 144.7 to 194.9 ps, 43.4 ps
+     - 145.9 to 198.0 ps, 45.3 ps
+   * - clk_reg insertion, SS and FF
+     - 216.0 to 256.2 ps, 141.3 to 167.8 ps
+     - 218.6 to 261.0 ps, 142.2 to 174.9 ps
+   * - power on the workload at TT
+     - 22.57 mW
+     - 22.59 mW
+   * - static IR drop, VDD and VSS
+     - 0.55%, 0.34%
+     - 0.55%, 0.34%
+
+The earliest and latest clk_smp sinks at SS and FF are release 5.0's registers and SRAMs, so the
+new flops set neither end of the skew. The 15 new clk_reg flops (``u_ctl.min_peak_q``) are the
+latest clk_reg sinks at FF. The ECO's hold repair padded the SRAMs' inputs against the sign-off's
+terms for their typical-only views, so the library staging row's path into ``u_lib_lo``, release
+5.0's worst at +1.7 ps, now reads +12.5 ps, and the worst hold is a register-port path at +7.0
+ps. Like every SRAM path these are estimates.
+
+Pins and loads
+   Every pin is release 1.0's, as in release 5.0. The largest input loads at SS and FF are
+   ``clk_reg`` (1.80 and 2.04 fF), ``clk_smp`` (1.59 and 1.83 fF), ``scan_clk`` (1.56 and 1.81 fF)
+   and ``s_axis_tdata[97]`` (1.52 and 1.64 fF), from the Liberty models of run R35's views, so no
+   input is listed in section Pins.
+
+Clock references
+   The SDC views' reference pins moved with the new registers, to
+   ``u_slc.g_buffer[1].u_chipbuf.chips[0]$_DFFE_PP_/CLK`` (clk_smp),
+   ``u_ctl.stage_q[1][0]$_DFFE_PP_/CLK`` (clk_reg) and ``u_cor.length_q[43][3]$_DFFE_PP_/CLK``
+   (scan_clk, shift mode). The table gives their arrival as section Liberty models defines it, and
+   the chip's clock plan must use these in place of release 5.0's.
+
+   .. list-table:: Arrival at the SDC view's reference pin, release 5.1 (run R35's views, early to late, ps)
+      :header-rows: 1
+      :widths: 16 28 28 28
+
+      * - Clock
+        - SS
+        - TT
+        - FF
+      * - clk_smp
+        - 252.0 to 295.1
+        - 187.3 to 218.1
+        - 151.3 to 175.5
+      * - clk_reg
+        - 223.2 to 256.8
+        - 173.0 to 198.6
+        - 145.4 to 166.4
+      * - scan_clk
+        - 319.6 to 371.5
+        - 246.9 to 285.3
+        - 207.6 to 239.1
+
+Scan chains
+   The ECO stitched its 90 clk_smp flops six into each clk_smp chain (618 flops) and its 15
+   clk_reg flops into chain 15 (797 flops), each in front of the chain member nearest to it.
+   Chain 15 now has an odd length and inverts from ``scan_in[15]`` to ``scan_out[15]``, and the
+   exit procedure's last load needs at least 797 shifts. The six flops that it must clear stand at
+   chain 8 place 17 (``u_rpt.filled_q[0]``), chain 13 places 149 and 150 (``u_ctl.u_rst_smp``),
+   chain 15 place 73 (``u_ctl.ack_q``) and chain 15 places 236 and 237 (``u_ctl.u_rst_reg``). The
+   chip's patterns must come from release 5.1's own chain list (``conchos_pcd_scan_chains.txt``
+   in ``build/release51/views``). ``make release51-scan-shift`` passed on the ECO's netlist, every
+   chain, both held handshakes and the exit procedure included.
+
+Spare cells
+   Release 5.0's 17 spare groups are unused and unchanged.
+
 Open items
 ==========
 
+* Release 5.1's ECO planner matches nets of the new netlist to the database's by sampled values,
+  the same sources behind both and a second check over two more draws. That is no proof, and
+  equivalence of the final netlist to release 5.1's RTL stands behind it: two earlier plans had
+  matched wrongly, one caught by the scan exit's ID read and both by equivalence (run R34).
+* Release 5.1's new flops take the clock of the nearest register that shares theirs, with no
+  choice by arrival and no cap on the sinks added to a leaf. Its clk_smp skew stays within release
+  5.0's ends (74.0 ps at SS, run R35). The clock leaves that took new flops were routed again
+  whole, and the router also changed the wires of some 1,150 nets that the ECO had not touched.
 * The chip's M8 straps are an assumption. The IR-drop figures of runs R8 (0.65% on VDD, 0.66% on
   VSS), R14, R19, R29 and R32 hold only for feed points at those crossings.
 * The mode files read ``at_mean_arrival`` from the sign-off installation, so they do not stand

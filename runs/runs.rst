@@ -281,3 +281,19 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R32, R29, R19, R14 and R10
+   * - `R34 <r34-release51-eco.rst>`_
+     - release 5.1's ECO on release 5.0's final database, 22 trials: whole cones would not route, a sampled match lost read data twice, setup and hold at the new paths and SRAM inputs repaired; last trial clean
+     - +31.3 (own extraction)
+     - 0
+     - +7.8 (own extraction, SRAM terms)
+     - not judged (incremental)
+     - 0 (router)
+     - 9,376 cells, 8,427 macros (last trial: 935 cells added, 228 removed, none moved)
+   * - `R35 <r35-release51-signoff.rst>`_
+     - release 5.1 signed off with ``--record``: SIGNOFF PASS, 30 passed, every project check of release 5.1 passes
+     - +40.4
+     - 0
+     - +7.0 (shift FF)
+     - not judged (incremental)
+     - 0 (router and deck, beyond the stock classes)
+     - 9,376 cells, 8,427 macros
