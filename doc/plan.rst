@@ -2367,7 +2367,7 @@ so the compare and the OR are a short path from two steady registers into the re
 entries. The result goes into the FIFO at the same edge as in release 5.0, and no cycle is
 added. Release 5.0's workload run measured 419 cycles from the last beat to ``rpt_valid`` against
 the specification's 594, with a mean report interval of 937 cycles against 937.5 (run R32), and
-release 5.1's workload run will measure both again. With no eligible code ``best_found_q`` is 0
+release 5.1's workload run measured the same 419 and 937 cycles (run R35). With no eligible code ``best_found_q`` is 0
 and ``best_score_q`` stays at its start value of 0, so the word is release 5.0's whatever
 MIN_PEAK holds.
 
@@ -2431,8 +2431,8 @@ The new gates are the decode of word 7, the read mux's inputs for it, the load-e
 new flops (with the reset terms of the source register and the shadow), the two 2:1 selects that
 pick the replay slot's record and the correlator's chip buffer for the new bits, the 15-bit signed
 compare and the OR into bit 47. ``cfg_source``, the shadow and the slot records widen from 414 to
-429 bits. The number of cells that this takes, and the cells that the ECO removes from release
-5.0's cones, will be counted on the ECO's netlist.
+429 bits. In the ECO (run R35) this took 376 copied cells and 105 registers, the repair added 454
+cells, and 228 gates of release 5.0's cones were removed.
 
 The crossing
 ------------
@@ -2535,10 +2535,13 @@ in shift mode at FF from ``u_ctl.stage_q[2][7]`` into a write data pin of ``u_co
 that path with the terms, and the sign-off reads it again. The repair only adds cells (buffers and
 delay cells) and sizes new ones, so no existing cell moves or changes size.
 
-Release 5.1's sign-off configuration will have a frozen table against release 5.0's final DEF. It
-keeps the placement, the clock tree, the pins, their order and the outline, and lists the new
-cells, the removed cells and the added flops as exceptions. A goal of no existing cell moved goes
-with it. The base layers are not frozen, since the new cells stand in them.
+Release 5.1's sign-off configuration has a frozen table against release 5.0's final DEF. It
+keeps the placement, the clock tree, the pins, their order and the outline, and lists the removed
+cells and the added flops as exceptions, written from the ECO's change list by
+``scripts/frozen_except.py`` (``make release51-frozen-except``). The other new cells change none
+of the kept items, and the check fails on an exception that matches no change, so they are not
+listed. A goal of no existing cell moved goes with it. The base layers are not frozen, since the
+new cells stand in them.
 
 What to check
 -------------
