@@ -297,3 +297,11 @@ grade's area is that of its own cells beside the same macros.
      - not judged (incremental)
      - 0 (router and deck, beyond the stock classes)
      - 9,376 cells, 8,427 macros
+   * - `R36 <r36-release.rst>`_
+     - release 5.1 with releases 1.0 to 5.0 from a clean checkout, ``--release``: SIGNOFF PASS on all seven configurations, 63 of 63 entries pass, every final DEF as signed off
+     - as R35, R32, R29, R19, R14 and R10
+     - 0
+     - as R35, R32, R29, R19, R14 and R10
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R35, R32, R29, R19, R14 and R10
