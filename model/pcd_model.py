@@ -184,10 +184,18 @@ def gardner_error(previous, midpoint, current):
     return wrap(m_in_phase * d_in_phase + m_quadrature * d_quadrature, 26)
 
 
-def loop_filter(integ, error, kp_shift, ki_shift):
-    """New proportional and integral registers after one error."""
-    prop = wrap(error >> kp_shift, 24)
-    integ = wrap(integ + wrap(error >> ki_shift, 24), 24)
+def signal_level(previous, current):
+    """Octaves above 8191 of the larger on-time point, by the ones' complement of each part."""
+    bits = 0
+    for part in previous + current:
+        bits |= part if part >= 0 else ~part
+    return max(0, bits.bit_length() - 13)
+
+
+def loop_filter(integ, error, level, kp_shift, ki_shift):
+    """New proportional and integral registers after one error, each shift raised by two a level."""
+    prop = wrap(error >> (kp_shift + 2 * level), 24)
+    integ = wrap(integ + wrap(error >> (ki_shift + 2 * level), 24), 24)
     return prop, integ
 
 
@@ -253,6 +261,7 @@ class Token:
     chip: int
     y: tuple = None
     error: int = None
+    level: int = 0
 
 
 @dataclass
@@ -310,26 +319,27 @@ def replay(buffer, config, error_sign=1, timing=NARROW_TIMING):
             if chip >= 1:
                 assert last_midpoint is not None, f"midpoint before token {edge} reads an unknown sample"
                 token.error = error_sign * gardner_error(last_ontime, last_midpoint, y)
+                token.level = signal_level(last_ontime, y)
             last_ontime = y
         else:
             last_midpoint = y
         tokens.append(token)
-        pending.append(token.error)
+        pending.append(token)
 
         # next edge: NCO update on the old filter registers, then the filter update
         edge += 1
         position_next = position + step_nominal + prop + integ
-        error = pending.popleft()
-        if error is not None:
-            prop, integ = loop_filter(integ, error, config.kp_shift, config.ki_shift)
+        earlier = pending.popleft()
+        if earlier is not None and earlier.error is not None:
+            prop, integ = loop_filter(integ, earlier.error, earlier.level, config.kp_shift, config.ki_shift)
         if position_next >= 1 << POSITION_BITS or position_next <= position:
             tokens.append(Token(edge, position_next, "end", edge >> 1))
             break
         position = position_next
 
-    for error in pending:
-        if error is not None:
-            prop, integ = loop_filter(integ, error, config.kp_shift, config.ki_shift)
+    for earlier in pending:
+        if earlier is not None and earlier.error is not None:
+            prop, integ = loop_filter(integ, earlier.error, earlier.level, config.kp_shift, config.ki_shift)
     measured_period = ((step_nominal + integ) >> 5) & 0xFFFF
     return Replay(tokens, chip_count, integ, measured_period)
 

@@ -299,6 +299,30 @@ module pcd_trec (
     det_m_q_q <= mid_q_q[17:6];
   end
 
+  // signal level
+  // The error grows with the square of the amplitude, so every octave of the larger on-time
+  // point above 8191 adds two to both loop shifts. That holds the loop gain at full scale to the
+  // gain at 4096 to 8191, where the loop does not ring. Ones' complement is enough for the octave.
+  logic [16:13] level_bits;
+  logic [2:0]   level_q;
+
+  assign level_bits = (prev_i_q[16:13] ^ {4{prev_i_q[17]}}) | (prev_q_q[16:13] ^ {4{prev_q_q[17]}})
+                    | (y_i[16:13] ^ {4{y_i[17]}}) | (y_q[16:13] ^ {4{y_q[17]}});
+
+  always_ff @(posedge clk) begin
+    if (level_bits[16]) begin
+      level_q <= 3'd4;
+    end else if (level_bits[15]) begin
+      level_q <= 3'd3;
+    end else if (level_bits[14]) begin
+      level_q <= 3'd2;
+    end else if (level_bits[13]) begin
+      level_q <= 3'd1;
+    end else begin
+      level_q <= 3'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       det_valid_q <= 1'b0;
@@ -312,11 +336,15 @@ module pcd_trec (
   // edge 8: timing error
   logic signed [25:0] error_next;
   logic signed [25:0] error_q;
+  logic [5:0]   prop_shift_q;
+  logic [5:0]   integ_shift_q;
 
   assign error_next = det_m_i_q * det_d_i_q + det_m_q_q * det_d_q_q;
 
   always_ff @(posedge clk) begin
     error_q <= error_next;
+    prop_shift_q <= {1'b0, kp_shift_q} + {2'b00, level_q, 1'b0};
+    integ_shift_q <= {1'b0, ki_shift_q} + {2'b00, level_q, 1'b0};
   end
 
   // edge 9: PI filter, used by the NCO at edge 10
@@ -324,8 +352,8 @@ module pcd_trec (
   logic signed [25:0] error_integ;
   logic         filter_load;
 
-  assign error_prop = error_q >>> kp_shift_q;
-  assign error_integ = error_q >>> ki_shift_q;
+  assign error_prop = error_q >>> prop_shift_q;
+  assign error_integ = error_q >>> integ_shift_q;
   assign filter_load = error_valid_q;
 
   always_ff @(posedge clk) begin

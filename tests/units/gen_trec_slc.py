@@ -119,7 +119,7 @@ def run_trec(case):
     filters = []
     for token in ontime:
         if token.error is not None:
-            prop, integ = model.loop_filter(integ, token.error, case["config"].kp_shift,
+            prop, integ = model.loop_filter(integ, token.error, token.level, case["config"].kp_shift,
                                             case["config"].ki_shift)
             filters.append((token.error, prop, integ))
     ends = [token for token in loop.tokens if token.kind == "end"]
