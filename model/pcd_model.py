@@ -9,6 +9,7 @@ integers, so the RTL units can be checked against it one at a time.
 
 import argparse
 import math
+import os
 import random
 import sys
 from collections import deque
@@ -185,11 +186,18 @@ def gardner_error(previous, midpoint, current):
 
 
 def signal_level(previous, current):
-    """Octaves above 8191 of the larger on-time point, by the ones' complement of each part."""
-    bits = 0
-    for part in previous + current:
-        bits |= part if part >= 0 else ~part
-    return max(0, bits.bit_length() - 13)
+    """Octaves above 8191 of the smaller of two on-time points, each by the larger of its parts.
+
+    The parts are taken in ones' complement. The smaller point keeps an interpolant that overshoots
+    near a chip edge from lowering the gain on its own.
+    """
+    def octave(point):
+        bits = 0
+        for part in point:
+            bits |= part if part >= 0 else ~part
+        return max(0, bits.bit_length() - 13)
+
+    return min(octave(previous), octave(current))
 
 
 def loop_filter(integ, error, level, kp_shift, ki_shift):
@@ -853,51 +861,71 @@ def timing_errors(loop, offset, chip_period):
     return errors
 
 
-def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbose=False,
-               timing=NARROW_TIMING):
-    """Right code for every offset 0..3 and chip period 8..256 at the given gains.
+LOOP_CHECK_PERIODS = [8, 9, 10, 12, 13, 16, 20, 24, 32, 40, 48, 64, 96, 128, 160, 200, 256]
+LOOP_CHECK_PHASES = [0.7 + 2 * math.pi * k / 8 for k in range(8)]
 
-    mismatch sends the pulses at a chip period that differs from the configured one by this ratio.
-    """
+
+def loop_trial(trial):
+    """One loop check pulse: its misses (0 or 1), timing errors and text."""
+    code, levels, index, period, offset, carrier, amplitude, kp_shift, ki_shift, error_sign, mismatch, timing = trial
+    config = make_config(period, levels, kp_shift, ki_shift)
     library = Library()
-    for index, length in enumerate(sorted(BARKER, reverse=True)):
-        library.store(index, differential_symbols(barker_phases(length), 2))
+    library.store(index, differential_symbols(code, levels))
+    lengths = [0] * LIBRARY_CODES
+    lengths[index] = len(code)
+    sent_period = round(config.chip_period * (1 + mismatch))
+    beats = synthesize_pulse(code, levels, sent_period, offset, amplitude, carrier=carrier)
+    stored, _ = capture(beats)
+    loop = replay(PulseBuffer(stored), config, error_sign, timing)
+    ontime = [token.y for token in loop.tokens if token.kind == "ontime"]
+    _, symbols = slice_chips(ontime, config)
+    result = correlate(symbols, loop.chip_count, config, library.rows, lengths)
+    want = (index, 127 * (len(code) - 1), False)
+    errors = timing_errors(loop, offset, sent_period)
+    late = [abs(error) for error in errors[3 * len(errors) // 4:]] if len(code) >= 32 else []
+    missed = result != want or loop.chip_count != len(code)
+    text = (f"  miss: period {period} offset {offset} chips {len(code)} M {levels} carrier {carrier:.3f}: "
+            f"got {result} N {loop.chip_count}")
+    return int(missed), max(late, default=0.0), text
+
+
+def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbose=False,
+               timing=NARROW_TIMING, processes=None):
+    """Right code, peak and chip count for every offset 0..3 and chip period 8..256 at the given gains.
+
+    Each period P and offset sends Barker 13 and Barker 5 at eight carrier phases, and 1600/P (at
+    least 8) binary and half as many eight-level random codes of up to 64 chips, each at a random
+    carrier phase, on up to 14 processes. Short chips get the most codes, because a pulse that ends
+    on a beat boundary leaves its last on-time point only P/8 + 0.5 samples of room. mismatch sends
+    the pulses at a chip period that differs from the configured one by this ratio.
+    """
+    import multiprocessing
+
     rng = random.Random(7)
-    polyphase = [rng.randrange(8) for _ in range(64)]
-    library.store(100, differential_symbols(polyphase, 8))
-    misses = 0
-    worst = 0.0
-    cases = 0
-    for period in [8, 9, 10, 12, 13, 16, 20, 24, 32, 40, 48, 64, 96, 128, 160, 200, 256]:
+    trials = []
+    for period in LOOP_CHECK_PERIODS:
         for offset in range(4):
-            trials = [(barker_phases(length), 2, index) for length, index in ((13, 0), (5, 3))
-                      if offset + length * period <= 4 * BUFFER_BEATS]
             chips = min(64, (2048 - offset) // period)
-            trials.append((polyphase[:chips], 8, 100))
-            for code, levels, index in trials:
-                config = make_config(period, levels, kp_shift, ki_shift)
-                if index == 100:
-                    library.store(100, differential_symbols(code, 8))
-                sent_period = round(config.chip_period * (1 + mismatch))
+            binary = max(8, 1600 // period)
+            codes = [(barker_phases(13), 2, phase) for phase in LOOP_CHECK_PHASES]
+            codes += [(barker_phases(5), 2, phase) for phase in LOOP_CHECK_PHASES]
+            codes += [([rng.randrange(levels) for _ in range(chips)], levels, rng.uniform(0, 2 * math.pi))
+                      for levels in [2] * binary + [8] * (binary // 2)]
+            for index, (code, levels, carrier) in enumerate(codes):
+                sent_period = round(period * 128 * (1 + mismatch))
                 if offset + (len(code) * sent_period + 127) // 128 > 4 * BUFFER_BEATS:
                     continue
-                beats = synthesize_pulse(code, levels, sent_period, offset, amplitude, carrier=0.7)
-                stored, _ = capture(beats)
-                loop = replay(PulseBuffer(stored), config, error_sign, timing)
-                ontime = [token.y for token in loop.tokens if token.kind == "ontime"]
-                _, symbols = slice_chips(ontime, config)
-                result = correlate(symbols, loop.chip_count, config, library.rows, library.lengths)
-                want = (index, 127 * (len(code) - 1), False)
-                errors = timing_errors(loop, offset, sent_period)
-                if len(code) >= 32:
-                    worst = max([worst] + [abs(error) for error in errors[3 * len(errors) // 4:]])
-                cases += 1
-                if result != want or loop.chip_count != len(code):
-                    misses += 1
-                    if verbose:
-                        print(f"  miss: period {period} offset {offset} chips {len(code)} "
-                              f"M {levels}: got {result} N {loop.chip_count}")
-    return cases, misses, worst
+                trials.append((code, levels, index % LIBRARY_CODES, period, offset, carrier, amplitude,
+                               kp_shift, ki_shift, error_sign, mismatch, timing))
+    with multiprocessing.Pool(processes or min(14, os.cpu_count() or 1)) as pool:
+        results = pool.map(loop_trial, trials, chunksize=16)
+    misses = sum(result[0] for result in results)
+    worst = max(result[1] for result in results)
+    if verbose:
+        for result in results:
+            if result[0]:
+                print(result[2])
+    return len(trials), misses, worst
 
 
 def main():

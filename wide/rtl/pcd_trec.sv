@@ -328,23 +328,32 @@ module pcd_trec (
   end
 
   // signal level
-  // The error grows with the square of the amplitude, so every octave of the larger on-time
-  // point above 8191 adds two to both loop shifts. That holds the loop gain at full scale to the
-  // gain at 4096 to 8191, where the loop does not ring. Ones' complement is enough for the octave.
-  logic [16:13] level_bits;
+  // The error grows with the square of the amplitude, so every octave above 8191 adds two to both
+  // loop shifts. That holds the loop gain at full scale to the gain at 4096 to 8191, where the loop
+  // does not ring. A point's octave is that of its larger part in ones' complement, and the smaller
+  // of the two points counts, so that an interpolant overshooting near a chip edge does not lower
+  // the gain alone. Each octave vector is a thermometer, so their AND is the smaller one.
+  logic [16:13] prev_bits;
+  logic [16:13] current_bits;
+  logic [3:0]   prev_octaves;
+  logic [3:0]   current_octaves;
+  logic [3:0]   octaves;
   logic [2:0]   level_q;
 
-  assign level_bits = (prev_i_q[16:13] ^ {4{prev_i_q[17]}}) | (prev_q_q[16:13] ^ {4{prev_q_q[17]}})
-                    | (y_i[16:13] ^ {4{y_i[17]}}) | (y_q[16:13] ^ {4{y_q[17]}});
+  assign prev_bits = (prev_i_q[16:13] ^ {4{prev_i_q[17]}}) | (prev_q_q[16:13] ^ {4{prev_q_q[17]}});
+  assign current_bits = (y_i[16:13] ^ {4{y_i[17]}}) | (y_q[16:13] ^ {4{y_q[17]}});
+  assign prev_octaves = {prev_bits[16], |prev_bits[16:15], |prev_bits[16:14], |prev_bits[16:13]};
+  assign current_octaves = {current_bits[16], |current_bits[16:15], |current_bits[16:14], |current_bits[16:13]};
+  assign octaves = prev_octaves & current_octaves;
 
   always_ff @(posedge clk) begin
-    if (level_bits[16]) begin
+    if (octaves[3]) begin
       level_q <= 3'd4;
-    end else if (level_bits[15]) begin
+    end else if (octaves[2]) begin
       level_q <= 3'd3;
-    end else if (level_bits[14]) begin
+    end else if (octaves[1]) begin
       level_q <= 3'd2;
-    end else if (level_bits[13]) begin
+    end else if (octaves[0]) begin
       level_q <= 3'd1;
     end else begin
       level_q <= 3'd0;
