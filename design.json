@@ -75,7 +75,8 @@
       "+test=reset_smp",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=random"
+      "+test=random",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/plan.rst",

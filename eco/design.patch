@@ -1,12 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
-       "+test=reset_smp",
+@@ -76,7 +76,7 @@
        "+test=reset_reg",
        "+test=reset_both",
--      "+test=random"
-+      "+test=random",
-+      "+test=scan"
+       "+test=random",
+-      "+test=fullscale"
++      "+test=scan+fullscale"
      ]
    },
    "spec": "doc/plan.rst",

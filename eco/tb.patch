@@ -1,6 +1,6 @@
 --- a/tb/conchos_pcd_tb.sv
 +++ b/tb/conchos_pcd_tb.sv
-@@ -417,6 +417,7 @@
+@@ -426,6 +426,7 @@
    int          sb_pending = 0;
    longint      worst_latency = 0;
    int          worst_latency_tag = -1;
@@ -8,7 +8,7 @@
  
    typedef struct packed {
      logic [63:0] word_a;
-@@ -480,6 +481,24 @@
+@@ -489,6 +490,24 @@
      return tag;
    endfunction
  
@@ -33,7 +33,7 @@
    function automatic void sb_take(input logic [63:0] word, input longint first_edge);
      int tag;
      logic [63:0] mask;
-@@ -488,6 +507,9 @@
+@@ -497,6 +516,9 @@
      reports_total++;
      if (verbose) note($sformatf("report %s at edge %0d", report_text(word), smp_cycle));
      last_report_edge = smp_cycle;
@@ -43,7 +43,7 @@
      if (!sb_sent[tag] || tag >= sb_next_tag) begin
        fail($sformatf("report %s carries a tag that no counted pulse has (next tag %0d)", report_text(word), sb_next_tag));
        return;
-@@ -606,7 +628,7 @@
+@@ -615,7 +637,7 @@
      valid_now = rpt_valid;
      data_now = rpt_data;
      if (smp_resets_applied > 0 && smp_low_edges == 0 && $isunknown(valid_now)) fail("rpt_valid is unknown after reset");
@@ -52,7 +52,7 @@
        if (!valid_now) begin
          fail($sformatf("rpt_valid fell at edge %0d without a transfer, losing %s", smp_cycle, report_text(data_seen)));
        end else if (data_now !== data_seen) begin
-@@ -658,7 +680,7 @@
+@@ -667,7 +689,7 @@
        reg_acks++;
        if (!req_at_edge && reg_low_edges == 0) fail($sformatf("reg_ack rose at clk_reg edge %0d with reg_req low", reg_cycle));
      end
@@ -61,7 +61,7 @@
        fail($sformatf("reg_ack fell at clk_reg edge %0d while reg_req was still high", reg_cycle));
      end
      if (reg_low_edges >= 3 && ack_now) fail($sformatf("reg_ack high %0d edges into a clk_reg reset", reg_low_edges));
-@@ -1555,10 +1577,11 @@
+@@ -1564,10 +1586,11 @@
    // ------------------------------------------------------------------
    // root muxes in scan mode
  
@@ -77,7 +77,7 @@
    task automatic scan_mode_clocks(input int p);
      int tag;
  
-@@ -1583,10 +1606,17 @@
+@@ -1592,10 +1615,17 @@
        if (reg_ack !== 1'b0) fail("reg_ack rose in scan mode with scan_clk stopped");
      end
      @(negedge clk_reg);
@@ -97,7 +97,7 @@
      scan_reg_finish(ID_VALUE, "ID read held through scan mode");
      wait_reports(2000, "report held through scan mode");
  
-@@ -1641,10 +1671,12 @@
+@@ -1650,10 +1680,12 @@
      reg_port_busy = 1'b0;
    endtask
  
@@ -111,7 +111,7 @@
      reg_we = 1'b0;
      reg_addr = addr;
      reg_req = 1'b1;
-@@ -1652,16 +1684,250 @@
+@@ -1661,16 +1693,250 @@
      do begin
        @(negedge scan_clk);
        waited++;
@@ -368,22 +368,22 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -2841,7 +3107,7 @@
-     void'($value$plusargs("test=%s", test_name));
-     if ($value$plusargs("seed=%d", seed)) random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
+@@ -3008,7 +3274,7 @@
+     test_name = run_queue[0];
      note("start");
--    if (!(test_name inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random"})) begin
-+    if (!(test_name inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random", "scan"})) begin
-       fail($sformatf("unknown test %s", test_name));
-       finish_run();
-     end
-@@ -2942,5 +3208,13 @@
+     foreach (run_queue[i]) begin
+-      if (!(run_queue[i] inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random", "fullscale"})) begin
++      if (!(run_queue[i] inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random", "fullscale", "scan"})) begin
+         fail($sformatf("unknown test %s", run_queue[i]));
+         finish_run();
+       end
+@@ -3138,5 +3404,13 @@
        end_run();
      end
    end
 +
 +  initial begin
-+    wait (run_ready);
++    wait_turn("scan");
 +    if (test_name == "scan") begin
 +      test_scan();
 +      end_run();

@@ -121,6 +121,7 @@ step wide-case-control make --no-print-directory wide-case-control
 step compact-case-control make --no-print-directory compact-case-control
 step wide-traffic-check make --no-print-directory wide-traffic-check
 step wide-loop-control make --no-print-directory wide-loop-control
+step fullscale-control make --no-print-directory fullscale-control
 
 # Release 5.0, the 64-lane derivative: its design file and bench, its flow through placement with the
 # same checks, the proof of its placed netlist against its RTL, and each case folder under the

@@ -99,6 +99,7 @@ check wide-case-control wide-case-control
 check compact-case-control compact-case-control
 check wide-traffic-check wide-traffic-check
 check wide-loop-control wide-loop-control
+check fullscale-control fullscale-control
 
 # The same on release 5.0's layout, with both handshakes watched, and each case folder under the
 # other release's RTL

@@ -98,6 +98,7 @@ module conchos_pcd_tb;
   // Run control
 
   string  test_name = "workload";
+  string  run_tests = "workload";
   bit     verbose = 1'b0;
   int     errors = 0;
   longint watchdog_ns = 400000;
@@ -122,13 +123,13 @@ module conchos_pcd_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s", errors, run_tests);
     end
     $finish;
   endtask
 
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", run_tests));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     verbose = $test$plusargs("verbose");
     #(watchdog_ns * 1.0ns);
@@ -2838,33 +2839,212 @@ module conchos_pcd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // full-scale pulses
+
+  // Clean pulses of short chips at amplitude 32767, each after its own power-up and against one
+  // 64-chip code. The expected word follows from the code that we send, with its index, a peak of
+  // COSINE[0] for each of its N-1 symbols, N chips and no flag. The loop may settle a step or two
+  // off the chip period, so the measured period only has to lie within 1/8 sample (16 in Q9.7) of
+  // CHIP_PERIOD.
+  localparam int FULLSCALE_CODE = 100;
+  localparam int FULLSCALE_PERIOD_WINDOW = 16;
+  localparam real PI = 3.141592653589793;
+
+  int fullscale_chips = 64;
+  int fullscale_examples = 3;
+  int fullscale_phase [64];
+
+  // chip phases in 1/M of a turn, one digit a chip, chip 0 first
+  function automatic void set_phases(input string digits);
+    for (int k = 0; k < fullscale_chips; k++) fullscale_phase[k] = int'(digits.getc(k)) - int'("0");
+  endfunction
+
+  // nearest integer, clamped to 16 bits
+  function automatic logic [15:0] rounded_sample(input real value);
+    int level;
+    level = int'(value);
+    if (level > 32767) level = 32767;
+    if (level < -32768) level = -32768;
+    return 16'(level);
+  endfunction
+
+  // The beats go into the case beat store, from beat 0, so that send_beats drives them. The
+  // samples before and after the chips are 0.
+  function automatic int build_pulse(input int levels, input int chip_samples, input int lead, input int tail,
+                                     input real offset);
+    int total;
+    real angle;
+    total = lead + fullscale_chips * chip_samples + tail;
+    for (int n = 0; n < total; n++) begin
+      case_beats[n / 4][32 * (n % 4) +: 32] = '0;
+      if (n >= lead && n < total - tail) begin
+        angle = 2.0 * PI * real'(fullscale_phase[(n - lead) / chip_samples]) / real'(levels) + offset;
+        case_beats[n / 4][32 * (n % 4) +: 32] = {rounded_sample(32767.0 * $sin(angle)), rounded_sample(32767.0 * $cos(angle))};
+      end
+    end
+    return total / 4;
+  endfunction
+
+  // CHIP_PERIOD and, for eight levels, the alphabet, thresholds and cosines of 8-PSK
+  function automatic logic [511:0] fullscale_config(input logic [15:0] period, input int levels);
+    logic [511:0] word;
+    logic [7:0] cosines [8];
+    cosines = '{8'h7F, 8'h5A, 8'h00, 8'hA6, 8'h81, 8'hA6, 8'h00, 8'h5A};
+    word = cfg_set_field(cfg_reset_word(), 0, {16'h0, period});
+    if (levels == 8) begin
+      word = cfg_set_field(word, 1, 32'd7);
+      for (int j = 0; j < 16; j++) begin
+        word = cfg_set_field(word, 3 + j, j < 8 ? 32'h1000 + 32'h2000 * j : 32'hFFFF);
+        word = cfg_set_field(word, 19 + j, j < 8 ? {24'h0, cosines[j]} : 32'h0);
+      end
+    end
+    return word;
+  endfunction
+
+  // symbols of the phases into code 100, and its length
+  task automatic load_fullscale_code(input int levels);
+    logic [255:0] row;
+    for (int j = 0; j < fullscale_chips - 1; j++) begin
+      row = '0;
+      row[4 * (FULLSCALE_CODE % 64) +: 4] = 4'((fullscale_phase[j + 1] - fullscale_phase[j] + levels) % levels);
+      library_write(64 * (FULLSCALE_CODE / 64) + j, row);
+    end
+    write_length(FULLSCALE_CODE, 7'(fullscale_chips));
+  endtask
+
+  task automatic fullscale_pulse(input int example, input logic [511:0] config_word, input int levels,
+                                 input int chip_samples, input int lead, input int tail, input real offset);
+    int beats;
+    int tag;
+    int period;
+    int measured;
+    int errors_before;
+    logic [63:0] word;
+    expect_t e;
+
+    errors_before = errors;
+    power_up();
+    write_config_source(config_word);
+    commit_config();
+    load_fullscale_code(levels);
+    beats = build_pulse(levels, chip_samples, lead, tail, offset);
+
+    // every field but the period
+    word = {16'h0, 1'b0, 1'b0, 7'(fullscale_chips), config_word[15:0],
+            15'((fullscale_chips - 1) * int'($signed(config_word[293:286]))), 8'(FULLSCALE_CODE)};
+    e = expect_one(-1, word);
+    e.mask = ~{25'h0, 16'hFFFF, 23'h0};
+    send_beats(0, beats, 1'b1, 0, e, tag);
+    wait_reports(3000, $sformatf("full-scale example %0d", example));
+    if (tag < 0 || !sb_got[tag]) begin
+      fail($sformatf("full-scale example %0d: no report", example));
+      note($sformatf("example %0d, %0d beats: no report, FAIL", example, beats));
+      return;
+    end
+
+    word = sb_got_word[tag];
+    period = int'(config_word[15:0]);
+    measured = int'(word[38:23]);
+    if (measured < period - FULLSCALE_PERIOD_WINDOW || measured > period + FULLSCALE_PERIOD_WINDOW) begin
+      fail($sformatf("full-scale example %0d: period 0x%04h, more than %0d from CHIP_PERIOD 0x%04h", example, measured,
+                     FULLSCALE_PERIOD_WINDOW, period));
+    end
+    check_counters(sb_next_tag, 0, 0, sb_reports, $sformatf("after full-scale example %0d", example));
+    note($sformatf("example %0d, %0d beats: 0x%016h %s, %s", example, beats, word, report_text(word),
+                   errors == errors_before ? "pass" : "FAIL"));
+  endtask
+
+  // Example 1 is 8-PSK with 10-sample chips, examples 2 and 3 binary with 8-sample chips, the
+  // second with three zero samples before the chips and one after.
+  task automatic test_fullscale();
+    string phases [3];
+    int levels [3];
+    int chip_samples [3];
+    int lead [3];
+    int tail [3];
+    real offset [3];
+    logic [15:0] period [3];
+
+    phases = '{"4563625147026627216425611656662636050052447177564152042734536075",
+               "1110100101010111011000000111010100101100111010101011010010100101",
+               "0011101000101000100111010001001110000011000110011000101011111011"};
+    levels = '{8, 2, 2};
+    chip_samples = '{10, 8, 8};
+    lead = '{0, 3, 0};
+    tail = '{0, 1, 0};
+    offset = '{-3.093, -1.578, -0.741};
+    period = '{16'h0500, 16'h0400, 16'h0400};
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < fullscale_examples; k++) begin
+      set_phases(phases[k]);
+      fullscale_pulse(k + 1, fullscale_config(period[k], levels[k]), levels[k], chip_samples[k], lead[k], tail[k], offset[k]);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   // Each test runs in its own process, which keeps each generated coroutine small enough to compile.
-  bit run_ready = 1'b0;
+  // The sign-off allows twelve runs, so one run may join tests with '+', as in +test=scan+fullscale,
+  // which then run in that order. Every test but reset_both starts with its own power-up, so only
+  // reset_both has to come first.
+  bit    run_ready = 1'b0;
+  string run_queue [$];
+  int    run_step = 0;
 
   initial begin
     int unsigned seed;
+    int start;
     seed = 1;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", run_tests));
     if ($value$plusargs("seed=%d", seed)) random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
+    start = 0;
+    for (int i = 0; i <= run_tests.len(); i++) begin
+      if (i == run_tests.len() || run_tests.getc(i) == "+") begin
+        run_queue.push_back(run_tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = run_queue[0];
     note("start");
-    if (!(test_name inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    foreach (run_queue[i]) begin
+      if (!(run_queue[i] inside {"workload", "gating", "config", "codes", "regs", "capture", "backpressure", "reset_smp", "reset_reg", "reset_both", "random", "fullscale"})) begin
+        fail($sformatf("unknown test %s", run_queue[i]));
+        finish_run();
+      end
+      if (i > 0 && run_queue[i] == "reset_both") begin
+        fail("reset_both must be the first test of a run");
+        finish_run();
+      end
     end
     run_ready = 1'b1;
   end
+
+  // the named test's turn, or at once when the run does not name it
+  task automatic wait_turn(input string name);
+    wait (run_ready);
+    foreach (run_queue[i]) begin
+      if (run_queue[i] == name) begin
+        while (test_name != name) @(run_step);
+        return;
+      end
+    end
+  endtask
 
   task automatic end_run();
     wait_smp(20);
     if (sb_pending != 0) fail($sformatf("%0d reports still missing at the end", sb_pending));
     note($sformatf("%0d clk_smp cycles, %0d reports, %0d register accesses", smp_cycle, reports_total, reg_requests));
-    finish_run();
+    if (run_step + 1 < run_queue.size()) begin
+      test_name = run_queue[run_step + 1];
+      run_step++;
+    end else begin
+      finish_run();
+    end
   endtask
 
   initial begin
-    wait (run_ready);
+    wait_turn("workload");
     if (test_name == "workload") begin
       test_workload();
       end_run();
@@ -2872,7 +3052,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("gating");
     if (test_name == "gating") begin
       test_gating();
       end_run();
@@ -2880,7 +3060,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("config");
     if (test_name == "config") begin
       test_config();
       end_run();
@@ -2888,7 +3068,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("codes");
     if (test_name == "codes") begin
       test_codes();
       end_run();
@@ -2896,7 +3076,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("regs");
     if (test_name == "regs") begin
       test_regs();
       end_run();
@@ -2904,7 +3084,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("capture");
     if (test_name == "capture") begin
       test_capture();
       end_run();
@@ -2912,7 +3092,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("backpressure");
     if (test_name == "backpressure") begin
       test_backpressure();
       end_run();
@@ -2920,7 +3100,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("reset_smp");
     if (test_name == "reset_smp") begin
       test_reset_smp();
       end_run();
@@ -2928,7 +3108,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("reset_reg");
     if (test_name == "reset_reg") begin
       test_reset_reg();
       end_run();
@@ -2936,7 +3116,7 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("reset_both");
     if (test_name == "reset_both") begin
       test_reset_both();
       end_run();
@@ -2944,9 +3124,17 @@ module conchos_pcd_tb;
   end
 
   initial begin
-    wait (run_ready);
+    wait_turn("random");
     if (test_name == "random") begin
       test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_turn("fullscale");
+    if (test_name == "fullscale") begin
+      test_fullscale();
       end_run();
     end
   end

@@ -1,4 +1,5 @@
-# Release 4.1's capture unit bench, the case folder controls and the traffic data check
+# Release 4.1's capture unit bench, the case folder controls and the traffic data check, and the
+# full-scale control of both loops
 
 # Unit bench and its control, from the outer make
 ifeq ($(GRADE),)
@@ -14,6 +15,40 @@ units-cap-wide: wide-design units-tools
 units-cap-wide-control: wide-design units-tools
 	$(unit_environment) BUILD=$(UNITS_DIR)/cap_wide_control sh tests/units/run_cap_wide_control.sh $(CAP_WIDE_RTL) \
 	  $(CAP_WIDE_REFERENCE)
+
+# Full-scale control
+# The loop repair reversed on copies of both loops. The fullscale run must fail examples 1 and 2 on
+# the ten-update loop of every release but 4.1, and example 3 on release 4.1's five-update loop.
+FULLSCALE_CONTROL_DIR ?= $(BUILD)/fullscale_control
+FULLSCALE_PATCH = tests/fullscale/broken_loop.patch
+FULLSCALE_WIDE_SRC = build/wide/src
+
+# $(1) name, $(2) bench run, $(3) examples that must fail
+define fullscale_control_run
+	log=$(FULLSCALE_CONTROL_DIR)/$(1)/sim.log; \
+	if $(2) BENCH_DIR=$(FULLSCALE_CONTROL_DIR)/$(1) BENCH_PLUSARGS=+test=fullscale > $(FULLSCALE_CONTROL_DIR)/$(1).log 2>&1; then \
+	  echo "fullscale-control: $(1) passed, log $$log"; status=1; \
+	else \
+	  grep -E 'fullscale: example [0-9]+, ' $$log | sed 's/^\[[0-9]*\] fullscale:/fullscale-control: $(1)/'; \
+	  for example in $(3); do \
+	    grep -qE "fullscale: example $$example, .*, FAIL$$" $$log \
+	      || { echo "fullscale-control: $(1) example $$example did not fail, log $$log"; status=1; }; \
+	  done; \
+	fi
+endef
+
+.PHONY: fullscale-control
+fullscale-control: wide-design
+	@rm -rf $(FULLSCALE_CONTROL_DIR) && mkdir -p $(FULLSCALE_CONTROL_DIR)/wide
+	@cp -r rtl $(FULLSCALE_CONTROL_DIR)/rtl && cp -r $(FULLSCALE_WIDE_SRC)/rtl $(FULLSCALE_CONTROL_DIR)/wide/rtl
+	@patch -p1 --forward --batch --silent -d $(FULLSCALE_CONTROL_DIR) -i $(abspath $(FULLSCALE_PATCH)) \
+	  || { echo "fullscale-control: FAIL, $(FULLSCALE_PATCH) does not apply"; exit 1; }
+	@status=0; \
+	$(call fullscale_control_run,loop10,$(MAKE) --no-print-directory bench-run BENCH_RTL_DIR=$(FULLSCALE_CONTROL_DIR)/rtl BENCH_TB_DIR=tb,1 2); \
+	$(call fullscale_control_run,loop5,$(MAKE) --no-print-directory GRADE=wide bench-run \
+	  RTL_FILES="$$(echo $(FULLSCALE_CONTROL_DIR)/wide/rtl/*.sv)" BENCH_TB_DIR=$(FULLSCALE_WIDE_SRC)/tb,3); \
+	if [ $$status -eq 0 ]; then echo "fullscale-control: PASS, the fullscale run fails on both reversed loops"; \
+	else echo "fullscale-control: FAIL"; exit 1; fi
 endif
 
 # Case folder controls
