@@ -48,6 +48,24 @@ if {[file exists $out_dir/check_placement.txt] && [file size $out_dir/check_plac
 }
 report_slack repaired
 
+# Second hold round
+# The full route also moves clock leaf wires, which can take back a few picoseconds of the hold
+# that the repair left at the flops. The buffers of this round are routed incrementally on top of
+# the full route, so the clock wires stay where they are.
+if {[sta::worst_slack -min] < $::env(ROUTE_HOLD_FLOOR)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  file delete $out_dir/check_placement.txt
+  check_placement -verbose -report_file_name $out_dir/check_placement.txt
+  if {[file exists $out_dir/check_placement.txt] && [file size $out_dir/check_placement.txt] > 0} {
+    stage_fail "placement is not legal after the second hold round, see $out_dir/check_placement.txt"
+  }
+  report_slack hold_round
+}
+
 # Gate before detailed routing
 # We start detailed routing only from a global route whose setup and hold are close to met,
 # since a repair after it means routing again.
