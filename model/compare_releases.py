@@ -3,7 +3,9 @@
 of release 1.1 against release 5.0 (tests/cases/lanes64)."""
 
 import argparse
+import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -110,14 +112,48 @@ def lane_schedule_rows(narrow, other, name, chips):
     return rows
 
 
+def random_pulses(count):
+    """Both loops on random pulses: codes of 8 to 64 chips and 2 to 16 levels, chips of 8 to 31
+    samples, amplitudes 2000 to 32767, start offsets 0 to 3, every second pulse with noise."""
+    rng = random.Random(11)
+    differ = chips = period = fields = 0
+    for trial in range(count):
+        levels = rng.randint(2, 16)
+        length = rng.randint(8, 64)
+        code = [rng.randrange(levels) for _ in range(length)]
+        config = model.make_config(rng.uniform(8, 31), levels)
+        noise = rng.uniform(500, 3000) if trial % 2 else 0.0
+        beats = model.synthesize_pulse(code, levels, config.chip_period, rng.randrange(4), rng.uniform(2000, 32767),
+                                       rng.uniform(0, 2 * math.pi), noise=noise, rng=rng)
+        library = model.Library()
+        library.store(100, model.differential_symbols(code, levels))
+        lengths = [0] * model.LIBRARY_CODES
+        lengths[100] = length
+        reports = [model.demodulate_pulse(beats, True, config, library, lengths, timing=timing)
+                   for timing in (model.NARROW_TIMING, model.WIDE_TIMING)]
+        narrow, wide = (report["word"] for report in reports)
+        period += narrow != wide
+        differ += bool((narrow ^ wide) & ~(1 << 23))
+        fields += any(reports[0][key] != reports[1][key] for key in ("code", "peak", "no_match", "chip_count"))
+        chips += reports[0]["chip_count"] != reports[1]["chip_count"]
+    print(f"random pulses, ten against five updates: {count} pulses, {period} reports differ, "
+          f"{differ} in more than the period's last bit, {fields} in code, peak, chip count or no-match, "
+          f"{chips} in chip count")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--random", type=int, metavar="N",
+                        help="compare the two loops on N random pulses instead of the case folders")
     parser.add_argument("--narrow", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--wide", default=os.path.join(ROOT, "tests", "cases", "wide"))
     parser.add_argument("--lanes64", nargs="?", const=os.path.join(ROOT, "tests", "cases", "lanes64"),
                         help="compare with release 5.0's folder instead of release 4.1's")
     parser.add_argument("--all", action="store_true", help="list every pulse, not only those that differ")
     arguments = parser.parse_args()
+    if arguments.random:
+        random_pulses(arguments.random)
+        return
     compared = arguments.lanes64 or arguments.wide
     releases = ("1.1", "5.0") if arguments.lanes64 else ("3.0", "4.1")
 

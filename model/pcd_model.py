@@ -928,6 +928,38 @@ def loop_check(kp_shift, ki_shift, amplitude, error_sign=1, mismatch=0.0, verbos
     return len(trials), misses, worst
 
 
+def random_trial(trial):
+    """One random clean pulse: found (code, chip count, no flag) and full peak."""
+    seed, timing = trial
+    rng = random.Random(seed)
+    period = rng.choice([rng.uniform(8, 12), rng.uniform(8, 32), rng.uniform(8, 256)])
+    levels = rng.choice([2, 3, 4, 8, 16, rng.randint(2, 16)])
+    longest = min(64, int((2048 - 3) / period))
+    length = rng.choice([longest, rng.randint(2, longest)])
+    amplitude = rng.choice([2000, 8191, 8192, 16383, 16384, 32767, rng.uniform(2000, 32767)])
+    code = [rng.randrange(levels) for _ in range(length)]
+    config = make_config(period, levels)
+    library = Library()
+    library.store(100, differential_symbols(code, levels))
+    lengths = [0] * LIBRARY_CODES
+    lengths[100] = length
+    beats = synthesize_pulse(code, levels, config.chip_period, rng.randrange(4), amplitude,
+                             carrier=rng.uniform(0, 2 * math.pi))
+    report = demodulate_pulse(beats, True, config, library, lengths, timing=timing)
+    found = report["code"] == 100 and not report["no_match"] and report["chip_count"] == length
+    return found, found and report["peak"] == 127 * (length - 1)
+
+
+def random_check(count, timing=NARROW_TIMING, processes=None):
+    """Random clean pulses of 2 to 64 chips, 2 to 16 levels, chips of 8 to 256 samples, offsets 0 to
+    3, amplitudes 2000 to 32767 and any carrier phase, under the reset gains."""
+    import multiprocessing
+
+    with multiprocessing.Pool(processes or min(14, os.cpu_count() or 1)) as pool:
+        results = pool.map(random_trial, [(seed, timing) for seed in range(count)], chunksize=16)
+    return sum(not found for found, _ in results), sum(not full for _, full in results)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Conchos-PCD reference model")
     parser.add_argument("--selftest", action="store_true")
@@ -937,11 +969,19 @@ def main():
     parser.add_argument("--amplitude", type=int, default=8000)
     parser.add_argument("--sign", type=int, default=1, choices=[1, -1])
     parser.add_argument("--mismatch", type=float, default=0.0)
+    parser.add_argument("--randomcheck", type=int, metavar="N",
+                        help="N random clean pulses, each to be found with its code and chip count")
     parser.add_argument("--wide", action="store_true",
                         help="loop check with release 4.1's loop delay of 5 NCO updates")
     arguments = parser.parse_args()
     if arguments.selftest:
         return 0 if selftest() else 1
+    if arguments.randomcheck:
+        timing = WIDE_TIMING if arguments.wide else NARROW_TIMING
+        lost, partial = random_check(arguments.randomcheck, timing)
+        print(f"randomcheck loop delay {timing.loop_delay}: {arguments.randomcheck} pulses, {lost} not found, "
+              f"{partial} with a peak below the full one")
+        return 0 if lost == 0 else 1
     if arguments.loopcheck:
         timing = WIDE_TIMING if arguments.wide else NARROW_TIMING
         cases, misses, worst = loop_check(arguments.kp, arguments.ki, arguments.amplitude,
