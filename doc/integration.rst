@@ -1580,9 +1580,11 @@ SS) and +7.2 ps of hold (FF). Release 4.1 replaces release 4.0, which was never 
 Each token of a replay takes two cycles. Timing recovery runs at full rate with a token in every
 other stage, so the Gardner recursion is 10 clk_smp cycles as in the other releases, now five NCO
 updates. A report comes later than in release 3.0, 798 cycles after the last beat of a pulse of 64
-chips against 671, and the pulse's slot stays occupied until 271 cycles after that beat against
-144. The shorter loop moves the measured period by one step of 1/128 sample on 9 of the testbench's
-124 case pulses, and every other report field is release 3.0's (Conchos-PCD interface
+chips against 671, and the first start edge that finds the pulse's slot free is the 272nd after
+that beat against the 145th. The shorter loop moves the measured period by one step of 1/128
+sample on 9 of the testbench's 124 case pulses, and their other report fields are release 3.0's.
+On other pulses the two loops can also differ in the symbols of a noisy pulse, and near the
+last-chip limit in the chip count, and with it code, peak and flags (Conchos-PCD interface
 specification, section Release 4.1 timing).
 
 .. list-table:: Releases, strips and macros
@@ -2158,8 +2160,9 @@ Open items
   library).
 * Release 4.1's reports are not release 3.0's bit for bit. On 9 of the testbench's 124 case pulses
   the measured period differs in its last bit (1/128 sample), because the shorter loop ends its
-  integrator on a slightly different value. This is by design, and the code, peak, chip count and
-  flags are the same on all 124 (run R28).
+  integrator on a slightly different value, and the code, peak, chip count and flags are the same on
+  all 124. Of 400 random pulses, half of them noisy, 32 differ in code, peak, chip count or no-match
+  and none in chip count (run R37). This is by design.
 * On the workload only the ``loop_latency`` assertion sees one more loop stage. A copy of the RTL
   with one more register between the error product and the filter gives the same workload reports
   as the design, and ``make wide-loop-control`` passes because the copy fails on that assertion

@@ -182,8 +182,8 @@ Release 3.0 is the compact derivative. It has release 2.0's function and clock, 
 shorter strip of the analyzer's derivative floorplan, between the same neighbours. Release 4.1, the
 wide-memory derivative, is release 3.0 with three 256x256 SRAMs in place of the ten narrower ones,
 in the same strip with the same pins. Its replay takes two cycles a token and its Gardner loop a
-shorter delay, so some cycle counts change and a few periods differ in their last bit (section
-Release 4.1 timing below). Release 4.1 replaces release 4.0, which was never signed off. Release 5.0,
+shorter delay, so some cycle counts change and some reports differ (section Release 4.1 timing
+below). Release 4.1 replaces release 4.0, which was never signed off. Release 5.0,
 the 64-lane derivative, is release 1.1 with 64 correlator lanes in release 1.0's slot with release
 1.0's pins, and reports each pulse sooner (section Release 5.0 timing below). Release 5.1 is
 release 5.0 with the MIN_PEAK register, which can report a weak match as no match (section Release
@@ -231,15 +231,17 @@ Release 4.1 timing
 Release 4.1 reads each pulse back from one SRAM row at a time, so timing recovery takes two clk_smp
 cycles for each of its tokens, where every earlier release takes one. A replay that ends with its
 END token at index E (E = 127 for a pulse of 64 chips) presents END to the slicer 11 + 2E cycles
-after its start, against 11 + E, and frees its slot 12 + 2E cycles after it, against 12 + E.
+after its start, against 11 + E, and a pulse that starts 14 + 2E or more edges after the replay's
+start finds the slot free, against 14 + E.
 Everything that follows END, the correlation and the report, moves with it.
 
 The Gardner recursion is 10 cycles, as in releases 1.0 to 3.0, but that is now five NCO updates
-instead of ten, so the loop corrects the timing sooner. The code, peak, chip count and flags of a
-pulse are those of release 3.0. The measured period can differ in its last bit (1/128 sample),
-because the integrator ends on a slightly different value. Of the testbench's 124 case pulses, 9
-report a period one step apart and none differs in anything else (plan, section Loop gains and
-reports).
+instead of ten, so the loop corrects the timing sooner. The two loops interpolate at points a
+fraction of a sample apart and end on different integrator values, so a report can differ from
+release 3.0's in the measured period, and on a noisy pulse in its symbols and with them the peak.
+Near the last-chip limit the chip count can differ, and with it the code, peak and flags. Of the
+testbench's 124 case pulses, 9 report a period one step (1/128 sample) apart and none differs in
+anything else (plan, section Loop gains and reports).
 
 .. list-table:: Release 4.1 against release 3.0, pulse of 64 chips
    :header-rows: 1
@@ -251,9 +253,9 @@ reports).
    * - cycles from the last beat to ``rpt_valid`` (testbench count)
      - 671
      - 798
-   * - cycles from the last beat until the slot is free again
-     - 144
-     - 271
+   * - first start edge after the last beat that finds the slot free
+     - 145
+     - 272
    * - mean report interval at one pulse per microsecond (cycles)
      - 937
      - 937
@@ -293,9 +295,9 @@ lanes add up the same cosines and the running maximum keeps the lower code index
    * - limit on that figure
      - 850
      - 594
-   * - cycles from the last beat until the slot is free again
-     - 144
-     - 144
+   * - first start edge after the last beat that finds the slot free
+     - 145
+     - 145
    * - mean report interval at one pulse per microsecond (cycles)
      - 937
      - 937
@@ -432,7 +434,11 @@ Every start edge increments PULSE_COUNT, and the pulse's tag is the low 16 bits 
 before the increment. If both slots of the pulse buffer are occupied at the start edge, the pulse
 is dropped. DROP_COUNT increments, the tag is used up, and no report is sent. The gap in the
 tags shows the drop. A slot is occupied from its pulse's start edge until that pulse's replay
-has ended, which is well before its report.
+has ended, which is well before its report. For a replay whose END token has index E (E = 127
+for a pulse of 64 chips), a pulse whose start edge comes 14 + E or more edges after the replay's
+start finds the slot free (14 + 2E on release 4.1), and one that starts earlier does not. Replay
+starts 4 edges after the last beat when timing recovery is idle, so after a 64-chip pulse the
+first start edge that finds its slot free is the 145th after its last beat (272nd on release 4.1).
 
 .. list-table:: A pulse of n beats
    :header-rows: 1
@@ -461,15 +467,16 @@ has ended, which is well before its report.
    * - e+n
      - 1
      - beat n-1, ``s_axis_tlast``
-     - last beat, from which the identification time is counted
+     - last beat, the pulse ends and the identification time is counted from here
    * - e+n+1
      - 0
      -
      - the next rise can come at e+n+2 at the earliest
 
-At one pulse per microsecond (pulse starts at least 937 cycles apart) and with ``rpt_ready``
-high, a pulse of up to 512 beats is reported within 850 clk_smp cycles, counted from the edge
-that samples its last beat to the first edge at which ``rpt_valid`` is high with its report.
+At one pulse per microsecond (each pulse ending at least 937 cycles after the one before) and
+with ``rpt_ready`` high, a pulse of up to 512 beats is reported within 850 clk_smp cycles, counted
+from the edge at which the pulse ends (its ``s_axis_tlast`` beat, or the edge that samples
+``pulse_present`` low) to the first edge at which ``rpt_valid`` is high with its report.
 No pulse is dropped at that rate. At higher rates, pulses are still reported in order, or
 dropped, but the 850-cycle limit does not apply.
 
@@ -546,7 +553,7 @@ Addresses are byte addresses and bits 1:0 are ignored. The port handles one acce
 accesses take effect in the order of their acknowledges.
 
 An access answered in the clk_reg domain acknowledges at a fixed time. If edge n first samples
-``reg_req`` high, ``reg_ack`` is high from edge n+2. These are reads and writes of ID, the
+``reg_req`` high, ``reg_ack`` rises at edge n+2, so edge n+3 is the first to sample it high. These are reads and writes of ID, the
 configuration source registers (CHIP_PERIOD to COSINE) and LIB_STAGE, reads of write-only
 registers (which return 0), writes of read-only registers (which are ignored), and unmapped
 addresses (read 0, writes ignored). Reads of STATUS and the counters, writes of CONFIG_COMMIT,
@@ -595,7 +602,7 @@ both ways.
    * - 0x0014
      - ALPHABET
      - RW
-     - 3:0 M-1, for M levels
+     - 3:0 M-1, for M levels. 0 gives one level (M = 1) by the same formulas.
      - 1
      - clk_reg
    * - 0x0018
@@ -681,7 +688,8 @@ block still reports every pulse, but the results carry no meaning.
 The configuration source registers read back what was written, not the configuration in use. A
 pulse uses the configuration that was in the shadow at its start edge. The reset values make a
 working binary (M = 2) configuration with 32-sample chips, and the reset loop gains are checked
-for sample amplitudes from 2000 to 32767. The Conchos-PCD plan and specification gives how the
+for sample amplitudes from 2000 to 32767. The block raises both loop shifts by two for each octave
+of the on-time points above 8191, so that the loop gain stops growing with the amplitude there. The Conchos-PCD plan and specification gives how the
 thresholds, cosines and loop shifts are used (sections Timing recovery, Slicer and Correlator).
 
 
@@ -789,7 +797,8 @@ Conchos-PCD plan and specification derives these lengths (section Resets).
    goes on capturing and reporting with the configuration last committed. An access in flight to the
    clk_smp side takes effect once or not at all. A commit in flight leaves the shadow either as
    it was or with the whole configuration that was committed, never with the reset values. A
-   LIB_WRITE in flight writes its row whole or not at all.
+   commit whose ``reg_req`` is held through the reset is a new commit at edge b+2, of the reset
+   source values. A LIB_WRITE in flight writes its row whole or not at all.
 
 Both together
    Each side behaves as it does alone, and they may be released in either order. An access to the
@@ -870,6 +879,6 @@ A self-checking testbench drives the ports at these rules and checks:
   1 us for the others while both sides are out of reset.
 * Each reset behaves as above, alone and together, at its minimum length and in mid-traffic, with
   an access or pulse at the first edge that the rules allow after it.
-* At one pulse per microsecond with ``rpt_ready`` high, no pulse is dropped, every pulse is
-  identified within 850 cycles of its last beat, and the mean interval between reports is at most
-  937.5 cycles.
+* At one pulse per microsecond (each pulse ending at least 937 cycles after the one before) with
+  ``rpt_ready`` high, no pulse is dropped, every pulse is identified within 850 cycles of the edge
+  at which it ends, and the mean interval between reports is at most 937.5 cycles.

@@ -239,9 +239,7 @@ A quarter chip, which we tried first, is not enough, because the captured length
 whole beats. Take 9 chips of 8.125 samples from sample 3. The pulse ends at sample 76, 20 beats are
 captured (L = 80), and the tenth on-time point lies at 77.19. With a quarter chip it reaches 79.22
 and counts, so N = 10 and no code of length 9 is eligible. With three eighths it reaches 80.23,
-and N = 9. The reference model gives these counts under both rules. Its loop check
-(``pcd_model.py --loopcheck --mismatch 0.001``, chips sent 0.1% longer than configured) missed
-2 of 188 pulses with a quarter chip and none with three eighths.
+and N = 9. The reference model gives these counts under both rules.
 
 Gardner loop by edge
 --------------------
@@ -272,9 +270,9 @@ register in between, which is what keeps the loop inside ten edges.
    * - 6
      - interpolant y
    * - 7
-     - detector differences (on-time tokens of chip 1 onwards)
+     - detector differences (on-time tokens of chip 1 onwards) and the signal level
    * - 8
-     - error product e
+     - error product e, and the two shifts raised by the level
    * - 9
      - loop filter loads ``prop`` and ``integ``
    * - 10
@@ -312,21 +310,34 @@ on-time interpolant of chip k-1 and ``y_mid`` the midpoint between them::
     mI = y_midI >>> 6              mQ = y_midQ >>> 6              12-bit signed
     e  = mI*dI + mQ*dQ                                            26-bit signed
 
-    prop  <= sext24(e >>> kp_shift)                               truncated to 24 bits
-    integ <= integ + sext24(e >>> ki_shift)                       24 bits, wrapping
+    level = min(oct(y_prev), oct(y))                              0 to 4
+    prop  <= sext24(e >>> (kp_shift + 2*level))                   truncated to 24 bits
+    integ <= integ + sext24(e >>> (ki_shift + 2*level))           24 bits, wrapping
 
+where oct(y) counts the octaves above 8191 of the larger part of y, each part taken in ones'
+complement (v for v >= 0, -v-1 otherwise): 0 below 8192, 1 from 8192, 2 from 16384, up to 4.
 ``prop`` keeps its value until the next error. For a bit-accurate model it helps to number the
 NCO updates u = 0, 1, 2 and so on, with u = 0 the first update after replay start, so that token t
 has the position of update t. Update u then uses the filter values after every error of an
 on-time token t <= u - 10 and none of the later ones. No token is ever stalled.
 
+The error grows with the square of the amplitude, since there is no gain control ahead of the
+detector. The level takes that out above 8191: each octave of the on-time points raises both
+shifts by two, so every amplitude from 8192 up has the loop gain of 4096 to 8191, and below 8192 the
+gain falls with the square of the amplitude. The smaller of the two points counts, because an
+interpolant near a chip edge can overshoot the constant envelope by half and would otherwise halve
+the gain where the loop has to pull. At full scale without the level, the reset gains would give a
+proportional step of 0.3 samples per error, five chips ahead of its correction, and the loop would
+ring.
+
 The reset gains are ``kp_shift`` = 8 and ``ki_shift`` = 12 (LOOP_GAIN = 0x00000C08), and they are
-checked for sample amplitudes from 2000 to 32767. The error grows with the square of the
-amplitude, and with ``kp_shift`` = 6, which we started from, the loop rang and dropped symbols
-above an amplitude of about 20000. The reference model's loop check (``pcd_model.py
---loopcheck``, 192 pulses of Barker 13, Barker 5 and a 64-chip polyphase code, chip periods 8 to
-256 samples, all four start offsets) missed 11 pulses at an amplitude of 24000 with ``kp_shift`` =
-6, and none at 2000, 8000 or 32767 with the reset gains.
+checked for sample amplitudes from 2000 to 32767. The reference model's loop check
+(``pcd_model.py --loopcheck``) sends, for each chip period from 8 to 256 samples and each start
+offset, Barker 13 and Barker 5 at eight carrier phases and 1600/P (at least 8) binary and half as
+many eight-level random codes of up to 64 chips at random carrier phases, 8,428 pulses in all. Short
+chips get the most codes, because a pulse that ends on a beat boundary leaves its last on-time point
+only P/8 + 0.5 samples of room. With the reset gains it misses no pulse at amplitudes of 2000, 8000,
+16000, 24000 and 32767 (section Loop gains and reports gives the figures of both loops).
 
 The measured chip period is::
 
@@ -592,9 +603,11 @@ replay start to the result the back end takes 666 cycles (414 with 64 lanes), of
 correlator takes 513 (261). The second chip buffer lets a pulse be replayed and sliced while the
 correlator still works on the one before, so a short pulse that follows a long one does not queue
 behind it, and a pulse takes the correlator for less than the 937 cycles between pulses. A slot
-frees at the end of its replay, 144 cycles after its last beat, and at this rate a slot is always
-free when the next pulse starts. The 850-cycle figure holds for pulses that start at least 937
-cycles apart with ``rpt_ready`` high. Closer pulses are still reported in order, but can wait for
+frees at the end of its replay, and the first start edge that finds it free is the 145th after a
+64-chip pulse's last beat (14 + E edges after the replay's start, for an END token at index E), so
+at this rate a slot is always free when the next pulse starts. The 850-cycle figure holds with
+``rpt_ready`` high for each pulse ending at least 937 cycles after the one before, counted from
+the edge at which the pulse ends. Closer pulses are still reported in order, but can wait for
 the correlator.
 
 These counts come from reading the RTL. The measured figures come from the testbench's sustained
@@ -1862,55 +1875,69 @@ Loop gains and reports
 ----------------------
 
 The error of a chip now reaches the NCO 2.5 chips after its on-time point instead of 5, with the
-same gains (``kp_shift`` 8, ``ki_shift`` 12). A shorter delay in a loop with the same gains adds
-phase margin, so the loop settles sooner and rings less. The reference model's loop check
-(``pcd_model.py --loopcheck``, with ``--wide`` for the five-update loop) gives the figures in the
-table (run R28). Neither loop misses a pulse at the reset gains, and the shorter loop's timing error
-over the last quarter of long pulses is smaller at every amplitude. With ``kp_shift`` 6, the gain
-that rang in release 1.0, the shorter loop misses 1 pulse at an amplitude of 24000 against 11.
+same gains (``kp_shift`` 8, ``ki_shift`` 12) and the same signal level. A shorter delay in a loop
+with the same gains adds phase margin. The reference model's loop check (``pcd_model.py
+--loopcheck``, with ``--wide`` for the five-update loop) gives the figures in the table (run R37).
+Neither loop misses a pulse at the reset gains, or with ``kp_shift`` 6, and with the detector's sign
+reversed (``--sign -1``) both lose over a quarter of the pulses. The worst timing error over the last
+quarter of long pulses is that of the start offsets, which the loop pulls in slowly at the gains that
+keep it from ringing.
 
-.. list-table:: Loop check at the reset gains, misses and worst timing error (samples)
+.. list-table:: Loop check, misses and worst timing error (samples)
    :header-rows: 1
    :widths: 34 14 26 26
 
    * - Pulses sent
      - Pulses
-     - Ten updates (1.0 to 3.0)
+     - Ten updates
      - Five updates (4.1)
    * - amplitude 2000
-     - 192
-     - 0, 2.48
-     - 0, 2.47
+     - 8,428
+     - 0, 2.49
+     - 0, 2.49
    * - amplitude 8000
-     - 192
-     - 0, 1.71
-     - 0, 1.59
+     - 8,428
+     - 0, 2.28
+     - 0, 2.24
+   * - amplitude 16000
+     - 8,428
+     - 0, 2.28
+     - 0, 2.24
    * - amplitude 24000
-     - 192
-     - 0, 1.15
-     - 0, 0.20
-   * - amplitude 32767
-     - 192
+     - 8,428
+     - 0, 2.38
      - 0, 2.36
-     - 0, 1.04
+   * - amplitude 32767
+     - 8,428
+     - 0, 2.27
+     - 0, 2.23
    * - chips 0.1% long, amplitude 8000
-     - 188
-     - 0, 3.21
-     - 0, 3.09
+     - 8,286
+     - 0, 3.99
+     - 0, 3.94
    * - chips 0.3% long, amplitude 8000
-     - 187
-     - 0, 7.09
-     - 0, 6.97
+     - 8,226
+     - 0, 7.88
+     - 0, 7.83
+   * - ``kp_shift`` 6, amplitude 32767
+     - 8,428
+     - 0, 1.85
+     - 0, 1.76
 
 The measured period is ``step_nom + integ_final`` as before, but ``integ_final`` follows a different
-path, so its low bits differ from release 3.0's on most pulses. The symbols and with them the code
-identity, peak and chip count follow the interpolants, which the shorter delay moves by a fraction of
-a sample. Run R28 compares every case pulse's report with release 3.0's
-(``model/compare_releases.py``). The code identity, peak, chip count and flags are the same on all
-124 case pulses. The period differs on 9 of them by one step of 1/128 sample (the six Frank pulses of
-the workload, one Frank pulse of the codes set and two pulses of the config set), because the final
-integrator value lands on the other side of a rounding step. The knife set's thresholds sit on the
-phase steps that each release's own loop produces, so its files differ by design.
+path, and the interpolants lie a fraction of a sample apart, so the two loops can report different
+periods, and on a noisy pulse different symbols and with them a different peak, or code where two
+codes score close. Near the last-chip limit one loop can place the last on-time point inside the
+pulse and the other outside it, and then the chip count differs, and with it code, peak and flags.
+Run R37 compares every case pulse's report with release 3.0's (``model/compare_releases.py``). The
+code identity, peak, chip count and flags are the same on all 124 case pulses. The period differs on
+9 of them by one step of 1/128 sample (the six Frank pulses of the workload, one Frank pulse of the
+codes set and two pulses of the config set), because the final integrator value lands on the other
+side of a rounding step. Of 400 random pulses (``compare_releases.py --random 400``, codes of 8 to 64
+chips and 2 to 16 levels, chips of 8 to 31 samples, amplitudes 2000 to 32767, every second pulse
+with noise), 47 reports differ, 32 of them in code, peak, chip count or no-match and none in chip
+count. The knife set's thresholds sit on the phase steps that each release's own loop produces, so
+its files differ by design.
 
 The derivative's reports are therefore not release 3.0's bit for bit, and its testbench reads case
 sets made by the reference model for its own loop and timing (``tests/cases/wide``, section Tests).
@@ -1936,7 +1963,9 @@ sets made by the reference model for its own loop and timing (``tests/cases/wide
      - 797
 
 Replay end, and with it the end of a slot's occupancy, comes 127 cycles later for a pulse of 64
-chips than in release 3.0, 271 cycles after its last beat against 144. The latency stays inside the specification's 850 cycles, and a pulse
+chips than in release 3.0, and the first start edge that finds the slot free is the 272nd after its
+last beat against the 145th (14 + 2E edges after the replay's start against 14 + E). The latency
+stays inside the specification's 850 cycles, and a pulse
 of 64 chips still takes the correlator (513 cycles) for longer than the replay, so the report
 interval at one pulse per microsecond does not change. What the ports see changes in two ways.
 Reports of pulses that start close together come later, and a pulse that starts while both slots
