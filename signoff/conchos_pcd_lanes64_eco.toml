@@ -18,7 +18,7 @@ start = "build/lanes64/final/conchos_pcd.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 5.1 is a functional ECO on release 5.0's routed database: no existing cell moves, the clock tree gains the new registers, and the gates that only the replaced cones used are removed"
 # Exceptions, written by scripts/frozen_except.py from the ECO's change list
-# 105 registers added to the clock tree, 228 cells removed by the sweep
+# 105 registers added to the clock tree, 218 cells removed by the sweep
 except = [
   "u_cap.record_config_q[0][414]$_DFFE_PP_",
   "u_cap.record_config_q[0][415]$_DFFE_PP_",
@@ -125,234 +125,224 @@ except = [
   "u_slc.g_buffer[1].u_chipbuf.min_peak[7]$_DFFE_PP_",
   "u_slc.g_buffer[1].u_chipbuf.min_peak[8]$_DFFE_PP_",
   "u_slc.g_buffer[1].u_chipbuf.min_peak[9]$_DFFE_PP_",
-  "_066063_",
-  "_083471_",
-  "_083487_",
-  "_083740_",
-  "_083791_",
-  "_083853_",
-  "_083854_",
-  "_084063_",
-  "_084768_",
-  "_084832_",
-  "_084833_",
-  "_088640_",
-  "_088641_",
-  "_088642_",
-  "_088691_",
-  "_088692_",
-  "_091366_",
-  "_091368_",
-  "_091371_",
-  "_091372_",
-  "_091437_",
-  "_091438_",
-  "_091445_",
-  "_091446_",
-  "_091447_",
-  "_092361_",
-  "_092362_",
-  "_092363_",
-  "_092364_",
-  "_092365_",
-  "_092366_",
-  "_092367_",
-  "_092368_",
-  "_092369_",
-  "_092370_",
-  "_092371_",
-  "_092372_",
-  "_092373_",
-  "_092374_",
-  "_092375_",
-  "_092376_",
-  "_092377_",
-  "_092378_",
-  "_092379_",
-  "_092380_",
-  "_092381_",
-  "_092382_",
-  "_092383_",
-  "_092384_",
-  "_092385_",
-  "_092386_",
-  "_092387_",
-  "_092388_",
-  "_092389_",
-  "_092390_",
-  "_092391_",
-  "_095143_",
-  "_097375_",
-  "_097376_",
-  "_097387_",
-  "_097392_",
-  "_097393_",
-  "_097394_",
-  "_097395_",
-  "_097396_",
-  "_097397_",
-  "_097398_",
-  "_097399_",
-  "_097400_",
-  "_097401_",
-  "_097402_",
-  "_097403_",
-  "_097404_",
-  "_097405_",
-  "_097406_",
-  "_097468_",
-  "_097513_",
-  "_097514_",
-  "_097821_",
-  "_098320_",
-  "_098372_",
-  "_101659_",
-  "_101660_",
-  "_101877_",
-  "_101878_",
-  "_101879_",
-  "_101969_",
-  "_101970_",
-  "_101971_",
-  "_101972_",
-  "_101973_",
-  "_101974_",
-  "_101975_",
-  "_101976_",
-  "_102650_",
-  "_102651_",
-  "_102730_",
-  "_102731_",
-  "_102732_",
-  "_102733_",
-  "_102847_",
-  "_102848_",
-  "_102963_",
-  "_102964_",
-  "_102965_",
-  "_102966_",
-  "_102967_",
-  "_102968_",
-  "_104538_",
-  "_104539_",
-  "_104540_",
-  "_104559_",
-  "_104560_",
-  "_104920_",
-  "hold7668",
-  "hold7695",
-  "hold7997",
-  "hold8000",
-  "hold8018",
-  "hold8025",
-  "hold8031",
-  "hold8369",
-  "hold8372",
-  "hold8405",
-  "hold8461",
-  "hold8502",
-  "hold8513",
-  "hold8531",
-  "hold8589",
-  "hold8594",
-  "hold8639",
-  "hold8660",
-  "hold8667",
-  "hold9030",
-  "hold9045",
-  "hold9071",
-  "hold9135",
-  "hold9202",
-  "hold9212",
-  "hold9353",
-  "hold9377",
-  "hold9426",
-  "hold9484",
-  "hold9507",
-  "hold9565",
-  "hold9567",
-  "hold9586",
-  "load_slew6500",
-  "load_slew6784",
-  "load_slew6788",
-  "load_slew6789",
-  "load_slew6790",
-  "load_slew6792",
-  "load_slew6793",
-  "load_slew6794",
+  "_068346_",
+  "_072694_",
+  "_072695_",
+  "_072696_",
+  "_081207_",
+  "_081208_",
+  "_081209_",
+  "_081210_",
+  "_081211_",
+  "_084988_",
+  "_084989_",
+  "_084990_",
+  "_084991_",
+  "_084992_",
+  "_085724_",
+  "_085726_",
+  "_085892_",
+  "_086533_",
+  "_088469_",
+  "_088470_",
+  "_088471_",
+  "_088472_",
+  "_088473_",
+  "_088474_",
+  "_088475_",
+  "_088476_",
+  "_088477_",
+  "_088478_",
+  "_088479_",
+  "_088480_",
+  "_089018_",
+  "_089081_",
+  "_092610_",
+  "_092636_",
+  "_093552_",
+  "_094214_",
+  "_094215_",
+  "_094216_",
+  "_096960_",
+  "_096961_",
+  "_096962_",
+  "_096975_",
+  "_096976_",
+  "_096977_",
+  "_096978_",
+  "_096979_",
+  "_096980_",
+  "_096981_",
+  "_096982_",
+  "_096983_",
+  "_096984_",
+  "_096985_",
+  "_096986_",
+  "_096987_",
+  "_096988_",
+  "_096989_",
+  "_096990_",
+  "_096991_",
+  "_098138_",
+  "_098139_",
+  "_098674_",
+  "_099976_",
+  "_100019_",
+  "_100020_",
+  "_100471_",
+  "_100472_",
+  "_100473_",
+  "_100506_",
+  "_100507_",
+  "_100825_",
+  "_100826_",
+  "_100828_",
+  "_100848_",
+  "_100849_",
+  "_100859_",
+  "_100921_",
+  "_100922_",
+  "_100923_",
+  "_100924_",
+  "_102694_",
+  "_102695_",
+  "_102696_",
+  "_102697_",
+  "_102698_",
+  "_102699_",
+  "_102797_",
+  "_102888_",
+  "_102889_",
+  "_102890_",
+  "_102891_",
+  "_102892_",
+  "_102893_",
+  "_102894_",
+  "_102897_",
+  "_102898_",
+  "_102899_",
+  "_102900_",
+  "_102901_",
+  "_102902_",
+  "_102903_",
+  "_102941_",
+  "_102942_",
+  "_102943_",
+  "_104873_",
+  "_104874_",
+  "_104875_",
+  "_105583_",
+  "_105584_",
+  "_105650_",
+  "_105655_",
+  "_105656_",
+  "_105657_",
+  "_105778_",
+  "_106544_",
+  "_106576_",
+  "hold10781",
+  "hold7696",
+  "hold7699",
+  "hold7704",
+  "hold8265",
+  "hold8293",
+  "hold8299",
+  "hold8362",
+  "hold8365",
+  "hold8379",
+  "hold8423",
+  "hold8431",
+  "hold8550",
+  "hold8613",
+  "hold8656",
+  "hold8659",
+  "hold8677",
+  "hold9006",
+  "hold9023",
+  "hold9026",
+  "hold9129",
+  "hold9132",
+  "hold9150",
+  "hold9208",
+  "hold9227",
+  "hold9334",
+  "hold9371",
+  "load_slew6848",
+  "load_slew6875",
+  "load_slew6877",
+  "load_slew6878",
+  "load_slew6879",
+  "load_slew6880",
+  "load_slew6882",
+  "load_slew6883",
+  "load_slew6884",
+  "load_slew7463",
+  "load_slew9694",
+  "load_slew9702",
+  "load_slew9710",
+  "load_slew9719",
+  "load_slew9720",
+  "load_slew9724",
+  "load_slew9725",
+  "load_slew9817",
   "load_slew9826",
-  "load_slew9841",
-  "load_slew9843",
-  "load_slew9844",
-  "load_slew9845",
-  "load_slew9846",
-  "load_slew9933",
-  "load_slew9938",
-  "load_slew9941",
-  "load_slew9942",
-  "rebuffer3201",
-  "rebuffer3456",
-  "rebuffer3457",
-  "rebuffer3458",
-  "rebuffer3459",
+  "load_slew9829",
+  "load_slew9830",
+  "load_slew9838",
+  "rebuffer3334",
+  "rebuffer3443",
+  "rebuffer3499",
+  "rebuffer3506",
   "rebuffer3507",
-  "rebuffer3511",
-  "rebuffer3512",
-  "rebuffer3513",
-  "rebuffer3514",
-  "rebuffer3515",
-  "rebuffer3516",
-  "rebuffer3517",
-  "rebuffer3518",
-  "rebuffer3519",
-  "rebuffer3520",
-  "rebuffer3523",
-  "rebuffer3524",
-  "rebuffer3525",
-  "rebuffer3526",
-  "rebuffer3527",
+  "rebuffer3586",
+  "rebuffer3587",
+  "rebuffer3588",
+  "rebuffer3589",
+  "rebuffer3590",
+  "rebuffer3591",
+  "rebuffer3592",
   "rebuffer3593",
   "rebuffer3594",
   "rebuffer3595",
   "rebuffer3596",
-  "rebuffer3598",
   "rebuffer3601",
   "rebuffer3602",
   "rebuffer3603",
   "rebuffer3605",
-  "rebuffer3610",
+  "rebuffer3606",
+  "rebuffer3607",
   "rebuffer3611",
   "rebuffer3612",
+  "rebuffer3613",
+  "rebuffer3614",
   "rebuffer3615",
   "rebuffer3616",
   "rebuffer3617",
   "rebuffer3618",
   "rebuffer3619",
+  "rebuffer3620",
   "rebuffer3621",
   "rebuffer3622",
-  "rebuffer3623",
-  "rebuffer3625",
+  "rebuffer3637",
   "rebuffer3638",
-  "rebuffer3639",
-  "rebuffer3654",
-  "rebuffer3656",
+  "rebuffer3658",
+  "rebuffer3659",
+  "rebuffer3660",
   "rebuffer3668",
-  "rebuffer3669",
-  "rebuffer5359",
-  "rebuffer5762",
-  "rebuffer5952",
-  "rebuffer5971",
-  "rebuffer5972",
-  "rebuffer5973",
-  "rebuffer5986",
-  "rebuffer5987",
-  "rebuffer5988",
-  "rebuffer6001",
-  "rebuffer6002",
-  "rebuffer6008",
-  "rebuffer6009",
-  "rebuffer6018",
-  "rebuffer834",
+  "rebuffer3679",
+  "rebuffer5896",
+  "rebuffer5897",
+  "rebuffer5922",
+  "rebuffer5923",
+  "rebuffer5924",
+  "rebuffer5951",
+  "rebuffer5978",
+  "rebuffer5979",
+  "rebuffer5980",
+  "rebuffer5995",
+  "rebuffer6013",
+  "rebuffer6014",
+  "rebuffer6015",
 ]
 # End of the exceptions
 
