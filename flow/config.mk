@@ -47,8 +47,10 @@ TAP_DISTANCE = 25
 # A pair of M5 straps at every rail end, each rail trimmed back to its own strap with the rows kept
 # clear of the trim, and a grid that must make every via; empty leaves all of it out
 RAIL_END_STRAPS =
-# DEF whose signal pins the floorplan copies; empty places them from the plan's regions
-PIN_DEF =
+# DEF whose signal pins the floorplan copies; empty places them from the plan's regions. Release
+# 1.0 keeps the pins of its first signed-off layout, since the neighbours are placed to them, and
+# the grade and the derivatives copy them from its floorplan.
+PIN_DEF = flow/release10_pins.def
 
 # Placement
 PLACE_DENSITY = 0.60
