@@ -620,8 +620,9 @@ set_mode func
 sram_hold_terms
 
 # Hold cells on long nets can break a slew or load limit of their own. Routed wires read slews up
-# to 20 ps over the limit where the estimates had met it with 20% to spare, hence 40%.
-repair_design -slew_margin 40 -cap_margin 20
+# to 20 ps over the limit where the estimates had met it with 20% to spare, and a net that detours
+# over the library SRAMs 19 ps over it with 40% to spare, hence 60%.
+repair_design -slew_margin 60 -cap_margin 20
 foreach object $held {
   $object setDoNotTouch 0
 }
