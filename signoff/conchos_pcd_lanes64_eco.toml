@@ -18,7 +18,7 @@ start = "build/lanes64/final/conchos_pcd.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "release 5.1 is a functional ECO on release 5.0's routed database: no existing cell moves, the clock tree gains the new registers, and the gates that only the replaced cones used are removed"
 # Exceptions, written by scripts/frozen_except.py from the ECO's change list
-# 105 registers added to the clock tree, 218 cells removed by the sweep
+# 105 registers added to the clock tree, 206 cells removed by the sweep
 except = [
   "u_cap.record_config_q[0][414]$_DFFE_PP_",
   "u_cap.record_config_q[0][415]$_DFFE_PP_",
@@ -240,78 +240,46 @@ except = [
   "_105778_",
   "_106544_",
   "_106576_",
-  "hold10781",
-  "hold7696",
-  "hold7699",
-  "hold7704",
-  "hold8265",
-  "hold8293",
-  "hold8299",
-  "hold8362",
-  "hold8365",
-  "hold8379",
-  "hold8423",
-  "hold8431",
-  "hold8550",
-  "hold8613",
-  "hold8656",
-  "hold8659",
-  "hold8677",
-  "hold9006",
-  "hold9023",
-  "hold9026",
-  "hold9129",
-  "hold9132",
-  "hold9150",
-  "hold9208",
-  "hold9227",
-  "hold9334",
-  "hold9371",
-  "load_slew6848",
-  "load_slew6875",
-  "load_slew6877",
-  "load_slew6878",
-  "load_slew6879",
-  "load_slew6880",
-  "load_slew6882",
-  "load_slew6883",
-  "load_slew6884",
-  "load_slew7463",
-  "load_slew9694",
-  "load_slew9702",
-  "load_slew9710",
-  "load_slew9719",
-  "load_slew9720",
-  "load_slew9724",
-  "load_slew9725",
-  "load_slew9817",
-  "load_slew9826",
-  "load_slew9829",
-  "load_slew9830",
-  "load_slew9838",
-  "rebuffer3334",
-  "rebuffer3443",
-  "rebuffer3499",
-  "rebuffer3506",
-  "rebuffer3507",
-  "rebuffer3586",
-  "rebuffer3587",
-  "rebuffer3588",
-  "rebuffer3589",
-  "rebuffer3590",
-  "rebuffer3591",
-  "rebuffer3592",
-  "rebuffer3593",
-  "rebuffer3594",
-  "rebuffer3595",
-  "rebuffer3596",
-  "rebuffer3601",
-  "rebuffer3602",
-  "rebuffer3603",
-  "rebuffer3605",
-  "rebuffer3606",
-  "rebuffer3607",
-  "rebuffer3611",
+  "hold10313",
+  "hold10321",
+  "hold10446",
+  "hold8643",
+  "hold8646",
+  "hold8647",
+  "hold8773",
+  "hold8801",
+  "hold9355",
+  "hold9368",
+  "hold9409",
+  "hold9412",
+  "hold9425",
+  "hold9430",
+  "hold9445",
+  "hold9446",
+  "hold9467",
+  "hold9511",
+  "load_slew6329",
+  "load_slew6617",
+  "load_slew6622",
+  "load_slew6627",
+  "load_slew6628",
+  "load_slew6629",
+  "load_slew6639",
+  "load_slew7160",
+  "load_slew9752",
+  "load_slew9756",
+  "load_slew9779",
+  "load_slew9780",
+  "load_slew9782",
+  "load_slew9788",
+  "load_slew9873",
+  "load_slew9876",
+  "load_slew9880",
+  "rebuffer3356",
+  "rebuffer3357",
+  "rebuffer3465",
+  "rebuffer3526",
+  "rebuffer3534",
   "rebuffer3612",
   "rebuffer3613",
   "rebuffer3614",
@@ -323,26 +291,46 @@ except = [
   "rebuffer3620",
   "rebuffer3621",
   "rebuffer3622",
+  "rebuffer3623",
+  "rebuffer3627",
+  "rebuffer3629",
+  "rebuffer3630",
+  "rebuffer3631",
+  "rebuffer3632",
   "rebuffer3637",
   "rebuffer3638",
-  "rebuffer3658",
-  "rebuffer3659",
-  "rebuffer3660",
-  "rebuffer3668",
-  "rebuffer3679",
-  "rebuffer5896",
-  "rebuffer5897",
-  "rebuffer5922",
-  "rebuffer5923",
-  "rebuffer5924",
-  "rebuffer5951",
-  "rebuffer5978",
-  "rebuffer5979",
-  "rebuffer5980",
-  "rebuffer5995",
-  "rebuffer6013",
-  "rebuffer6014",
-  "rebuffer6015",
+  "rebuffer3639",
+  "rebuffer3640",
+  "rebuffer3641",
+  "rebuffer3642",
+  "rebuffer3643",
+  "rebuffer3644",
+  "rebuffer3645",
+  "rebuffer3646",
+  "rebuffer3647",
+  "rebuffer3666",
+  "rebuffer3667",
+  "rebuffer3689",
+  "rebuffer3690",
+  "rebuffer3691",
+  "rebuffer3699",
+  "rebuffer3714",
+  "rebuffer5666",
+  "rebuffer5694",
+  "rebuffer5702",
+  "rebuffer5704",
+  "rebuffer5705",
+  "rebuffer5738",
+  "rebuffer5739",
+  "rebuffer5764",
+  "rebuffer5767",
+  "rebuffer5768",
+  "rebuffer5769",
+  "rebuffer5770",
+  "rebuffer5787",
+  "rebuffer5796",
+  "rebuffer5797",
+  "rebuffer986",
 ]
 # End of the exceptions
 
