@@ -3,19 +3,19 @@ conchos_pcd,bench_id_latency_cycles,671
 conchos_pcd,bench_report_interval_cycles,937
 conchos_pcd,bench_traffic_end_ns,139951
 conchos_pcd,bench_traffic_start_ns,132613
-conchos_pcd,cell_area_um2,7848.97
+conchos_pcd,cell_area_um2,7780.14
 conchos_pcd,core_area_um2,27885.1
 conchos_pcd,die_area_um2,31371.5
 conchos_pcd,excepted_endpoints,2036
 conchos_pcd,exceptions,9
-conchos_pcd,hold_slack_ns,0.008244
+conchos_pcd,hold_slack_ns,0.009176
 conchos_pcd,max_delays_ns,1.06667
 conchos_pcd,period_ns,1.06667
-conchos_pcd,power_mw,22.385
-conchos_pcd,setup_slack_ns,0.045163
-conchos_pcd,synth_cells,47192
-conchos_pcd,timed_endpoints,47578
-conchos_pcd,wire_length_um,392653
+conchos_pcd,power_mw,22.4385
+conchos_pcd,setup_slack_ns,0.041719
+conchos_pcd,synth_cells,47051
+conchos_pcd,timed_endpoints,47503
+conchos_pcd,wire_length_um,395763
 conchos_pcd_1g,bench_id_latency_cycles,671
 conchos_pcd_1g,bench_report_interval_cycles,937
 conchos_pcd_1g,bench_traffic_end_ns,139495
