@@ -10,7 +10,11 @@ macros and 32 correlator lanes (64 in release 5.0), and the layout of the signin
 Its design and the derivation of its floorplan are in the Conchos-PCD plan and specification, and
 what is seen at its ports and registers is in the Conchos-PCD interface specification.
 Coordinates below are in um from the die's south-west corner, and positions and figures come from
-run R8 unless a row says otherwise.
+run R8 unless a row says otherwise. Every release was laid out again in run R37, with the same
+floorplans, pins, grids and flow, after timing recovery gained its signal level, and signed off in
+R38. The sign-off figures of the current layouts are in the README's release table. The placed
+and per-path figures below come from the runs that they name, on the earlier layouts, and were not
+measured again.
 
 
 Outline
@@ -233,35 +237,52 @@ is driven by a ``BUFx4_ASAP7_75t_L`` and that every output drives 5 fF, and the 
 to the block for that driver (section Liberty models). The test inputs ``scan_mode`` and
 ``scan_en`` drive buffer trees and are listed for their load only.
 
-.. list-table:: Inputs with more than 2 fF of pin capacitance
+.. list-table:: Inputs with more than 2 fF of pin capacitance (run R38)
    :header-rows: 1
    :widths: 14 86
 
    * - Release
      - Inputs (fF)
-   * - 1.0, 1.1
-     - ``scan_in[6]`` 24.7, ``scan_in[1]`` 21.3, ``scan_in[9]`` 21.0, ``scan_in[4]`` 19.8,
-       ``scan_in[0]`` 18.1, ``reg_wdata[5]`` 11.1 (11.3 in 1.1), ``reg_wdata[6]`` 10.6,
-       ``reg_wdata[2]`` 9.8, ``reg_wdata[4]`` 9.7, ``reg_req`` 9.4, ``scan_in[2]`` 8.9,
-       ``scan_in[3]`` 8.5, ``reg_wdata[3]`` 7.2, ``scan_in[5]`` 7.1, ``scan_in[7]`` 3.9,
-       ``scan_mode`` 15.9 (25.5 in 1.1), ``scan_en`` 5.6
+   * - 1.0
+     - ``scan_in[5]`` 22.2, ``scan_in[3]`` 21.6, ``scan_in[6]`` 21.6, ``scan_in[2]`` 21.5,
+       ``scan_in[4]`` 21.2, ``scan_in[1]`` 17.9, ``reg_we`` 13.5, ``reg_addr[8]`` 12.7,
+       ``reg_addr[5]`` 12.5, ``reg_addr[9]`` 12.3, ``reg_addr[4]`` 12.1, ``reg_addr[10]`` 12.0,
+       ``reg_wdata[7]`` 11.8, ``reg_addr[0]`` 11.7, ``reg_addr[13]`` 11.5, ``reg_addr[3]`` 11.0,
+       ``reg_addr[7]`` 10.9, ``reg_addr[6]`` 10.7, ``reg_addr[2]`` 10.5, ``reg_addr[11]`` 10.3,
+       ``reg_req`` 10.2, ``reg_wdata[6]`` 9.6, ``reg_addr[12]`` 9.4, ``reg_wdata[1]`` 9.4,
+       ``reg_addr[1]`` 8.9, ``reg_wdata[5]`` 7.5, ``reg_wdata[0]`` 7.5, ``reg_wdata[4]`` 6.3,
+       ``reg_wdata[13]`` 5.8, ``scan_in[7]`` 5.1, ``scan_mode`` 22.4, ``scan_en`` 2.3
+   * - 1.1
+     - ``scan_in[5]`` 22.2, ``scan_in[3]`` 21.7, ``scan_in[6]`` 21.6, ``scan_in[2]`` 21.5,
+       ``scan_in[4]`` 21.2, ``scan_in[1]`` 17.9, ``reg_we`` 13.5, ``reg_addr[8]`` 12.7,
+       ``reg_addr[5]`` 12.5, ``reg_addr[9]`` 12.3, ``reg_addr[4]`` 12.1, ``reg_addr[10]`` 12.0,
+       ``reg_wdata[7]`` 11.8, ``reg_addr[0]`` 11.7, ``reg_addr[13]`` 11.5, ``reg_addr[3]`` 11.0,
+       ``reg_addr[7]`` 10.9, ``reg_addr[6]`` 10.7, ``reg_addr[2]`` 10.5, ``reg_addr[11]`` 10.3,
+       ``reg_req`` 10.2, ``reg_wdata[6]`` 9.6, ``reg_addr[12]`` 9.4, ``reg_wdata[1]`` 9.4,
+       ``reg_addr[1]`` 8.9, ``reg_wdata[5]`` 7.5, ``reg_wdata[0]`` 7.5, ``reg_wdata[4]`` 6.2,
+       ``reg_wdata[13]`` 5.8, ``scan_in[7]`` 5.1, ``scan_mode`` 31.5, ``scan_en`` 2.3
    * - 2.0
-     - ``scan_in[5]`` 17.9, ``scan_in[4]`` 16.5, ``reg_addr[9]`` 16.5, ``reg_addr[5]`` 16.2,
-       ``reg_wdata[1]`` 15.3, ``reg_addr[4]`` 13.8, ``reg_addr[8]`` 13.2, ``rst_reg_n`` 12.3,
-       ``reg_req`` 12.2, ``reg_addr[6]`` 11.9, ``scan_in[8]`` 11.8, ``scan_in[9]`` 9.1,
-       ``scan_in[6]`` 8.9, ``reg_wdata[2]`` 8.8, ``reg_wdata[29]`` 8.7, ``scan_in[3]`` 8.6,
-       ``scan_in[2]`` 8.0, ``reg_addr[0]`` 7.8, ``scan_in[15]`` 7.7, ``scan_in[7]`` 7.0,
-       ``reg_addr[1]`` 6.8, ``scan_in[1]`` 6.5, ``scan_in[10]`` 4.9, ``scan_in[13]`` 3.1,
-       ``scan_mode`` 16.2, ``scan_en`` 2.8
+     - ``scan_in[3]`` 25.4, ``reg_addr[9]`` 15.6, ``scan_in[9]`` 15.5, ``reg_addr[0]`` 13.5,
+       ``reg_addr[3]`` 13.1, ``reg_we`` 12.7, ``reg_addr[8]`` 12.7, ``reg_addr[4]`` 12.1,
+       ``scan_in[4]`` 12.1, ``reg_addr[5]`` 11.3, ``reg_addr[6]`` 10.6, ``reg_addr[2]`` 10.6,
+       ``reg_addr[7]`` 10.1, ``reg_wdata[0]`` 9.8, ``scan_in[7]`` 8.9, ``scan_in[6]`` 8.3,
+       ``reg_req`` 6.6, ``scan_in[8]`` 6.1, ``scan_in[10]`` 3.1, ``scan_mode`` 15.1, ``scan_en``
+       12.3
    * - 3.0
-     - ``scan_in[3]`` 19.6, ``scan_in[8]`` 19.3, ``scan_in[2]`` 18.6, ``scan_in[0]`` 15.6,
-       ``scan_in[10]`` 6.4, ``scan_in[15]`` 4.3, ``scan_in[1]`` 3.8, ``scan_in[9]`` 3.4,
-       ``scan_mode`` 21.4, ``scan_en`` 10.4
+     - ``scan_in[1]`` 29.6, ``scan_in[12]`` 24.6, ``scan_in[2]`` 23.2, ``scan_in[3]`` 19.9,
+       ``scan_in[0]`` 18.8, ``scan_in[5]`` 13.1, ``scan_in[6]`` 11.5, ``scan_in[4]`` 11.3,
+       ``scan_in[7]`` 11.1, ``scan_in[9]`` 10.1, ``reg_req`` 8.9, ``reg_wdata[3]`` 6.5,
+       ``scan_in[15]`` 4.2, ``scan_mode`` 19.9, ``scan_en`` 18.2
    * - 4.1
-     - the north pins over the capture SRAMs, ``s_axis_tvalid`` 4.83 at most, and ``clk_smp``
-       2.07 (section Release 4.1, Pins, run R29)
-   * - 5.0
-     - none (section Release 5.0, Pins, run R32)
+     - ``s_axis_tlast`` 3.7, ``s_axis_tdata[15]`` 2.7, ``s_axis_tdata[40]`` 2.7, ``s_axis_tvalid``
+       2.5, ``s_axis_tdata[16]`` 2.5, ``s_axis_tdata[5]`` 2.4, ``s_axis_tdata[51]`` 2.3,
+       ``s_axis_tdata[59]`` 2.3, ``s_axis_tdata[57]`` 2.3, ``s_axis_tdata[50]`` 2.3,
+       ``s_axis_tdata[8]`` 2.2, ``s_axis_tdata[61]`` 2.2, ``s_axis_tdata[27]`` 2.2,
+       ``s_axis_tdata[53]`` 2.2, ``s_axis_tdata[10]`` 2.1, ``s_axis_tdata[49]`` 2.1, ``clk_smp``
+       2.1, ``s_axis_tdata[32]`` 2.1, ``s_axis_tdata[41]`` 2.0, ``s_axis_tdata[42]`` 2.0,
+       ``s_axis_tdata[39]`` 2.0
+   * - 5.0, 5.1
+     - none
 
 The chip sizes its drivers from these loads. Every other input is below 2 fF.
 
@@ -723,8 +744,8 @@ The port budgets of the interface count from the mean clock arrival at the block
 which the SDC views pin to one register clock pin (``-reference_pin``). A chip with only the model
 adds that pin's arrival to the budgets. The table gives it from the clock edge at the input of
 the ``BUFx4_ASAP7_75t_L`` that the interface puts on the block's clock port, at every corner, for
-the register that each release's SDC view names (run R22, early to late, ps). Release 1.1's clk_smp
-and clk_reg figures differ from release 1.0's by 0.1 ps at most. The figures of releases 4.1 and 5.0
+the register that each release's SDC view names (run R38, early to late, ps). Release 1.1's clk_smp
+figures are release 1.0's, and its clk_reg figures differ from them by 1.0 ps at most. The figures of releases 4.1 and 5.0
 are in their own sections (Views and what the chip must change, runs R29 and R32).
 
 .. list-table:: Arrival at the SDC view's reference pin
@@ -738,54 +759,59 @@ are in their own sections (Views and what the chip must change, runs R29 and R32
      - FF
    * - 1.0, 1.1
      - clk_smp
-     - 238.3 to 279.4
-     - 181.9 to 212.5
-     - 151.8 to 176.7
-   * - 1.0, 1.1
+     - 235.8 to 276.3
+     - 180.5 to 210.6
+     - 151.1 to 175.7
+   * - 1.0
      - clk_reg
-     - 166.3 to 191.7
-     - 128.9 to 148.5
-     - 108.8 to 125.2
+     - 159.9 to 185.1
+     - 123.1 to 142.4
+     - 103.5 to 119.4
+   * - 1.1
+     - clk_reg
+     - 160.0 to 185.0
+     - 122.8 to 141.8
+     - 102.8 to 118.4
    * - 1.0
      - scan_clk
-     - 296.1 to 344.6
-     - 227.8 to 264.1
-     - 191.5 to 221.1
+     - 295.3 to 342.1
+     - 226.8 to 261.8
+     - 190.3 to 218.8
    * - 1.1
      - scan_clk
-     - 296.7 to 344.0
-     - 229.6 to 265.4
-     - 194.1 to 223.6
+     - 294.9 to 342.4
+     - 227.3 to 262.8
+     - 191.4 to 220.5
    * - 2.0
      - clk_smp
-     - 233.5 to 273.0
-     - 179.3 to 208.8
-     - 150.6 to 174.9
+     - 234.0 to 273.9
+     - 178.1 to 207.4
+     - 148.0 to 171.8
    * - 2.0
      - clk_reg
-     - 169.6 to 195.3
-     - 132.2 to 152.0
-     - 111.9 to 128.6
+     - 147.5 to 172.8
+     - 114.5 to 133.4
+     - 96.9 to 112.4
    * - 2.0
      - scan_clk
-     - 290.6 to 338.0
-     - 221.1 to 255.6
-     - 182.8 to 210.6
+     - 297.2 to 345.6
+     - 228.8 to 265.0
+     - 192.5 to 222.0
    * - 3.0
      - clk_smp
-     - 223.5 to 261.6
-     - 170.2 to 198.4
-     - 141.4 to 164.1
+     - 223.8 to 261.5
+     - 169.3 to 196.8
+     - 139.3 to 161.5
    * - 3.0
      - clk_reg
-     - 156.1 to 180.9
-     - 118.4 to 136.7
-     - 97.8 to 112.6
+     - 151.6 to 177.2
+     - 117.6 to 136.8
+     - 99.1 to 114.6
    * - 3.0
      - scan_clk
-     - 273.2 to 318.2
-     - 208.2 to 241.0
-     - 172.3 to 198.7
+     - 278.5 to 322.8
+     - 213.9 to 247.1
+     - 179.3 to 206.4
 
 Model against block
 -------------------
@@ -1710,17 +1736,17 @@ Clock latency
         - TT
         - FF
       * - clk_smp
-        - 218.7 to 256.9
-        - 167.7 to 195.9
-        - 140.6 to 163.6
+        - 214.6 to 252.5
+        - 163.9 to 191.6
+        - 136.8 to 159.2
       * - clk_reg
-        - 136.3 to 159.9
-        - 104.8 to 122.3
-        - 87.8 to 102.1
+        - 132.5 to 156.5
+        - 102.6 to 120.2
+        - 86.3 to 100.5
       * - scan_clk
-        - 269.8 to 313.9
-        - 207.0 to 239.8
-        - 173.6 to 200.2
+        - 264.5 to 308.7
+        - 203.7 to 236.5
+        - 171.3 to 197.9
 
 Scan chains
    The chains are stitched on the derivative's placement: 15 chains of 555 flops on the clk_smp
@@ -1898,17 +1924,17 @@ Clock latency
         - TT
         - FF
       * - clk_smp
-        - 249.5 to 293.0
-        - 190.6 to 222.5
-        - 158.7 to 184.6
+        - 258.3 to 300.7
+        - 198.8 to 230.4
+        - 166.8 to 192.8
       * - clk_reg
-        - 218.8 to 252.4
-        - 169.8 to 195.3
-        - 143.7 to 164.9
+        - 222.0 to 255.1
+        - 171.9 to 197.0
+        - 145.0 to 165.8
       * - scan_clk
-        - 315.6 to 366.1
-        - 238.3 to 275.0
-        - 195.6 to 224.9
+        - 321.3 to 371.3
+        - 243.3 to 279.9
+        - 200.4 to 229.6
 
 Scan chains
    The chains are stitched on the derivative's placement: 15 chains of 612 flops on the clk_smp
@@ -2015,17 +2041,17 @@ Clock references
         - TT
         - FF
       * - clk_smp
-        - 252.0 to 295.1
-        - 187.3 to 218.1
-        - 151.3 to 175.5
+        - 259.0 to 302.8
+        - 192.6 to 224.0
+        - 155.8 to 180.5
       * - clk_reg
-        - 223.2 to 256.8
-        - 173.0 to 198.6
-        - 145.4 to 166.4
+        - 224.5 to 257.6
+        - 173.4 to 198.3
+        - 145.9 to 166.6
       * - scan_clk
-        - 319.6 to 371.5
-        - 246.9 to 285.3
-        - 207.6 to 239.1
+        - 323.7 to 373.8
+        - 244.5 to 281.2
+        - 201.0 to 230.3
 
 Scan chains
    The ECO stitched its 90 clk_smp flops six into each clk_smp chain (618 flops) and its 15
@@ -2124,6 +2150,10 @@ Open items
   room left for a later change.
 * Release 3.0's spare cells follow release 1.0's rule on the shorter strip, 15 groups and 105
   cells against 16 and 112, so a metal-only change picks them by query.
+* At 16 levels, a clean pulse of chips near 8.2 samples that starts at offset 3 can lose one or two
+  symbols by one level before the loop has pulled the offset in, since the interpolant's first tap
+  then lies in the previous chip. The code is still found, with a peak below the full one (4 of
+  10,000 random clean pulses, ``pcd_model.py --randomcheck 10000``, run R37).
 * The congestion maps in ``runs/`` come from a separate global route of the clock stage's DEF
   (Tools), not from the router of the flow, so they show where the placement is dense rather than
   the router's figures.

@@ -871,6 +871,10 @@ A self-checking testbench drives the ports at these rules and checks:
   configuration that the pulse used and the library and lengths it was correlated against.
   Where two configurations are allowed, the word must equal the model's report under one of
   them.
+* A clean pulse of a stored code of 2 to 64 chips of 8 to 256 samples, at any start offset,
+  carrier phase and amplitude from 2000 to 32767, with only its chip period and alphabet set, is
+  reported with that code, its chip count and no-match clear, the code and count taken from what
+  was sent rather than from the model.
 * ``rpt_valid`` and ``rpt_data`` hold until the transfer, and no report repeats.
 * From release 1.1, ``rpt_valid`` and ``reg_ack`` are low at every edge while ``scan_mode`` is
   high, and after the exit procedure the block reports and acknowledges as after a reset, with

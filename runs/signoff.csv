@@ -37,19 +37,19 @@ conchos_pcd_compact,bench_id_latency_cycles,671
 conchos_pcd_compact,bench_report_interval_cycles,937
 conchos_pcd_compact,bench_traffic_end_ns,139495
 conchos_pcd_compact,bench_traffic_start_ns,132611
-conchos_pcd_compact,cell_area_um2,7854.74
+conchos_pcd_compact,cell_area_um2,7888.3
 conchos_pcd_compact,core_area_um2,22644.7
 conchos_pcd_compact,die_area_um2,25862.4
 conchos_pcd_compact,excepted_endpoints,2036
 conchos_pcd_compact,exceptions,9
-conchos_pcd_compact,hold_slack_ns,0.007727
+conchos_pcd_compact,hold_slack_ns,0.006079
 conchos_pcd_compact,max_delays_ns,1
 conchos_pcd_compact,period_ns,1
-conchos_pcd_compact,power_mw,23.6755
-conchos_pcd_compact,setup_slack_ns,0.03162
-conchos_pcd_compact,synth_cells,48492
-conchos_pcd_compact,timed_endpoints,47501
-conchos_pcd_compact,wire_length_um,382032
+conchos_pcd_compact,power_mw,23.6924
+conchos_pcd_compact,setup_slack_ns,0.027772
+conchos_pcd_compact,synth_cells,48440
+conchos_pcd_compact,timed_endpoints,47576
+conchos_pcd_compact,wire_length_um,393554
 conchos_pcd_eco,bench_id_latency_cycles,671
 conchos_pcd_eco,bench_report_interval_cycles,937
 conchos_pcd_eco,bench_traffic_end_ns,139951
