@@ -305,3 +305,19 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - as R35, R32, R29, R19, R14 and R10
+   * - `R37 <r37-loop-level.rst>`_
+     - timing recovery's signal level, the full-scale test and controls, every release laid out again; sign-off passed on 1.0 and 4.1, then the view trial found the pins moved
+     - +14.7 to +35.0 (flow, final)
+     - 0
+     - +7.2 to +9.2 (flow)
+     - none
+     - 0 (router)
+     - not recorded (superseded by R38)
+   * - `R38 <r38-release.rst>`_
+     - every release again with release 1.0's pins; SIGNOFF PASS with the release bars on all seven configurations, every project check and the view trial pass
+     - +19.2 (5.1) to +38.0 (2.0)
+     - 0
+     - +1.7 (5.1) to +9.4 (4.1)
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - 7,842 to 9,307 um2 of cells (1.0 to 5.0), macros as R36
