@@ -320,4 +320,4 @@ grade's area is that of its own cells beside the same macros.
      - +1.7 (5.1) to +9.4 (4.1)
      - none
      - 0 (router and deck, beyond the stock classes)
-     - 7,842 to 9,307 um2 of cells (1.0 to 5.0), macros as R36
+     - 7,842 (1.0) to 9,428 (5.1) um2 of cells, macros as R36
