@@ -1609,9 +1609,10 @@ updates. A report comes later than in release 3.0, 798 cycles after the last bea
 chips against 671, and the first start edge that finds the pulse's slot free is the 272nd after
 that beat against the 145th. The shorter loop moves the measured period by one step of 1/128
 sample on 9 of the testbench's 124 case pulses, and their other report fields are release 3.0's.
-On other pulses the two loops can also differ in the symbols of a noisy pulse, and near the
-last-chip limit in the chip count, and with it code, peak and flags (Conchos-PCD interface
-specification, section Release 4.1 timing).
+On other pulses the two loops can also differ in the symbols and with them the peak, on a noisy
+pulse or on a clean one that a loop slices a level off before it has pulled in the start offset,
+and near the last-chip limit in the chip count, and with it code, peak and flags (Conchos-PCD
+interface specification, section Release 4.1 timing).
 
 .. list-table:: Releases, strips and macros
    :header-rows: 1

@@ -238,7 +238,9 @@ Everything that follows END, the correlation and the report, moves with it.
 The Gardner recursion is 10 cycles, as in releases 1.0 to 3.0, but that is now five NCO updates
 instead of ten, so the loop corrects the timing sooner. The two loops interpolate at points a
 fraction of a sample apart and end on different integrator values, so a report can differ from
-release 3.0's in the measured period, and on a noisy pulse in its symbols and with them the peak.
+release 3.0's in the measured period, and in its symbols and with them the peak (or the code, where
+two codes score close), on a noisy pulse or on a clean one that a loop slices a level off before it
+has pulled in the start offset.
 Near the last-chip limit the chip count can differ, and with it the code, peak and flags. Of the
 testbench's 124 case pulses, 9 report a period one step (1/128 sample) apart and none differs in
 anything else (plan, section Loop gains and reports).
@@ -437,8 +439,9 @@ tags shows the drop. A slot is occupied from its pulse's start edge until that p
 has ended, which is well before its report. For a replay whose END token has index E (E = 127
 for a pulse of 64 chips), a pulse whose start edge comes 14 + E or more edges after the replay's
 start finds the slot free (14 + 2E on release 4.1), and one that starts earlier does not. Replay
-starts 4 edges after the last beat when timing recovery is idle, so after a 64-chip pulse the
-first start edge that finds its slot free is the 145th after its last beat (272nd on release 4.1).
+starts 4 edges after the edge at which the pulse ends, when timing recovery is idle, so after a
+64-chip pulse that ends on its ``s_axis_tlast`` beat the first start edge that finds its slot free
+is the 145th after that beat (272nd on release 4.1).
 
 .. list-table:: A pulse of n beats
    :header-rows: 1
@@ -872,7 +875,8 @@ A self-checking testbench drives the ports at these rules and checks:
   Where two configurations are allowed, the word must equal the model's report under one of
   them.
 * A clean pulse of a stored code of 2 to 64 chips of 8 to 256 samples, at any start offset,
-  carrier phase and amplitude from 2000 to 32767, with only its chip period and alphabet set, is
+  carrier phase and amplitude from 2000 to 32767, with its chip period, its alphabet and the
+  alphabet's thresholds and cosines set, and the reset loop gains, is
   reported with that code, its chip count and no-match clear, the code and count taken from what
   was sent rather than from the model.
 * ``rpt_valid`` and ``rpt_data`` hold until the transfer, and no report repeats.

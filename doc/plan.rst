@@ -1926,8 +1926,9 @@ keep it from ringing.
 
 The measured period is ``step_nom + integ_final`` as before, but ``integ_final`` follows a different
 path, and the interpolants lie a fraction of a sample apart, so the two loops can report different
-periods, and on a noisy pulse different symbols and with them a different peak, or code where two
-codes score close. Near the last-chip limit one loop can place the last on-time point inside the
+periods, and different symbols and with them a different peak (or code, where two codes score
+close), on a noisy pulse or on a clean one that a loop slices a level off before it has pulled in
+the start offset. Near the last-chip limit one loop can place the last on-time point inside the
 pulse and the other outside it, and then the chip count differs, and with it code, peak and flags.
 Run R37 compares every case pulse's report with release 3.0's (``model/compare_releases.py``). The
 code identity, peak, chip count and flags are the same on all 124 case pulses. The period differs on
