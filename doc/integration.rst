@@ -10,11 +10,11 @@ macros and 32 correlator lanes (64 in release 5.0), and the layout of the signin
 Its design and the derivation of its floorplan are in the Conchos-PCD plan and specification, and
 what is seen at its ports and registers is in the Conchos-PCD interface specification.
 Coordinates below are in um from the die's south-west corner, and positions and figures come from
-run R8 unless a row says otherwise. Every release was laid out again in run R37, with the same
-floorplans, pins, grids and flow, after timing recovery gained its signal level, and signed off in
-R38. The sign-off figures of the current layouts are in the README's release table. The placed
-and per-path figures below come from the runs that they name, on the earlier layouts, and were not
-measured again.
+run R8 unless a row says otherwise. Every release was laid out again in run R38, with the same
+floorplans, pins, grids and flow, after timing recovery gained its signal level (R37), signed off
+there, and rebuilt and signed off by ``make signoff`` from a clean checkout in R39. The sign-off
+figures of the current layouts are in the README's release table. The placed and per-path figures
+below come from the runs that they name, on the earlier layouts, and were not measured again.
 
 
 Outline

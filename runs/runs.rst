@@ -321,3 +321,11 @@ grade's area is that of its own cells beside the same macros.
      - none
      - 0 (router and deck, beyond the stock classes)
      - 7,842 (1.0) to 9,428 (5.1) um2 of cells, macros as R36
+   * - `R39 <r39-release.rst>`_
+     - ``make signoff`` with the release bars from a clean checkout: SIGNOFF PASS on all seven configurations, 64 of 64 entries pass, every final DEF as R38's
+     - as R38
+     - 0
+     - as R38
+     - none
+     - 0 (router and deck, beyond the stock classes)
+     - as R38
